@@ -26,31 +26,35 @@ Every port other than the register port is synchronous to ``core_clk`` and is sa
 register port is synchronous to ``cfg_clk``.
 
 Each domain has its own active-low reset input (``core_rst_n``, ``cfg_rst_n``). A reset input drives a two-stage
-synchronizer that asserts at once and releases on a clock edge, followed by timed stages that drive the
-synchronous resets of the domain. The handshake outputs of a domain (``pair_in_ready``, ``pair_out_valid``,
-``wt_ready`` for the core, ``reg_ack`` for the register block) are forced low from the moment the reset input
-falls, so no port takes or offers a transfer while the logic behind it is in reset.
+synchronizer that asserts at once and releases on a clock edge. Its output only gates the handshake outputs of
+the domain (``pair_in_ready``, ``pair_out_valid``, ``wt_ready`` for the core, ``reg_ack`` for the register
+block), which are therefore low from the moment the reset input falls, so no port takes or offers a transfer
+while the logic behind it is in reset. Two plain flops then resynchronize that output, so both of its edges reach
+the logic on a clock edge, and the result drives every synchronous reset of the domain and also gates the same
+outputs. Logic and ports therefore leave reset on the same edge, and no register samples a reset that changes
+within the cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum low time
-     - Ports released
+     - Release
    * - ``core_rst_n``
-     - 4 ``core_clk`` cycles
-     - a transfer can complete on the fourth rising edge after the input rises, not earlier
+     - 5 ``core_clk`` cycles
+     - the logic leaves reset on the fourth rising edge after the input rises, so a transfer offered from the
+       release completes on the fifth edge
    * - ``cfg_rst_n``
-     - 2 ``cfg_clk`` cycles
-     - an access can be acknowledged on the fifth rising edge after the input rises, not earlier
+     - 3 ``cfg_clk`` cycles
+     - the register block leaves reset on the fifth rising edge after the input rises
 
 The minimum lengths put every register of the domain into reset before the input rises. In the core domain the
-timed stage takes one edge and the copy of the reset sent to the partitions passes three more register stages
-(the same stages as the slot control), which gives four cycles. In the register block the request and
-acknowledge logic is reset by the first timed stage and the staged values one edge later by the second, which
-gives two cycles. The second stage keeps the staged values stable for one ``cfg_clk`` period after a raised
-commit request is withdrawn, which is longer than the core needs to see the request fall (three ``core_clk``
-cycles). A shorter pulse is still stretched by the synchronizer, but its effect is not specified.
+two timed flops take two edges and the copy of the reset sent to the partitions passes three more register
+stages (the same stages as the slot control), which gives five cycles. In the register block the request and
+acknowledge logic is reset by the second timed flop and the staged values one edge later by a third, which gives
+three cycles. The third flop keeps the staged values stable for one ``cfg_clk`` period after a raised commit
+request is withdrawn, which is longer than the core needs to see the request fall (three ``core_clk`` cycles).
+A shorter pulse is still stretched by the synchronizer, but its effect is not specified.
 
 .. list-table::
    :header-rows: 1
@@ -164,11 +168,12 @@ top's ``core_clk`` chains and chain 36 its ``cfg_clk`` chain. The reset synchron
 Register port
 -------------
 
-The requester drives ``reg_req`` high with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until
-``reg_ack`` is high. The block answers every request, mapped or not, with ``reg_ack`` high for exactly one cycle,
-on the second rising edge after it first samples ``reg_req`` high. ``reg_rdata`` is valid in that cycle and
-holds until the next acknowledge. A requester that keeps ``reg_req`` high after the acknowledge starts its next
-access with the following edge, so back-to-back accesses take two cycles each.
+The requester drives ``reg_req`` high with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it
+samples ``reg_ack`` high. The block answers every request, mapped or not. When an edge samples ``reg_req`` high
+and ``reg_ack`` low, the access is made at that edge and ``reg_ack`` is high for exactly the following cycle, with
+``reg_rdata`` valid. ``reg_rdata`` holds until the next acknowledge. A requester that keeps ``reg_req`` high after
+the acknowledge starts its next access with the edge that ends the acknowledge cycle, so back-to-back accesses
+take two cycles each.
 
 Registers
 ---------
