@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each finding below has a
+failing case that could be shown, the fix that went into the plan or the specification, and the test or run that
+must show the fix. Rows 1 to 11 come from the first review of the plan and rows 12 to 15 from a second reading of
+the plan and the requirements. The status column says what has been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 18 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - serious
+     - A slot that started with four of its eight residual beats would reach the residual adder with nothing to
+       add once pair_in_valid paused for 140 cycles, and every later residual of the layer would be shifted.
+     - A slot starts only when all eight residual beats of its down token are held. Residual and output beats
+       share one eight-entry store and each entry becomes its output beat in place.
+     - bench run ``gaps`` (random gaps on pair_in_valid and pair_out_ready, checked beat by beat)
+     - open
+   * - 2
+     - serious
+     - Whole-tile passes deadlock the first tile, because token 0's statistics wait for normalization beats
+       that come 248 beats later, and a residual-first order blocked a four-beat queue.
+     - The token-interleaved order, with the residual beats before or after each token's statistics and
+       normalization beats, is an obligation on the buffer. A misordered beat is taken as the expected one and
+       sets ORDER_ERR, so the sequence cannot hang.
+     - bench runs ``workload`` and ``rfirst`` (both orders), ``misorder`` (error flag, no hang)
+     - open
+   * - 3
+     - serious
+     - With a purely synchronous reset path, the logic sees a falling reset three edges late, so a register write
+       acknowledged in that window is lost and pair_out_valid can stay high with the reset pin low.
+     - The synchronizer asserts at once and gates every ready, valid and acknowledge output, stays out of the
+       scan chains, and has its release timed by recovery and removal checks.
+     - bench runs ``resets`` (random start, mid-transfer on each port, access in the first cycle after release)
+     - open
+   * - 4
+     - serious
+     - Half-to-even rounding needs the product bits below the round bit, which have no load in the A stepping,
+       so synthesis would remove them with the adder bits behind them.
+     - The requantizer's 40-bit product register is kept whole through synthesis, with a written reason.
+     - trial ECO of the rounding change on the first routed partition
+     - open
+   * - 5
+     - serious
+     - The sticky term of the B-stepping rounding is an OR tree of up to 16 bits built from spare gates, about
+       200 to 290 ps at the slow corner, which a 150 ps reserve cannot hold.
+     - The rounding stage keeps at least 300 ps of setup slack in the A stepping, the shift leaves 16 bits below
+       the round bit, and x1 NAND2, NOR2, NAND4 and NOR4 spares sit beside the product register.
+     - slack of the rounding stage in every placed and routed run, and the trial ECO
+     - open
+   * - 6
+     - serious
+     - The partition's central column of macros is 172.8 um tall, which left 2.2 um of a 175 um outline for
+       four halos.
+     - Partition about 106 by 182 um with 2 um halos round every macro, die about 250 by 780 um.
+     - floorplan check script in CI
+     - open
+   * - 7
+     - moderate
+     - A reset of cfg_clk alone in mid-layer returned the tile count and scales to their reset values under a
+       running layer.
+     - The core works only from its own captured copies, so a register reset alone leaves a running layer intact
+       and a core reset alone needs a new commit.
+     - bench run ``resets`` (cfg reset and core reset each alone in mid-layer)
+     - open
+   * - 8
+     - moderate
+     - The latency count ended at an output register and left out the output queue, which gave exactly 12 cycles.
+     - The beat is assembled in its store entry and the head entry drives pair_out, 11 cycles.
+     - latency test from a partition's port register to pair_out_valid
+     - open
+   * - 9
+     - moderate
+     - The 64x256 parameter memory has no write mask, so writing it as 128-bit halves corrupts every word.
+     - A 128-bit staging register keeps the even beat and the word is written once per pair of beats.
+     - bench run ``workload`` (every P word is used by the computation and checked through the outputs)
+     - open
+   * - 10
+     - moderate
+     - The top's datapaths as planned come to about 26,000 cells against an estimate of 16,000.
+     - The shared residual and output store saves about 2,500 cells, and the top's size is taken from its first
+       synthesis with its function kept.
+     - cell count of the first top synthesis in the run records
+     - open
+   * - 11
+     - moderate
+     - From the north register to the farthest partition weight pin is about 850 um, about 580 ps at the slow
+       corner, over the 550 ps budget.
+     - The weight trunk is registered again at each row.
+     - placed timing of the top
+     - open
+   * - 12
+     - serious
+     - Nothing tied the weight load to the first slot. A buffer and a DMA that start together would let slot 0
+       begin with only part of partition 0 loaded, and a load that ended early would leave wt_ready high, so the
+       next layer's weights could overwrite the ones just loaded.
+     - The first slot starts only when all 13,312 beats are written (LOADED). wt_ready stays low from the last
+       beat until a later layer is applied without REUSE. A core reset clears LOADED.
+     - bench run ``interlock`` (weights and input started together, and a DMA that keeps sending after a load)
+     - open
+   * - 13
+     - serious
+     - A commit issued with 20 tokens of a layer left changed the scales and tile count under the running layer,
+       and a commit issued after it could miss the first token of the next layer, which the buffer had already
+       sent and the unit had normalized with the old values.
+     - The core captures a commit and holds it until the running layer's last output beat has left, then applies
+       all values together. Input beats are refused between layers.
+     - bench run ``regs`` (commit during a layer with 20 tokens left, the next layer checked against the model)
+     - open
+   * - 14
+     - serious
+     - An asynchronously asserted synchronizer output fed the synchronous resets directly, so a reset falling
+       just before the cfg_clk edge that raises the commit request could clear the scales while the request still
+       rose, and the core would capture zeros. No timing check covers that assertion.
+     - The synchronizer's output gates only the handshake outputs. Two plain flops resynchronize it, so both
+       edges reach the logic on a clock edge, and the staged values are reset one cfg_clk cycle after the request
+       logic.
+     - bench run ``resets`` (reset in each cycle of a commit handshake), and the crossing check of the sign-off
+     - open
+   * - 15
+     - serious
+     - The top's IR-drop check loads its M7 straps only with the top's own cells, although they feed eight
+       partitions whose SRAMs alone take 31 mW each, so both levels could pass while the total drop exceeded 3%.
+     - The top's drop analysis loads each partition instance with the power of the partition's own sign-off run
+       (its workload, SRAMs included), which the sign-off applies to a hardened block unless told otherwise. The
+       M7 straps and their joins to the partitions' M6 pins are sized for that load.
+     - IR drop of the top with the partitions' power, in the top's sign-off run
+     - not built yet

@@ -1,0 +1,275 @@
+Pair-transition unit implementation plan
+========================================
+
+The pair-transition unit (PTU) normalizes each token of a folding model's pair representation over its 128
+channels, passes it through a gated feed-forward layer of 512 hidden units, and adds the residual. It is built in
+ASAP7 for 1.0 GHz as a top level, ``ptu_top``, over eight identical hardened partitions, ``ptu_part``, placed as
+``u_part0`` to ``u_part7``. Each partition owns 64 hidden units and nine SRAM macros, so the unit has 72. The
+planned size is 28,000 cells per partition and 16,000 in the top, about 240,000 in all. The ports, registers and
+arithmetic are specified in the interface specification. This document gives the structure, the schedule, the
+floorplan and the budgets, with their derivations.
+
+Compute is the bound. A partition performs 128 x 64 multiply-accumulates for the gate, the same for the value and
+64 x 128 for the down projection, 24,576 in all for a token. At 32 lanes that is 768 cycles, so the unit finishes
+a token every 768 cycles and a tile of 32 tokens every 24,576 cycles in steady state.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Notes
+   * - ``ptu_top``
+     - level
+     - top, with the eight partitions as hardened macros
+   * - ``ptu_part``
+     - level
+     - partition, eight instances, all at R0
+   * - ``core_clk``
+     - clock
+     - 1.0 GHz in ``func``, 100 MHz in ``shift``
+   * - ``cfg_clk``
+     - clock
+     - 100 MHz in both modes, asynchronous to ``core_clk``, top only
+   * - ``func``
+     - mode
+     - functional, ``scan_en`` held at 0
+   * - ``shift``
+     - mode
+     - scan shift, ``scan_en`` held at 1, both clocks at 100 MHz
+
+Partitions have one clock. Only the register block runs on ``cfg_clk``. Every flop outside the reset
+synchronizers has a synchronous reset or none, because the kit's scan flops have no asynchronous reset. Each
+reset input drives a two-stage synchronizer of DFFASRHQNx1 cells that asserts at once and releases on an edge,
+followed by plain flops that resynchronize it for the logic, as the interface specification describes. The
+asynchronous cells stay out of the scan chains and their release is timed by recovery and removal checks. The
+partitions get a copy of the core reset through the same three register stages as their slot control.
+
+The commit of the staged register values crosses into ``core_clk`` as a four-phase request and acknowledge. The
+core captures all staged values in the cycle after its synchronized request rises, while the register block
+refuses writes to them until the handshake is idle, so the values are a qualified crossing. Status levels come
+back through two-flop synchronizers.
+
+Slot schedule
+-------------
+
+Work runs in slots of 768 cycles. A slot pairs the up projection of token n of tile T+1 with the down projection
+of token n of tile T, so one tile's down projection overlaps the next tile's up projection through the
+double-buffered hidden memories. All eight partitions run the same slot in lockstep from one start strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot cycles
+     - Phase
+     - Lanes 0 to 15
+     - Lanes 16 to 31
+     - Memories read
+   * - 0 to 255
+     - down(T, n), 4 rounds of 64
+     - output channels 32r to 32r+15
+     - 32r+16 to 32r+31
+     - D0 and D1 every cycle, H(T) once in 8 cycles
+   * - 256 to 767
+     - up(T+1, n), 4 rounds of 128
+     - gate of hidden unit 16r+i
+     - value of hidden unit 16r+i
+     - G(r/2) and V(r/2) every cycle
+
+A layer of T tiles runs 32(T+1) slots. The first 32 have only an up phase and the last 32 only a down phase. A
+slot starts when the previous one is 768 cycles old, the weights are loaded, its normalized token is complete and
+all eight residual beats of its down token are held. A started slot never stalls, so no stall signal reaches the
+partitions. The top evaluates the next start during the current slot, so slots run back to back.
+
+The buffer streams every tile three times, interleaved by token. For each slot it sends the statistics and then
+the normalization beats of the up token, and the residual beats of the down token either before or after them.
+Statistics and normalization beats are taken at one channel a cycle. In the worst order, residual beats first,
+they wait for the previous token's output beats to leave the store (about cycle 270 of the slot), and the
+statistics, the reciprocal square root and the normalization of the next token then finish by about cycle 570.
+
+Partition
+---------
+
+A lane registers its weight byte and the broadcast activation byte, multiplies them in one stage and accumulates
+into an INT32 register in a one-cycle add-and-select loop that either loads the product or adds it. At the end of
+a round the accumulators are copied into a holding register and the lanes restart at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - G0, G1
+     - fakeram_256x128
+     - gate weights, rounds 0 and 1 in G0, rounds 2 and 3 in G1, 16 weights a word
+   * - V0, V1
+     - fakeram_256x128
+     - value weights, same order
+   * - D0, D1
+     - fakeram_256x128
+     - down weights for lanes 0 to 15 and 16 to 31
+   * - P
+     - fakeram7_64x256
+     - one word a hidden unit: scales, biases and requantization multiplier
+   * - H0, H1
+     - fakeram_256x64
+     - hidden values of one tile each, 8 INT8 values a word
+
+Every macro output is registered next to the macro before it fans out to the lanes. The 16 gate and 16 value
+sums of an up round go through one shared pipeline: dequantization with the unit's scale and bias from P, the
+SiLU table (256 entries in logic), the gating multiply and the requantizer. The requantizer's full 40-bit product
+is registered ahead of the rounding stage and the round bit is taken straight from that register. The shift
+leaves 16 bits below the round bit. Those bits have no load in this stepping and are kept through synthesis,
+because the metal-only rounding change reads them. The hidden memory is single-ported. A down phase reads it once
+in eight cycles and the requantizer writes in the other seven, which also covers the last round of a tile that
+finishes inside the next slot.
+
+A down round's 32 sums leave on a 96-bit bus, four 24-bit channels a cycle, in eight cycles. Twenty-four bits
+hold every partial sum, since 64 products of at most 2^14 in magnitude sum to at most 2^20.
+
+Every partition port is registered at the boundary, with only buffering between pin and register. The starting
+budgets are 550 ps outside the partition for inputs and 600 ps for outputs. The flat timing of the whole unit
+confirms them.
+
+Top
+---
+
+The statistics unit accumulates each token's sum and sum of squares in FP32, with four interleaved partial sums
+so that the adder may take four cycles, and then a small sequencer computes the mean, the variance and the
+reciprocal standard deviation. The normalizer subtracts the mean, multiplies by the reciprocal deviation times
+the input scale, and quantizes to INT8 into one half of a double-buffered 128-byte token store. The other half is
+broadcast a byte a cycle to the eight partitions, four times per up phase.
+
+Each row of two partitions has its partial sums registered and added in its channel, and a second adder sums the
+four rows. The sum is multiplied by the output scale in FP32, added to the residual, rounded to BF16 and
+saturated to the largest finite value. The saturation select is a register. Four channels a cycle flow through
+this path, so a 16-channel output beat is complete three cycles after its first channel. The beat is assembled in
+its entry of the shared residual and output store, and the head entry drives pair_out directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step from the partition's port register
+     - Cycles
+   * - flight to the row register in the channel
+     - 1
+   * - row sum and flight to the top's adder
+     - 1
+   * - four-row sum
+     - 1
+   * - scale multiply
+     - 2
+   * - residual add
+     - 2
+   * - rounding, saturation and write into the store entry
+     - 1
+   * - rest of the beat
+     - 3
+   * - pair_out_valid from the head entry
+     - 0
+   * - total, within the limit of 12
+     - 11
+
+Weights enter on the north edge, pass a register there and run down the central channel, registered again at
+each row. Each partition receives its 1,664 beats in turn. The register block with the scales, epsilon, layer,
+tile count, control and status sits in the west strip at mid-height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Prefix
+     - Edge
+     - Budget outside the block
+   * - pair input
+     - ``pair_in_``
+     - west
+     - 350 ps
+   * - pair output
+     - ``pair_out_``
+     - west
+     - 350 ps
+   * - weights
+     - ``wt_``
+     - north
+     - 550 ps
+   * - registers
+     - ``reg_``
+     - north
+     - 5 ns of ``cfg_clk``
+   * - clocks and resets
+     -
+     - north
+     -
+   * - scan
+     - ``scan_``
+     - north
+     - half the shift period
+
+Floorplan
+---------
+
+Utilization is standard-cell area (spares, taps and buffers included, filler and decap excluded) over core area
+less macro area. Partitions are built at 56%.
+
+The macros of a partition take 11,387 um2: six 256x128 macros of 16.72 by 84.0 um (1,404 um2 each), two 256x64
+macros of 16.72 by 42.0 um (702 um2 each) and one 64x256 macro of 33.25 by 46.8 um (1,556 um2). The central
+column holds D0 and D1 side by side (84.0 um), P (46.8 um) and H0 and H1 side by side (42.0 um), 172.8 um of
+macros, and with 2 um halos round every macro it needs about 182 um. The west column stacks G0 and G1, mirrored
+so that their pins face east, and the east column stacks V0 and V1 with their pins facing west. With the two
+lane regions between the columns, the partition is about 106 by 182 um. That core of 19,292 um2 leaves
+7,905 um2 for standard cells, and 56% of it is 4,427 um2 of cell area. The outline is fixed at RTL freeze from the
+first placements, at the size that gives 56% for the measured cell area.
+
+Lanes 0 to 15 sit between the west and central columns, next to G0, G1 and D0. Lanes 16 to 31 sit between the
+central and east columns, next to V0, V1 and D1. The shared requantization pipeline sits near P and the hidden
+memories in the south half. The partition's pins are on its south edge, token, control and partial sums on the
+west half and weights on the east half. Routing uses M1 to M6.
+
+The top places the partitions in two columns of four with channels of 10 um between them. A strip of about 20 um
+along the west edge holds the normalizer, the output path and the register block at mid-height, where the pair
+pins are concentrated. Each row's partition pins face the channel below the row, which carries that row's traffic
+and its partial-sum adder. The central channel carries the weight trunk. The top routes over the partitions on M7
+only. The die is about 250 by 780 um and is fixed at RTL freeze.
+
+Power grid
+----------
+
+Partitions use M1 and M2 rails, M5 and M6 straps, with M6 as the supply pins. Macro grids join the SRAM supply
+pins on M4 to the M5 straps. The top adds M7 straps over the whole die, joined to the partitions' M6, and those
+straps are its supply pins. The 3% static drop is shared as 2.0% in the partition and 1.0% in the top, since the
+drops of the two levels add. The SRAMs are taken at 4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per 64x256,
+31 mW per partition. The top's analysis loads each partition instance with its measured power, SRAMs included.
+
+Test and spare cells
+--------------------
+
+Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement,
+one chain set per clock domain, never ending a chain on a synchronizer's first stage. Clock gates take
+``scan_en`` on their test pin. Each partition has four ``core_clk`` chains. The top brings every partition chain
+to its own scan port pair, next to its own four ``core_clk`` chains and one ``cfg_clk`` chain.
+
+Spare cells take 3% of standard-cell area in each partition and in the top, as clusters of NAND, NOR, inverter,
+AOI, OAI, XOR and mux cells with tied inputs, plus scan flops on clock leaves and in the chains. They are spread
+over the placeable area, with extra clusters beside the requantizer's product register in the partition (x1
+NAND2, NOR2, NAND4 and NOR4 among them) and beside the output rounding and the register block in the top, where
+spare flops sit on ``cfg_clk`` leaves as well.
+
+B stepping
+----------
+
+Two metal-only changes, each within 30 spare gates, make the B stepping. Its configurations are ``ptu_part_b``
+and ``ptu_top_b`` with the same limits.
+
+The requantizer rounds half to even by replacing the loads of the round bit with round AND (sticky OR lsb), all
+taken from the registered product. The sticky term is an OR tree of 16 register bits in series with the rounding
+increment, about 200 to 300 ps at the slow corner with spare gates and their wires, so the rounding stage keeps
+at least 300 ps of setup slack in the A stepping.
+
+The output path sets a sticky saturation flag from the registered saturation selects, synchronizes it into
+``cfg_clk`` and returns it in STATUS bit 5, which reads 0 in the A stepping. Both changes are tried as ECO scripts
+on the first routed layouts, and the slack that they measure sets the reserve from then on.
