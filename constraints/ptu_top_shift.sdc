@@ -1,0 +1,90 @@
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk cfg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# shift mode holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk cfg_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+# every port takes half the shift period
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# pair stream, west edge
+set pair_inputs [get_ports {pair_in_valid pair_in_data[*] pair_in_pass[*] pair_in_last pair_out_ready}]
+set pair_outputs [get_ports {pair_in_ready pair_out_valid pair_out_data[*] pair_out_last}]
+set_input_delay {*}$core_outside -max 5000 $pair_inputs
+set_input_delay {*}$core_outside -min 0 $pair_inputs
+set_output_delay {*}$core_outside -max 5000 $pair_outputs
+set_output_delay {*}$core_outside -min 0 $pair_outputs
+
+# weight stream, north edge
+set weight_inputs [get_ports {wt_valid wt_data[*] wt_last}]
+set weight_outputs [get_ports wt_ready]
+set_input_delay {*}$core_outside -max 5000 $weight_inputs
+set_input_delay {*}$core_outside -min 0 $weight_inputs
+set_output_delay {*}$core_outside -max 5000 $weight_outputs
+set_output_delay {*}$core_outside -min 0 $weight_outputs
+
+# register port on cfg_clk
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$cfg_outside -max 5000 $register_inputs
+set_input_delay {*}$cfg_outside -min 0 $register_inputs
+set_output_delay {*}$cfg_outside -max 5000 $register_outputs
+set_output_delay {*}$cfg_outside -min 0 $register_outputs
+
+# scan chains, the last one on cfg_clk
+set cfg_chain 36
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $cfg_chain} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set cfg_scan_input [get_ports "scan_in\[$cfg_chain\]"]
+set cfg_scan_output [get_ports "scan_out\[$cfg_chain\]"]
+set_input_delay {*}$core_outside -max 5000 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 5000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$cfg_outside -max 5000 $cfg_scan_input
+set_input_delay {*}$cfg_outside -min 0 $cfg_scan_input
+set_output_delay {*}$cfg_outside -max 5000 $cfg_scan_output
+set_output_delay {*}$cfg_outside -min 0 $cfg_scan_output
+
+# resets
+# core_rst_n is asynchronous and reaches only the set and clear pins of its synchronizer. It keeps the 1 ns bound
+# of the functional mode, since its wire is the same.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
+# The synchronizer decides the release edge, so the pin has no hold relation to core_clk.
+set_false_path -hold -from [get_ports core_rst_n]
+# cfg_rst_n is asynchronous in the same way and keeps the same bound.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports cfg_rst_n]
+# The synchronizer decides the release edge, so the pin has no hold relation to cfg_clk.
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# register block to core
+# The commit request and the staged values keep the 1 ns bound of the functional mode, and clock latency is
+# ignored because the two clocks have no phase relation.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# A synchronizer or a qualified capture has no hold relation to the launching clock.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# core to register block
+# The acknowledge and the STATUS levels keep the 1 ns bound of the functional mode.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# A synchronizer has no hold relation to the launching clock.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
