@@ -4,7 +4,11 @@
 import argparse
 import random
 import struct
+from collections import namedtuple
+from functools import partial
 from pathlib import Path
+
+import numpy as np
 
 import arith_vectors
 import fp
@@ -57,6 +61,12 @@ def statistics_token(rng, kind):
         mean = rng.choice([1, -1]) * 10 ** rng.uniform(1, 6)
         base = bf16_of(mean)
         return [(base + rng.choice([-1, 0, 0, 1])) & 0xFFFF for _ in range(ptu.CHANNELS)]
+    if kind == "nearly_equal":
+        level = bf16_of(rng.choice([1, -1]) * 10 ** rng.uniform(-2, 4))
+        channels = [level] * ptu.CHANNELS
+        for c in rng.sample(range(ptu.CHANNELS), rng.randint(1, 3)):
+            channels[c] = level + rng.choice([-1, 1])
+        return channels
     if kind == "special":
         channels = [bf16_of(rng.gauss(0, 2)) for _ in range(ptu.CHANNELS)]
         for c in rng.sample(range(ptu.CHANNELS), rng.randint(1, 12)):
@@ -75,7 +85,7 @@ def statistics_token(rng, kind):
     return [rng.getrandbits(16) for _ in range(ptu.CHANNELS)]
 
 
-TOKEN_KINDS = ["normal"] * 6 + ["equal", "offset", "special", "huge", "tiny", "spike", "raw"]
+TOKEN_KINDS = ["normal"] * 6 + ["equal", "offset", "nearly_equal", "special", "huge", "tiny", "spike", "raw"]
 IN_SCALES = [0x3F800000, 0x42000000, fp32_bits(29.3), fp32_bits(0.75), fp32_bits(127.0), 0xC1800000,
              0x7F000000, fp32_bits(3.1)]
 EPSILONS = [0x3727C5AC, 0x3727C5AC, 0, fp32_bits(1e-3), 0x00800000, 0xB727C5AC, 0x00000010, fp32_bits(4.0)]
@@ -160,12 +170,156 @@ def arith_cases(directory):
     output_vectors(directory, rng, 5000)
 
 
+# whole-unit cases
+
+LayerCase = namedtuple("LayerCase", "seed tiles residual_first in_scale out_scale epsilon layer corners")
+
+LAYER_CASES = {
+    "layer_sfirst": LayerCase(11, 2, False, fp32_bits(30.0), fp32_bits(2.9e-5), 0x3727C5AC, 0x003, False),
+    "layer_rfirst": LayerCase(12, 2, True, fp32_bits(20.5), fp32_bits(4.1e-5), fp32_bits(1e-3), 0x011, False),
+    "corners": LayerCase(13, 1, False, fp32_bits(24.0), None, 0, 0x0FE, True),
+    "tiny": LayerCase(14, 1, False, 0x3F800000, 0x3F800000, 0x3727C5AC, 0x000, False),
+}
+CORNER_KINDS = ["equal", "equal", "offset", "nearly_equal", "nearly_equal", "special", "special", "huge", "tiny",
+                "spike", "raw"]
+TIE_UNIT = 7
+
+
+def activation_token(rng):
+    mean = rng.normal(0, 0.5)
+    spread = np.exp(rng.normal(0, 0.5))
+    values = rng.normal(mean, spread, ptu.CHANNELS) * np.exp(rng.normal(0, 0.3, ptu.CHANNELS))
+    return [bf16_of(float(value)) for value in values.astype(np.float32)]
+
+
+def int8_weights(rng, shape, spread=40):
+    return np.clip(np.rint(rng.normal(0, spread, shape)), -128, 127).astype(np.int64)
+
+
+def calibrate(rng, gate, value, in_scale, epsilon):
+    """P words that spread g, v and h over their ranges on tokens drawn like the layer's own."""
+    tokens = [ptu.normalize(activation_token(rng), in_scale, epsilon).y for _ in range(64)]
+    y = np.array(tokens, dtype=np.int64).T
+    units = gate.shape[:2]
+    params = {name: np.zeros(units, dtype=np.int64) for name in
+              ("gate_scale", "gate_bias", "value_scale", "value_bias", "multiplier")}
+    for p in range(ptu.PARTITIONS):
+        gate_sums = gate[p] @ y
+        value_sums = value[p] @ y
+        for j in range(ptu.UNITS):
+            tie_unit = j % 8 == TIE_UNIT
+            gate_scale = rng.uniform(25, 50) * 65536 / max(gate_sums[j].std(), 1.0)
+            gate_scale *= -1 if rng.random() < 0.1 else 1
+            value_target = rng.uniform(30, 80) if tie_unit else rng.uniform(1000, 4000)
+            value_scale = value_target * 65536 / max(value_sums[j].std(), 1.0)
+            gate_scale = int(np.clip(round(gate_scale), -32768, 32767))
+            value_scale = int(np.clip(round(value_scale), -32768, 32767))
+            gate_bias = int(rng.normal(0, 15) * 65536)
+            value_bias = int(rng.normal(0, value_target / 8) * 65536)
+            g = [fp.sat((int(a) * gate_scale + gate_bias + (1 << 15)) >> 16, 8) for a in gate_sums[j]]
+            v = [fp.sat((int(a) * value_scale + value_bias + (1 << 15)) >> 16, 16) for a in value_sums[j]]
+            gated = np.array([ptu.SILU[a] * b for a, b in zip(g, v)], dtype=np.float64)
+            multiplier = rng.uniform(25, 45) * 2 ** 17 / max(np.sqrt((gated ** 2).mean()), 1.0)
+            if tie_unit:
+                # a multiple of 2^12 leaves the bits below the round bit mostly zero, so the product often sits
+                # exactly half way and the two rounding modes of the requantizer differ
+                multiplier = max(1, round(multiplier / 4096)) * 4096
+            values = (gate_scale, gate_bias, value_scale, value_bias, int(np.clip(round(multiplier), 1, 65535)))
+            for name, number in zip(params, values):
+                params[name][p, j] = number
+    return params
+
+
+def layer_weights(rng, case):
+    gate = int8_weights(rng, (ptu.PARTITIONS, ptu.UNITS, ptu.CHANNELS))
+    value = int8_weights(rng, (ptu.PARTITIONS, ptu.UNITS, ptu.CHANNELS))
+    down = int8_weights(rng, (ptu.PARTITIONS, ptu.CHANNELS, ptu.UNITS))
+    params = calibrate(rng, gate, value, case.in_scale, case.epsilon)
+    spare = [[int.from_bytes(rng.bytes(18), "little") for _ in range(ptu.UNITS)] for _ in range(ptu.PARTITIONS)]
+    return ptu.Weights(gate, value, down, spare=spare, **params)
+
+
+def layer_tokens(rng, case):
+    count = ptu.TILE_TOKENS * case.tiles
+    tokens = [activation_token(rng) for _ in range(count)]
+    if case.corners:
+        kinds = random.Random(case.seed)
+        for index, kind in enumerate(CORNER_KINDS):
+            tokens[3 * index + 1] = statistics_token(kinds, kind)
+    return tokens
+
+
+def run_layer(case, weights, tokens, out_scale, half_even=False):
+    unit = ptu.Unit(half_even)
+    registers = {ptu.ADDRESS_IN_SCALE: case.in_scale, ptu.ADDRESS_OUT_SCALE: out_scale,
+                 ptu.ADDRESS_EPSILON: case.epsilon, ptu.ADDRESS_TILES: case.tiles, ptu.ADDRESS_LAYER: case.layer}
+    for address, data in registers.items():
+        unit.write(address, data)
+    unit.write(ptu.ADDRESS_CTRL, 1)
+    beats = ptu.encode_weights(weights)
+    for n, beat in enumerate(beats):
+        assert unit.weight_beat(beat, n == len(beats) - 1)
+    stream = ptu.input_stream(tokens, case.tiles, case.residual_first)
+    for beat in stream:
+        assert unit.input_beat(*beat)
+    assert unit.status() == 0b00010, unit.status()
+    return unit, beats, stream, [registers[address] for address in sorted(registers)]
+
+
+def corner_out_scale(case, weights, tokens):
+    """An OUT_SCALE at which about a quarter of the outputs saturate."""
+    unit = run_layer(case, weights, tokens, fp.FP32_ONE)[0]
+    magnitudes = sorted(abs(sum(column)) for sums in unit.trace.partial_sums for column in zip(*sums))
+    return fp.bf16(fp32_bits(3.4e38 / magnitudes[3 * len(magnitudes) // 4])) << 16
+
+
+def check_spread(name, unit):
+    """Fail when the hidden values or the dequantized g and v crowd at their limits."""
+    results = [result for up in unit.trace.up for result in up]
+    hidden = np.array([h for result in results for h in result.hidden])
+    g = np.array([value for result in results for value in result.g])
+    v = np.array([value for result in results for value in result.v])
+    clamped = np.mean((hidden == 127) | (hidden == -128))
+    summary = (f"{name}: h std {hidden.std():.1f}, {len(set(hidden.tolist()))} values, {clamped:.1%} clamped, "
+               f"g clamped {np.mean(np.abs(g) >= 127):.1%}, v clamped {np.mean(np.abs(v) >= 32767):.1%}")
+    print(summary)
+    assert hidden.std() > 15 and len(set(hidden.tolist())) > 150 and clamped < 0.1, summary
+    assert np.mean(np.abs(g) >= 127) < 0.1 and np.mean(np.abs(v) >= 32767) < 0.05, summary
+
+
+def layer_case(directory, name):
+    case = LAYER_CASES[name]
+    rng = np.random.default_rng(case.seed)
+    tokens = layer_tokens(rng, case)
+    weights = layer_weights(rng, case)
+    out_scale = case.out_scale if case.out_scale is not None else corner_out_scale(case, weights, tokens)
+    unit, weight_beats, stream, _ = run_layer(case, weights, tokens, out_scale)
+    check_spread(name, unit)
+    config = [case.in_scale, out_scale, case.epsilon, case.tiles, case.layer]
+    write_hex(directory / "config.hex", config, 8)
+    write_hex(directory / "weights.hex", weight_beats, 32)
+    write_hex(directory / "input.hex", [(last << 258) | (kind << 256) | data for data, kind, last in stream], 65)
+    write_hex(directory / "expected.hex", [(last << 256) | data for data, last in unit.output], 65)
+    write_hex(directory / "counts.hex", [len(stream), len(unit.output), len(tokens)], 8)
+    write_hex(directory / "norm.hex", [y for statistics in unit.trace.statistics for y in statistics.y], 2)
+    write_hex(directory / "hidden.hex", [h for up in unit.trace.up for result in up for h in result.hidden], 2)
+    write_hex(directory / "psum.hex", [s for sums in unit.trace.partial_sums for row in sums for s in row], 6)
+    masks = [sum(1 << o for o in channels) for channels in unit.trace.saturated]
+    write_hex(directory / "saturation.hex", masks, 32)
+    even = run_layer(case, weights, tokens, out_scale, half_even=True)[0]
+    write_hex(directory / "expected_even.hex", [(last << 256) | data for data, last in even.output], 65)
+    differences = sum(a != b for a, b in zip(even.output, unit.output))
+    print(f"{name}: {sum(map(len, unit.trace.saturated))} saturated channels, "
+          f"{differences} output beats differ with half-to-even rounding")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", type=Path, default=ROOT / "tests/cases", help="folder of the cases")
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
     writers = {"arith": arith_cases}
+    writers.update({name: partial(layer_case, name=name) for name in LAYER_CASES})
     for name in args.cases or writers:
         writers[name](args.root / name)
 

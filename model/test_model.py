@@ -311,6 +311,49 @@ def test_registers_and_reuse():
     assert unit.read(ptu.ADDRESS_TILES) == 1
 
 
+# committed case files
+
+CASES = Path(__file__).resolve().parent.parent / "tests/cases"
+
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().splitlines()[1:]]
+
+
+def test_case_files_agree_with_the_stages():
+    """Recompute the tiny case from its own files with the stage functions, outside the Unit class."""
+    case = CASES / "tiny"
+    in_scale, out_scale, epsilon, tiles, _ = read_hex(case / "config.hex")
+    weights = ptu.decode_weights(read_hex(case / "weights.hex"))
+    beats = read_hex(case / "input.hex")
+    counts = read_hex(case / "counts.hex")
+    assert counts == [len(beats), 8 * 32 * tiles, 32 * tiles]
+    norm = read_hex(case / "norm.hex")
+    hidden = read_hex(case / "hidden.hex")
+    partial_sums = read_hex(case / "psum.hex")
+    expected = read_hex(case / "expected.hex")
+    statistics_beats = [beat & ((1 << 256) - 1) for beat in beats if (beat >> 256) & 3 == ptu.PASS_STATISTICS]
+    residual_beats = [beat & ((1 << 256) - 1) for beat in beats if (beat >> 256) & 3 == ptu.PASS_RESIDUAL]
+    for token in (0, 5, 31):
+        channels = [c for beat in statistics_beats[8 * token:8 * token + 8] for c in ptu.beat_channels(beat)]
+        y = ptu.normalize(channels, in_scale, epsilon).y
+        assert [ptu.signed(value, 8) for value in norm[128 * token:128 * token + 128]] == y
+        z = [0] * ptu.CHANNELS
+        for p in range(ptu.PARTITIONS):
+            h = ptu.up_phase(weights, p, y).hidden
+            base = (token * 8 + p) * 64
+            assert [ptu.signed(value, 8) for value in hidden[base:base + 64]] == h
+            sums = ptu.down_phase(weights, p, h)
+            base = (token * 8 + p) * 128
+            assert [ptu.signed(value, 24) for value in partial_sums[base:base + 128]] == sums
+            z = [a + b for a, b in zip(z, sums)]
+        residual = [c for beat in residual_beats[8 * token:8 * token + 8] for c in ptu.beat_channels(beat)]
+        outputs = [ptu.output_channel(z[o], residual[o], out_scale)[0] for o in range(ptu.CHANNELS)]
+        data = ptu.token_beats(outputs)
+        lines = expected[8 * token:8 * token + 8]
+        assert lines == [(int(b == 7) << 256) | data[b] for b in range(8)]
+
+
 def main():
     tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
