@@ -177,6 +177,8 @@ LayerCase = namedtuple("LayerCase", "seed tiles residual_first in_scale out_scal
 LAYER_CASES = {
     "layer_sfirst": LayerCase(11, 2, False, fp32_bits(30.0), fp32_bits(2.9e-5), 0x3727C5AC, 0x003, False),
     "layer_rfirst": LayerCase(12, 2, True, fp32_bits(20.5), fp32_bits(4.1e-5), fp32_bits(1e-3), 0x011, False),
+    "layer_mixed": LayerCase(15, 2, lambda slot: bin(slot).count("1") % 2 == 1, fp32_bits(27.0),
+                             fp32_bits(3.3e-5), 0x3727C5AC, 0x020, False),
     "corners": LayerCase(13, 1, False, fp32_bits(24.0), None, 0, 0x0FE, True),
     "tiny": LayerCase(14, 1, False, 0x3F800000, 0x3F800000, 0x3727C5AC, 0x000, False),
 }

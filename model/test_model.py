@@ -254,6 +254,18 @@ def test_layer_matches_direct_computation():
     assert spread.std() > 10 and len(set(spread.tolist())) > 100
 
 
+def test_statistics_order():
+    token = [0] * ptu.CHANNELS
+    token[0] = 0x4B80
+    for c in range(4, ptu.CHANNELS, 4):
+        token[c] = 0x3F80
+    assert ptu.normalize(token, ONE, 0).total == 0x4B800000
+    token[0], token[124] = 0x3F80, 0x4B80
+    assert ptu.normalize(token, ONE, 0).total == 0x4B800010
+    token = [0x4B80, 0x3F80, 0x3F80, 0x3F80] + [0] * 124
+    assert ptu.normalize(token, ONE, 0).total == 0x4B800001
+
+
 def test_equal_channels_normalize_to_zero():
     token = [0x4120] * ptu.CHANNELS
     assert ptu.normalize(token, 0x42000000, 0).y == [0] * ptu.CHANNELS
