@@ -1,0 +1,33 @@
+{
+  "top": "ptu_part",
+  "files": [
+    "rtl/common/ptu_clock_gate.v",
+    "rtl/common/ptu_sram_256x128.v",
+    "rtl/common/ptu_sram_256x64.v",
+    "rtl/common/ptu_sram_64x256.v",
+    "rtl/part/*.v"
+  ],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ptu_tb",
+    "files": [
+      "rtl/common/ptu_fp32_*.v",
+      "rtl/common/ptu_sync2.v",
+      "rtl/common/ptu_reset_sync.v",
+      "rtl/top/*.v",
+      "tb/ptu_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ptu.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ptu_part/config.mk", "sdc": ["constraints/ptu_part_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
