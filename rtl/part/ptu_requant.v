@@ -13,19 +13,22 @@ module ptu_requant (
   output reg [7:0]  hidden
 );
 
-  reg  [5:0]  stage_valid;
-  reg  [15:0] multiplier_1;
-  reg  [15:0] multiplier_2;
-  reg  [15:0] multiplier_3;
-  reg  [15:0] multiplier_4;
+  // every multiply leaves its stage in carry-save form, and the next stage
+  // adds the two rows
+  reg [6:0]  stage_valid;
+  reg [15:0] multiplier_1;
+  reg [15:0] multiplier_2;
+  reg [15:0] multiplier_3;
+  reg [15:0] multiplier_4;
+  reg [15:0] multiplier_5;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      stage_valid <= 6'd0;
+      stage_valid <= 7'd0;
       hidden_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[4:0], valid};
-      hidden_valid <= stage_valid[5];
+      stage_valid <= {stage_valid[5:0], valid};
+      hidden_valid <= stage_valid[6];
     end
   end
 
@@ -34,52 +37,73 @@ module ptu_requant (
     multiplier_2 <= multiplier_1;
     multiplier_3 <= multiplier_2;
     multiplier_4 <= multiplier_3;
+    multiplier_5 <= multiplier_4;
   end
 
-  // dequantization, the scale split into bytes
-  wire signed [31:0] gate_signed = gate_sum;
-  wire signed [31:0] value_signed = value_sum;
-  wire signed [8:0]  gate_scale_low = {1'b0, gate_scale[7:0]};
-  wire signed [7:0]  gate_scale_high = gate_scale[15:8];
-  wire signed [8:0]  value_scale_low = {1'b0, value_scale[7:0]};
-  wire signed [7:0]  value_scale_high = value_scale[15:8];
-  reg  signed [40:0] gate_low;
-  reg  signed [39:0] gate_high;
-  reg  signed [40:0] value_low;
-  reg  signed [39:0] value_high;
-  reg  signed [31:0] gate_bias_1;
-  reg  signed [31:0] value_bias_1;
+  // dequantization, sum * scale + bias + 2^15
+  wire [47:0] gate_row_sum;
+  wire [47:0] gate_row_carry;
+  wire [47:0] value_row_sum;
+  wire [47:0] value_row_carry;
+  reg  [47:0] gate_sum_rows;
+  reg  [47:0] gate_carry_rows;
+  reg  [47:0] value_sum_rows;
+  reg  [47:0] value_carry_rows;
+
+  ptu_carry_save_multiplier #(
+    .A_WIDTH  (32),
+    .B_WIDTH  (16),
+    .B_SIGNED (1),
+    .WIDTH    (48),
+    .CONSTANT (48'd32768)
+  ) u_gate_scale (
+    .a      (gate_sum),
+    .b      (gate_scale),
+    .addend ({{16{gate_bias[31]}}, gate_bias}),
+    .sum    (gate_row_sum),
+    .carry  (gate_row_carry)
+  );
+
+  ptu_carry_save_multiplier #(
+    .A_WIDTH  (32),
+    .B_WIDTH  (16),
+    .B_SIGNED (1),
+    .WIDTH    (48),
+    .CONSTANT (48'd32768)
+  ) u_value_scale (
+    .a      (value_sum),
+    .b      (value_scale),
+    .addend ({{16{value_bias[31]}}, value_bias}),
+    .sum    (value_row_sum),
+    .carry  (value_row_carry)
+  );
 
   always @(posedge core_clk) begin
-    gate_low <= gate_signed * gate_scale_low;
-    gate_high <= gate_signed * gate_scale_high;
-    value_low <= value_signed * value_scale_low;
-    value_high <= value_signed * value_scale_high;
-    gate_bias_1 <= gate_bias;
-    value_bias_1 <= value_bias;
+    gate_sum_rows <= gate_row_sum;
+    gate_carry_rows <= gate_row_carry;
+    value_sum_rows <= value_row_sum;
+    value_carry_rows <= value_row_carry;
   end
 
-  wire signed [48:0] gate_high_shifted = {gate_high[39], gate_high, 8'd0};
-  wire signed [48:0] value_high_shifted = {value_high[39], value_high, 8'd0};
-  wire signed [48:0] gate_total = gate_high_shifted + gate_low + gate_bias_1 + 49'sd32768;
-  wire signed [48:0] value_total = value_high_shifted + value_low + value_bias_1 + 49'sd32768;
-  reg  signed [32:0] gate_scaled;
-  reg  signed [32:0] value_scaled;
+  wire [47:0] gate_total = gate_sum_rows + gate_carry_rows;
+  wire [47:0] value_total = value_sum_rows + value_carry_rows;
+  reg  signed [31:0] gate_scaled;
+  reg  signed [31:0] value_scaled;
 
   always @(posedge core_clk) begin
-    gate_scaled <= gate_total[48:16];
-    value_scaled <= value_total[48:16];
+    gate_scaled <= gate_total[47:16];
+    value_scaled <= value_total[47:16];
   end
 
   // saturation and table
-  wire       gate_over = gate_scaled > 33'sd127;
-  wire       gate_under = gate_scaled < -33'sd128;
-  wire       value_over = value_scaled > 33'sd32767;
-  wire       value_under = value_scaled < -33'sd32768;
-  reg  [7:0] gate_clamped;
+  wire        gate_over = gate_scaled > 32'sd127;
+  wire        gate_under = gate_scaled < -32'sd128;
+  wire        value_over = value_scaled > 32'sd32767;
+  wire        value_under = value_scaled < -32'sd32768;
+  reg  [7:0]  gate_clamped;
   reg  [15:0] value_clamped;
-  wire [7:0] silu_entry;
-  reg  [7:0] silu;
+  wire [7:0]  silu_entry;
+  reg  [7:0]  silu;
   reg  [15:0] value;
 
   always @(*) begin
@@ -111,48 +135,83 @@ module ptu_requant (
   end
 
   // gating multiply
-  wire signed [7:0]  silu_signed = silu;
-  wire signed [15:0] value_signed_clamped = value;
-  reg  signed [23:0] gated;
+  wire [23:0] gated_row_sum;
+  wire [23:0] gated_row_carry;
+  reg  [23:0] gated_sum_rows;
+  reg  [23:0] gated_carry_rows;
+  reg  [23:0] gated;
+
+  ptu_carry_save_multiplier #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (8),
+    .B_SIGNED (1),
+    .WIDTH    (24)
+  ) u_gating (
+    .a      (value),
+    .b      (silu),
+    .addend (24'd0),
+    .sum    (gated_row_sum),
+    .carry  (gated_row_carry)
+  );
 
   always @(posedge core_clk) begin
-    gated <= silu_signed * value_signed_clamped;
+    gated_sum_rows <= gated_row_sum;
+    gated_carry_rows <= gated_row_carry;
   end
-
-  // requantization multiply, the multiplier split into bytes
-  wire signed [8:0]  multiplier_low = {1'b0, multiplier_4[7:0]};
-  wire signed [8:0]  multiplier_high = {1'b0, multiplier_4[15:8]};
-  reg  signed [32:0] gated_low;
-  reg  signed [32:0] gated_high;
 
   always @(posedge core_clk) begin
-    gated_low <= gated * multiplier_low;
-    gated_high <= gated * multiplier_high;
+    gated <= gated_sum_rows + gated_carry_rows;
   end
 
-  wire signed [40:0] gated_high_shifted = {gated_high, 8'd0};
-  wire signed [40:0] product_total = gated_high_shifted + gated_low;
+  // requantization multiply
+  wire [39:0] product_row_sum;
+  wire [39:0] product_row_carry;
+  reg  [39:0] product_sum_rows;
+  reg  [39:0] product_carry_rows;
+
+  ptu_carry_save_multiplier #(
+    .A_WIDTH  (24),
+    .B_WIDTH  (16),
+    .B_SIGNED (0),
+    .WIDTH    (40)
+  ) u_requant_scale (
+    .a      (gated),
+    .b      (multiplier_5),
+    .addend (40'd0),
+    .sum    (product_row_sum),
+    .carry  (product_row_carry)
+  );
+
+  always @(posedge core_clk) begin
+    product_sum_rows <= product_row_sum;
+    product_carry_rows <= product_row_carry;
+  end
 
   // bits 15 to 0 have no load in this stepping; they are kept for the
   // metal-only change that rounds half to even from them
   (* keep *) reg [39:0] product;
 
   always @(posedge core_clk) begin
-    product <= product_total[39:0];
+    product <= product_sum_rows + product_carry_rows;
   end
 
-  // round half up at bit 16 and clamp, nothing else in this stage
-  wire signed [22:0] product_shifted = product[39:17];
-  wire signed [23:0] round_bit = {23'd0, product[16]};
-  wire signed [23:0] rounded = product_shifted + round_bit;
+  // Round half up at bit 16 and clamp, and nothing else, because a later
+  // change puts its sticky term in series with the round bit. The increment
+  // is only 8 bits wide: bits 39 to 24 decide the clamp by themselves.
+  wire       round_bit = product[16];
+  wire [7:0] low = product[24:17];
+  wire [15:0] high = product[39:24];
+  wire       in_range = high == 16'h0000 || high == 16'hffff;
+  wire       increment = round_bit && low != 8'h7f;
+  wire [7:0] rounded = low + {7'd0, increment};
 
   always @(posedge core_clk) begin
-    if (rounded > 24'sd127)
-      hidden <= 8'h7f;
-    else if (rounded < -24'sd128)
+    if (in_range)
+      hidden <= rounded;
+    else if (product[39])
       hidden <= 8'h80;
     else
-      hidden <= rounded[7:0];
+      hidden <= 8'h7f;
   end
 
 endmodule
