@@ -66,6 +66,14 @@ module ptu_part_tb;
     cycle <= cycle + 1;
   end
 
+  // a hidden write held back by a read of the down phase
+  integer held_writes;
+
+  always @(posedge core_clk) begin
+    if (dut.u_writer.pending && dut.hidden_read)
+      held_writes <= held_writes + 1;
+  end
+
   // beat b is drain cycle b mod 8 of round (b div 8) mod 4 of down token b div 32
   always @(posedge core_clk) begin
     if (rst_n && psum_valid) begin
@@ -140,8 +148,15 @@ module ptu_part_tb;
     integer gap;
     for (slot = 0; slot < 32 * (tiles + 1); slot = slot + 1) begin
       up_token = slot;
-      // a few slots start late, the rest back to back
-      gap = slot % 7 == 3 ? slot % 5 * 13 : 0;
+      // a few slots start late, the rest back to back. The gap after the
+      // last up slot of a tile moves the tail of its hidden writes against
+      // the reads of the next slot, differently in each partition.
+      if (slot % 32 == 31)
+        gap = 2 * p + slot / 32;
+      else if (slot % 7 == 3)
+        gap = slot % 5 * 13;
+      else
+        gap = 0;
       for (t = 0; t < 768 + gap; t = t + 1) begin
         ctl_start = t == 0;
         ctl_up = t == 0 && slot < 32 * tiles;
@@ -164,6 +179,7 @@ module ptu_part_tb;
 
   initial begin
     cycle = 0;
+    held_writes = 0;
     seed = 1;
     total_beats = 0;
     total_mismatches = 0;
@@ -202,6 +218,12 @@ module ptu_part_tb;
       total_beats = total_beats + beats_seen;
       total_mismatches = total_mismatches + mismatches;
     end
+
+    if (held_writes == 0 && last_partition - first_partition == 7) begin
+      $display("FAIL: no hidden write met a read");
+      total_mismatches = total_mismatches + 1;
+    end
+    $display("%0d hidden writes held back by reads", held_writes);
 
     if (total_mismatches == 0) begin
       $display("PASS: %s, %0d psum beats", case_dir, total_beats);
