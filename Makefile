@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+.PHONY: FORCE
+
+include tools/tools.mk
+include flow/platform.mk
+
+B ?= build
+
+include flow/ptu_part/config.mk
+include flow/ptu_top/config.mk
+
+design_files = $(sort $(wildcard $(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))))
+PART_RTL ?= $(call design_files,$(PART_DESIGN))
+TOP_RTL ?= $(call design_files,$(TOP_DESIGN))
+
+# the top reads the partition as a hardened block
+PART_ABSTRACT_LEF = $(B)/ptu_part/abstract/ptu_part.lef
+PART_ABSTRACT_LIB = $(B)/ptu_part/abstract/ptu_part_slow.lib
+
+STAGE_SCRIPTS_ptu_part = flow/ptu_part/floorplan.tcl flow/ptu_part/pdn.tcl flow/scan_swap.tcl \
+  flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+STAGE_SCRIPTS_ptu_top = flow/ptu_top/floorplan.tcl flow/ptu_top/pdn.tcl flow/scan_swap.tcl \
+  flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+
+KIT_TEXT = $(PLATFORM_DIR) $(VT_LIST) $(DONT_USE_CELLS) $(THREADS)
+
+define level_vars
+$(1): LEVEL = $(2)
+$(1): RTL = $(3)
+$(1): SDC = $(4)
+$(1): SDC_FILES = $(5)
+$(1): BLACKBOXES = $(6)
+$(1): EXTRA_LEFS = $(7)
+$(1): EXTRA_LIBS = $(8)
+endef
+part_vars = $(call level_vars,$(1),ptu_part,$$(PART_RTL),$$(PART_SDC),$$(PART_SDC_FILES),,,)
+top_vars = $(call level_vars,$(1),ptu_top,$$(TOP_RTL),$$(TOP_SDC),$$(TOP_SDC_FILES),$$(TOP_BLOCKS),$$(PART_ABSTRACT_LEF),$$(PART_ABSTRACT_LIB))
+$(eval $(call part_vars,$(B)/ptu_part/%))
+$(eval $(call part_vars,part-run))
+$(eval $(call part_vars,part-check))
+$(eval $(call top_vars,$(B)/ptu_top/%))
+$(eval $(call top_vars,top-run))
+$(eval $(call top_vars,top-check))
+
+export LEVEL SDC EXTRA_LEFS EXTRA_LIBS THREADS
+export TOP = $(LEVEL)
+export BUILD_DIR = $(B)/$(LEVEL)
+export FLOW_DIR = flow
+export NETLIST = $(B)/$(LEVEL)/synth.v
+
+# synthesis, redone when the sources, constraints or scripts change in content
+$(B)/%/synth.sig: FORCE
+	@mkdir -p $(@D)/logs
+	@STAMP_TEXT="$(KIT_TEXT) $(SYNTH) $(BLACKBOXES)" scripts/stamp.sh $@ $(RTL) $(SDC_FILES) $(EXTRA_LIBS) \
+	  tools/synth.tcl flow/platform.mk
+
+$(B)/%/synth.v: $(B)/%/synth.sig
+	$(call synthesize,$(LEVEL),$(@D),$(RTL),$(SDC),$(BLACKBOXES),$(EXTRA_LIBS))
+
+# layout stages, each from the one before; a stage is redone when its digest
+# changes, and only waits for the database before it
+define chain
+$(B)/$(1)/$(3).sig: $(B)/$(1)/$(2).sig
+$(B)/$(1)/$(3).odb: | $(B)/$(1)/$(2).odb
+endef
+$(foreach level,ptu_part ptu_top,\
+  $(eval $(B)/$(level)/1_floorplan.sig: $(B)/$(level)/synth.sig)\
+  $(eval $(B)/$(level)/1_floorplan.odb: | $(B)/$(level)/synth.v)\
+  $(eval $(call chain,$(level),1_floorplan,2_pdn))\
+  $(eval $(call chain,$(level),2_pdn,3_scan))\
+  $(eval $(call chain,$(level),3_scan,4_gpl))\
+  $(eval $(call chain,$(level),4_gpl,5_spares))\
+  $(eval $(call chain,$(level),5_spares,6_stitch))\
+  $(eval $(call chain,$(level),6_stitch,7_place)))
+
+stage_script = $(word $(1),$(STAGE_SCRIPTS_$(2)))
+
+$(B)/%.sig: FORCE
+	@mkdir -p $(@D)/logs
+	@STAMP_TEXT="$(KIT_TEXT) $(LAYOUT)" scripts/stamp.sh $@ $(filter %.sig,$^) \
+	  $(call stage_script,$(firstword $(subst _, ,$(notdir $*))),$(LEVEL)) \
+	  flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) $(EXTRA_LEFS) $(EXTRA_LIBS)
+
+$(B)/%.odb: $(B)/%.sig
+	$(call layout_script,$(call stage_script,$(firstword $(subst _, ,$(notdir $*))),$(LEVEL)),$(@D)/logs/$(notdir $*).log)
+
+$(B)/%/picture.sig: $(B)/%/7_place.sig FORCE
+	@STAMP_TEXT="$(VIEWER)" scripts/stamp.sh $@ $< flow/picture.tcl
+
+$(B)/%/placed.png: $(B)/%/picture.sig | $(B)/%/7_place.odb
+	$(call picture,flow/picture.tcl,$(@D)/logs/picture.log)
+
+part-synth: $(B)/ptu_part/synth.v
+part-floorplan: $(B)/ptu_part/1_floorplan.odb
+part-pdn: $(B)/ptu_part/2_pdn.odb
+part-scan: $(B)/ptu_part/3_scan.odb
+part-gpl: $(B)/ptu_part/4_gpl.odb
+part-spares: $(B)/ptu_part/5_spares.odb
+part-stitch: $(B)/ptu_part/6_stitch.odb
+part-place: $(B)/ptu_part/7_place.odb $(B)/ptu_part/placed.png
+# the placed design against the floorplan and scan targets
+part-check: $(B)/ptu_part/7_place.odb
+	$(call layout_script,scripts/check_targets.tcl,$(BUILD_DIR)/logs/targets.log)
+	@grep -E '^(MISS|targets)' $(BUILD_DIR)/logs/targets.log
+
+top-synth: $(B)/ptu_top/synth.v
+top-floorplan: $(B)/ptu_top/1_floorplan.odb
+top-place: $(B)/ptu_top/7_place.odb $(B)/ptu_top/placed.png
+top-check: $(B)/ptu_top/7_place.odb
+	$(call layout_script,scripts/check_targets.tcl,$(BUILD_DIR)/logs/targets.log)
+	@grep -E '^(MISS|targets)' $(BUILD_DIR)/logs/targets.log
+
+# a script of one's own in a level's setting: make part-run SCRIPT=file.tcl
+part-run top-run:
+	@mkdir -p $(BUILD_DIR)/logs
+	$(call layout_session,$(SCRIPT))
+
+# the continuous-integration path: the partition through placement and its target check
+ci-flow: part-check
+
+.PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
+.PHONY: top-synth top-floorplan top-place top-check ci-flow part-run top-run
