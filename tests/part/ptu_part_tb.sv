@@ -74,6 +74,13 @@ module ptu_part_tb;
       held_writes <= held_writes + 1;
   end
 
+  always @(posedge core_clk) begin
+    if (rst_n && $isunknown({psum_valid, scan_out})) begin
+      $display("FAIL: partition %0d: unknown psum_valid or scan_out at cycle %0d", partition, cycle);
+      mismatches = mismatches + 1;
+    end
+  end
+
   // beat b is drain cycle b mod 8 of round (b div 8) mod 4 of down token b div 32
   always @(posedge core_clk) begin
     if (rst_n && psum_valid) begin
