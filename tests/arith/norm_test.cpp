@@ -1,5 +1,4 @@
 #include <cstring>
-#include <deque>
 #include <memory>
 
 #include "verilated.h"
@@ -93,7 +92,7 @@ int main(int argc, char **argv) {
     };
 
     // every token is offered as 8 statistics beats, then 8 normalization beats with the same channels
-    std::deque<std::pair<size_t, Beat>> schedule;
+    std::vector<std::pair<size_t, Beat>> schedule;
     for (size_t t = 0; t < tokens.size(); t++) {
         for (int pass = 0; pass < 2; pass++) {
             for (int b = 0; b < 8; b++) {
@@ -106,6 +105,16 @@ int main(int argc, char **argv) {
         }
     }
 
+    // a few resets in mid-token; the token that was being sent then starts again from its first beat
+    std::vector<size_t> reset_beats;
+    if (std::strcmp(name, "norm") == 0) {
+        for (size_t t = 40; t + 1 < tokens.size(); t += 97) {
+            reset_beats.push_back(16 * t + 3 + t % 11);
+        }
+    }
+    size_t next_reset = 0;
+    int reset_cycles = 0;
+
     size_t out_token = 0;
     int out_channel = 0;
     size_t stage_token = 0;
@@ -117,16 +126,27 @@ int main(int argc, char **argv) {
     unit->core_clk = 0;
     unit->rst_n = 0;
     unit->beat_valid = 0;
+    size_t next_beat = 0;
     for (; cycle < limit && out_token < tokens.size(); cycle++) {
-        unit->rst_n = cycle >= 4;
+        if (next_reset < reset_beats.size() && next_beat == reset_beats[next_reset] && !offering) {
+            next_reset++;
+            reset_cycles = 4;
+            size_t token = schedule[next_beat].first;
+            next_beat = 16 * token;
+            out_token = token;
+            out_channel = 0;
+            stage_token = token;
+        }
+        unit->rst_n = cycle >= 4 && reset_cycles == 0;
+        if (reset_cycles > 0) reset_cycles--;
 
         // offer the next beat after a random gap, and hold it until it is taken
-        if (!offering && !schedule.empty() && cycle >= 4) {
+        if (!offering && next_beat < schedule.size() && unit->rst_n) {
             if (gap > 0) {
                 gap--;
             } else {
                 offering = true;
-                const auto &next = schedule.front();
+                const auto &next = schedule[next_beat];
                 if (next.second.first) {
                     unit->in_scale = tokens[next.first].in_scale;
                     unit->epsilon = tokens[next.first].epsilon;
@@ -135,7 +155,7 @@ int main(int argc, char **argv) {
         }
         unit->beat_valid = offering;
         if (offering) {
-            const Beat &beat = schedule.front().second;
+            const Beat &beat = schedule[next_beat].second;
             unit->beat_norm = beat.norm;
             for (int i = 0; i < 8; i++) {
                 unit->beat_data[i] = beat.channel[2 * i] | (uint32_t)beat.channel[2 * i + 1] << 16;
@@ -143,20 +163,22 @@ int main(int argc, char **argv) {
         }
         unit->eval();
 
-        // beat_ready stays low for 15 cycles after a taken beat
-        if (since_take < 16 && unit->beat_ready) {
-            fail("beat_ready early", schedule.empty() ? 0 : schedule.front().first, (int)since_take, 1, 0);
+        // beat_ready stays low for 15 cycles after a taken beat, and in reset
+        if ((since_take < 16 || !unit->rst_n) && unit->beat_ready) {
+            fail("beat_ready early", next_beat / 16, (int)since_take, 1, 0);
         }
         since_take++;
+        if (!unit->rst_n) since_take = 16;
         if (offering && unit->beat_ready) {
-            schedule.pop_front();
+            next_beat++;
             offering = false;
             since_take = 1;
             gap = (next_random() % 4 == 0) ? next_random() % 24 : 0;
         }
 
-        // bytes in channel order
-        if (unit->byte_valid) {
+        // bytes in channel order; in reset they belong to the abandoned token
+        bool running = unit->rst_n;
+        if (running && unit->byte_valid) {
             const Token &token = tokens[out_token];
             checked++;
             if (unit->byte_channel != out_channel) {
@@ -173,12 +195,12 @@ int main(int argc, char **argv) {
                 out_channel = 0;
                 out_token++;
             }
-        } else if (unit->token_done) {
+        } else if (running && unit->token_done) {
             fail("token_done without a byte", out_token, out_channel, 1, 0);
         }
 
         // mean and factor of each token as the sequence ends
-        if (root->ptu_norm__DOT__sequence_done) {
+        if (running && root->ptu_norm__DOT__sequence_done) {
             if (stage_token < tokens.size() && tokens[stage_token].check_stages) {
                 checked += 2;
                 uint32_t mean = root->ptu_norm__DOT__u_sequencer__DOT__mean;
@@ -202,7 +224,10 @@ int main(int argc, char **argv) {
                     tokens.size(), stage_token);
         failed++;
     }
-    std::printf("%zu tokens in %ld cycles\n", tokens.size(), cycle);
+    std::printf("%zu tokens in %ld cycles, %zu resets\n", tokens.size(), cycle, next_reset);
+    if (next_reset != reset_beats.size()) {
+        failed++;
+    }
     unit->final();
     return finish(name, checked, failed);
 }
