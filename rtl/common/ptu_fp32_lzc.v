@@ -4,7 +4,7 @@ module ptu_fp32_lzc (
   output [4:0]  count
 );
 
-  // pairs of bits, then wider groups; the upper half of a group is the odd child
+  // pairs of bits, then groups of 4, 8 and 16, the odd child being the upper half
   reg [15:0] zero_1;
   reg [15:0] count_1;
   reg [7:0]  zero_2;

@@ -27,7 +27,7 @@ module ptu_fp32_mul_tree (
         3'b011, 3'b100:                 magnitude = {multiplicand, 1'b0};
         default:                        magnitude = 25'd0;
       endcase
-      // two's complement row with its sign bit inverted; SIGN_OFFSET takes the bias back out
+      // each row has its sign bit inverted, and SIGN_OFFSET takes the added bias back out
       row[i] = negative[i] ? {1'b0, ~magnitude} : {1'b1, magnitude};
     end
   end

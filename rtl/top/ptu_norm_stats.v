@@ -10,7 +10,7 @@ module ptu_norm_stats (
   output [127:0] squares
 );
 
-  // channel c goes to lane c mod 4; a lane's next channel comes four or more cycles later, after its add
+  // channel c goes to lane c mod 4, whose next channel comes four or more cycles later, after the add
   reg  [31:0] sum_lane [0:3];
   reg  [31:0] square_lane [0:3];
 

@@ -10,7 +10,8 @@ module ptu_out_channel (
   output reg    out_sat
 );
 
-  // stage 1: |z| * significand as two rows; |z| is below 2^24, so fp32(z) is exact
+  // stage 1: |z| times the significand as two rows
+  // eight partial sums keep |z| below 2^24, so fp32(z) is exact and bits 25 and 24 only repeat the sign
   wire        negative = in_sum[26];
   wire [23:0] ones_complement = in_sum[23:0] ^ {24{negative}};
   wire [23:0] magnitude = negative ? 24'd0 - in_sum[23:0] : in_sum[23:0];
@@ -113,7 +114,7 @@ module ptu_out_channel (
     subtract_3 <= sign_2 ^ residual_2[15];
   end
 
-  // stage 4: add, normalize, and find saturation; the FP32 rounding waits for the BF16 rounding
+  // stage 4: add, normalize and find saturation, leaving the FP32 rounding to the last stage
   wire [27:0] large_wide = {1'b0, large_3, 3'b000};
   wire [27:0] small_wide = {1'b0, small_3, sticky_3};
   wire [27:0] total = subtract_3 ? large_wide - small_wide : large_wide + small_wide;
