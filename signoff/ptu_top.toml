@@ -16,9 +16,9 @@ sdc = ["constraints/ptu_top_shift.sdc"]
 
 [[macro]]
 name = "ptu_part"
-lef = "build/ptu_part/ptu_part.lef"
+lef = "build/ptu_part/abstract/ptu_part.lef"
 gds = "build/ptu_part/final.gds"
-lib = { slow = "build/ptu_part/ptu_part_slow.lib", typical = "build/ptu_part/ptu_part_typical.lib", fast = "build/ptu_part/ptu_part_fast.lib" }
+lib = { slow = "build/ptu_part/abstract/ptu_part_slow.lib", typical = "build/ptu_part/abstract/ptu_part_typical.lib", fast = "build/ptu_part/abstract/ptu_part_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -37,3 +37,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asynchronous reset pin, taken only by the set and clear pins of its two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+reason = "asynchronous reset pin, taken only by the set and clear pins of its two-stage synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs*commit_req*"]
+reason = "commit request, a level held until the acknowledge returns, into a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_layer_ctl*commit_ack*"]
+reason = "commit acknowledge, a level held until the request falls, into a two-flop synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs*in_scale*", "u_regs*out_scale*", "u_regs*epsilon*", "u_regs*tiles*", "u_regs*reuse*"]
+reason = "staged values, which the register block holds still from the commit request until the acknowledge returns, captured by a clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_layer_ctl*active*", "u_layer_ctl*pending*", "u_wt_dist*loaded*", "u_wt_dist*wt_err*", "u_in_seq*order_err*"]
+reason = "STATUS levels, each read on its own, into two-flop synchronizers on cfg_clk"
