@@ -2,9 +2,11 @@ module ptu_carry_save_multiplier #(
   parameter A_WIDTH = 16,
   parameter B_WIDTH = 8,
   parameter B_SIGNED = 1,
+  parameter ADDEND = 0,
   parameter WIDTH = 24,
   parameter [WIDTH-1:0] CONSTANT = 0
 ) (
+  input                core_clk,
   input  [A_WIDTH-1:0] a,
   input  [B_WIDTH-1:0] b,
   input  [WIDTH-1:0]   addend,
@@ -12,7 +14,8 @@ module ptu_carry_save_multiplier #(
   output [WIDTH-1:0]   carry
 );
 
-  // a*b + addend + CONSTANT = sum + carry, modulo 2^WIDTH, with a signed
+  // a*b + addend + CONSTANT = sum + carry one clock later, modulo 2^WIDTH,
+  // with a signed and the addend used only when ADDEND is 1
 
   localparam ROWS = B_WIDTH + 2;
 
@@ -40,12 +43,12 @@ module ptu_carry_save_multiplier #(
 
   function integer level_count;
     input integer rows;
-    integer level;
+    integer depth;
     begin
       level_count = 0;
-      for (level = 0; level < 16; level = level + 1)
-        if (rows_at(level) > 2)
-          level_count = level + 1;
+      for (depth = 0; depth < 16; depth = depth + 1)
+        if (rows_at(depth) > 2)
+          level_count = depth + 1;
     end
   endfunction
 
@@ -82,7 +85,7 @@ module ptu_carry_save_multiplier #(
     end
   endgenerate
 
-  assign rows[WIDTH*B_WIDTH +: WIDTH] = addend;
+  assign rows[WIDTH*B_WIDTH +: WIDTH] = ADDEND ? addend : {WIDTH{1'b0}};
   assign rows[WIDTH*(B_WIDTH+1) +: WIDTH] = CORRECTION[WIDTH-1:0];
 
   // 3:2 reduction to two rows
@@ -108,7 +111,79 @@ module ptu_carry_save_multiplier #(
     end
   endgenerate
 
-  assign sum = rows[WIDTH*offset_at(LEVELS) +: WIDTH];
-  assign carry = rows[WIDTH*(offset_at(LEVELS)+1) +: WIDTH];
+  // Bits that the tree makes constant, such as the low carry bits, are tied
+  // at the outputs, so that their registers have no reader.
+  function [2*WIDTH-1:0] row_state;
+    input integer final_row;
+    reg   [WIDTH*TOTAL-1:0] variable;
+    reg   [WIDTH*TOTAL-1:0] ones;
+    reg   [WIDTH-1:0]       vx;
+    reg   [WIDTH-1:0]       vy;
+    reg   [WIDTH-1:0]       vz;
+    reg   [WIDTH-1:0]       ox;
+    reg   [WIDTH-1:0]       oy;
+    reg   [WIDTH-1:0]       oz;
+    reg   [WIDTH-1:0]       carry_constant;
+    reg   [WIDTH-1:0]       carry_ones;
+    reg   [WIDTH+A_WIDTH:0] span;
+    integer depth;
+    integer adder;
+    integer index;
+    integer from;
+    integer count;
+    integer to;
+    begin
+      variable = 0;
+      ones = 0;
+      for (index = 0; index < B_WIDTH; index = index + 1) begin
+        span = ((ONE << A_WIDTH) - ONE) << index;
+        variable[WIDTH*index +: WIDTH] = span[WIDTH-1:0];
+      end
+      if (ADDEND)
+        variable[WIDTH*B_WIDTH +: WIDTH] = {WIDTH{1'b1}};
+      ones[WIDTH*(B_WIDTH+1) +: WIDTH] = CORRECTION[WIDTH-1:0];
+
+      for (depth = 0; depth < LEVELS; depth = depth + 1) begin
+        from = offset_at(depth);
+        count = rows_at(depth);
+        to = offset_at(depth + 1);
+        for (adder = 0; adder < count / 3; adder = adder + 1) begin
+          vx = variable[WIDTH*(from+3*adder) +: WIDTH];
+          vy = variable[WIDTH*(from+3*adder+1) +: WIDTH];
+          vz = variable[WIDTH*(from+3*adder+2) +: WIDTH];
+          ox = ones[WIDTH*(from+3*adder) +: WIDTH];
+          oy = ones[WIDTH*(from+3*adder+1) +: WIDTH];
+          oz = ones[WIDTH*(from+3*adder+2) +: WIDTH];
+          carry_constant = (~vx & ~vy & ~(ox ^ oy)) | (~vx & ~vz & ~(ox ^ oz)) | (~vy & ~vz & ~(oy ^ oz));
+          carry_ones = (~vx & ~vy & ~(ox ^ oy) & ox) | (~vx & ~vz & ~(ox ^ oz) & ox) | (~vy & ~vz & ~(oy ^ oz) & oy);
+          variable[WIDTH*(to+2*adder) +: WIDTH] = vx | vy | vz;
+          ones[WIDTH*(to+2*adder) +: WIDTH] = ~(vx | vy | vz) & (ox ^ oy ^ oz);
+          variable[WIDTH*(to+2*adder+1) +: WIDTH] = ~carry_constant << 1;
+          ones[WIDTH*(to+2*adder+1) +: WIDTH] = carry_ones << 1;
+        end
+        for (index = 0; index < count % 3; index = index + 1) begin
+          variable[WIDTH*(to+2*(count/3)+index) +: WIDTH] = variable[WIDTH*(from+3*(count/3)+index) +: WIDTH];
+          ones[WIDTH*(to+2*(count/3)+index) +: WIDTH] = ones[WIDTH*(from+3*(count/3)+index) +: WIDTH];
+        end
+      end
+
+      row_state = {variable[WIDTH*(offset_at(LEVELS)+final_row) +: WIDTH],
+                   ones[WIDTH*(offset_at(LEVELS)+final_row) +: WIDTH]};
+    end
+  endfunction
+
+  localparam [2*WIDTH-1:0] SUM_STATE = row_state(0);
+  localparam [2*WIDTH-1:0] CARRY_STATE = row_state(1);
+
+  reg [WIDTH-1:0] sum_row;
+  reg [WIDTH-1:0] carry_row;
+
+  always @(posedge core_clk) begin
+    sum_row <= rows[WIDTH*offset_at(LEVELS) +: WIDTH];
+    carry_row <= rows[WIDTH*(offset_at(LEVELS)+1) +: WIDTH];
+  end
+
+  assign sum = sum_row & SUM_STATE[2*WIDTH-1:WIDTH] | SUM_STATE[WIDTH-1:0] & ~SUM_STATE[2*WIDTH-1:WIDTH];
+  assign carry = carry_row & CARRY_STATE[2*WIDTH-1:WIDTH] | CARRY_STATE[WIDTH-1:0] & ~CARRY_STATE[2*WIDTH-1:WIDTH];
 
 endmodule

@@ -41,49 +41,42 @@ module ptu_requant (
   end
 
   // dequantization, sum * scale + bias + 2^15
-  wire [47:0] gate_row_sum;
-  wire [47:0] gate_row_carry;
-  wire [47:0] value_row_sum;
-  wire [47:0] value_row_carry;
-  reg  [47:0] gate_sum_rows;
-  reg  [47:0] gate_carry_rows;
-  reg  [47:0] value_sum_rows;
-  reg  [47:0] value_carry_rows;
+  wire [47:0] gate_sum_rows;
+  wire [47:0] gate_carry_rows;
+  wire [47:0] value_sum_rows;
+  wire [47:0] value_carry_rows;
 
   ptu_carry_save_multiplier #(
     .A_WIDTH  (32),
     .B_WIDTH  (16),
     .B_SIGNED (1),
+    .ADDEND   (1),
     .WIDTH    (48),
     .CONSTANT (48'd32768)
   ) u_gate_scale (
-    .a      (gate_sum),
-    .b      (gate_scale),
-    .addend ({{16{gate_bias[31]}}, gate_bias}),
-    .sum    (gate_row_sum),
-    .carry  (gate_row_carry)
+    .core_clk (core_clk),
+    .a        (gate_sum),
+    .b        (gate_scale),
+    .addend   ({{16{gate_bias[31]}}, gate_bias}),
+    .sum      (gate_sum_rows),
+    .carry    (gate_carry_rows)
   );
 
   ptu_carry_save_multiplier #(
     .A_WIDTH  (32),
     .B_WIDTH  (16),
     .B_SIGNED (1),
+    .ADDEND   (1),
     .WIDTH    (48),
     .CONSTANT (48'd32768)
   ) u_value_scale (
-    .a      (value_sum),
-    .b      (value_scale),
-    .addend ({{16{value_bias[31]}}, value_bias}),
-    .sum    (value_row_sum),
-    .carry  (value_row_carry)
+    .core_clk (core_clk),
+    .a        (value_sum),
+    .b        (value_scale),
+    .addend   ({{16{value_bias[31]}}, value_bias}),
+    .sum      (value_sum_rows),
+    .carry    (value_carry_rows)
   );
-
-  always @(posedge core_clk) begin
-    gate_sum_rows <= gate_row_sum;
-    gate_carry_rows <= gate_row_carry;
-    value_sum_rows <= value_row_sum;
-    value_carry_rows <= value_row_carry;
-  end
 
   wire [47:0] gate_total = gate_sum_rows + gate_carry_rows;
   wire [47:0] value_total = value_sum_rows + value_carry_rows;
@@ -135,10 +128,8 @@ module ptu_requant (
   end
 
   // gating multiply
-  wire [23:0] gated_row_sum;
-  wire [23:0] gated_row_carry;
-  reg  [23:0] gated_sum_rows;
-  reg  [23:0] gated_carry_rows;
+  wire [23:0] gated_sum_rows;
+  wire [23:0] gated_carry_rows;
   reg  [23:0] gated;
 
   ptu_carry_save_multiplier #(
@@ -147,27 +138,21 @@ module ptu_requant (
     .B_SIGNED (1),
     .WIDTH    (24)
   ) u_gating (
-    .a      (value),
-    .b      (silu),
-    .addend (24'd0),
-    .sum    (gated_row_sum),
-    .carry  (gated_row_carry)
+    .core_clk (core_clk),
+    .a        (value),
+    .b        (silu),
+    .addend   (24'd0),
+    .sum      (gated_sum_rows),
+    .carry    (gated_carry_rows)
   );
-
-  always @(posedge core_clk) begin
-    gated_sum_rows <= gated_row_sum;
-    gated_carry_rows <= gated_row_carry;
-  end
 
   always @(posedge core_clk) begin
     gated <= gated_sum_rows + gated_carry_rows;
   end
 
   // requantization multiply
-  wire [39:0] product_row_sum;
-  wire [39:0] product_row_carry;
-  reg  [39:0] product_sum_rows;
-  reg  [39:0] product_carry_rows;
+  wire [39:0] product_sum_rows;
+  wire [39:0] product_carry_rows;
 
   ptu_carry_save_multiplier #(
     .A_WIDTH  (24),
@@ -175,17 +160,13 @@ module ptu_requant (
     .B_SIGNED (0),
     .WIDTH    (40)
   ) u_requant_scale (
-    .a      (gated),
-    .b      (multiplier_5),
-    .addend (40'd0),
-    .sum    (product_row_sum),
-    .carry  (product_row_carry)
+    .core_clk (core_clk),
+    .a        (gated),
+    .b        (multiplier_5),
+    .addend   (40'd0),
+    .sum      (product_sum_rows),
+    .carry    (product_carry_rows)
   );
-
-  always @(posedge core_clk) begin
-    product_sum_rows <= product_row_sum;
-    product_carry_rows <= product_row_carry;
-  end
 
   // bits 15 to 0 have no load in this stepping; they are kept for the
   // metal-only change that rounds half to even from them
