@@ -55,7 +55,7 @@ module ptu_carry_save_multiplier #(
   localparam LEVELS = level_count(ROWS);
   localparam TOTAL = offset_at(LEVELS + 1);
 
-  // Each partial product row is kept to A_WIDTH bits: the sign bit of a row
+  // Each partial product row is kept to A_WIDTH bits. The sign bit of a row
   // is inverted and its weight subtracted once in the correction row, so no
   // row needs sign extension. A signed b makes its top row negative.
   localparam [WIDTH:0] ONE = 1;

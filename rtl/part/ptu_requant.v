@@ -168,7 +168,7 @@ module ptu_requant (
     .carry    (product_carry_rows)
   );
 
-  // bits 15 to 0 have no load in this stepping; they are kept for the
+  // bits 15 to 0 have no load in this stepping and are kept for the
   // metal-only change that rounds half to even from them
   (* keep *) reg [39:0] product;
 
@@ -178,7 +178,7 @@ module ptu_requant (
 
   // Round half up at bit 16 and clamp, and nothing else, because a later
   // change puts its sticky term in series with the round bit. The increment
-  // is only 8 bits wide: bits 39 to 24 decide the clamp by themselves.
+  // is only 8 bits wide, since bits 39 to 24 decide the clamp by themselves.
   wire       round_bit = product[16];
   wire [7:0] low = product[24:17];
   wire [15:0] high = product[39:24];
