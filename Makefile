@@ -46,7 +46,7 @@ $(eval $(call top_vars,$(B)/ptu_top/%))
 $(eval $(call top_vars,top-run))
 $(eval $(call top_vars,top-check))
 
-export LEVEL SDC EXTRA_LEFS EXTRA_LIBS THREADS
+export LEVEL SDC SDC_FILES EXTRA_LEFS EXTRA_LIBS THREADS
 export TOP = $(LEVEL)
 export BUILD_DIR = $(B)/$(LEVEL)
 export FLOW_DIR = flow
@@ -88,6 +88,14 @@ $(B)/%.sig: FORCE
 $(B)/%.odb: $(B)/%.sig
 	$(call layout_script,$(call stage_script,$(firstword $(subst _, ,$(notdir $*))),$(LEVEL)),$(@D)/logs/$(notdir $*).log)
 
+# abstract and slow timing view of a placed level, for its parent
+$(B)/%/abstract.sig: $(B)/%/7_place.sig FORCE
+	@STAMP_TEXT="$(LAYOUT)" scripts/stamp.sh $@ $< flow/abstract.tcl
+
+$(B)/%/abstract/ptu_part.lef $(B)/%/abstract/ptu_part_slow.lib &: $(B)/%/abstract.sig | $(B)/%/7_place.odb
+	@mkdir -p $(@D)
+	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract.log)
+
 $(B)/%/picture.sig: $(B)/%/7_place.sig FORCE
 	@STAMP_TEXT="$(VIEWER)" scripts/stamp.sh $@ $< flow/picture.tcl
 
@@ -103,6 +111,7 @@ part-spares: $(B)/ptu_part/5_spares.odb
 part-stitch: $(B)/ptu_part/6_stitch.odb
 part-place: $(B)/ptu_part/7_place.odb $(B)/ptu_part/placed.png
 # the placed design against the floorplan and scan targets
+part-abstract: $(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB)
 part-check: $(B)/ptu_part/7_place.odb
 	$(call layout_script,scripts/check_targets.tcl,$(BUILD_DIR)/logs/targets.log)
 	@grep -E '^(MISS|targets)' $(BUILD_DIR)/logs/targets.log
@@ -122,5 +131,5 @@ part-run top-run:
 # the continuous-integration path: the partition through placement and its target check
 ci-flow: part-check
 
-.PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
+.PHONY: part-abstract part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
 .PHONY: top-synth top-floorplan top-place top-check ci-flow part-run top-run

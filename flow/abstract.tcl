@@ -1,0 +1,24 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# The views are timed without the ports' driving cells, which the parent's own
+# drivers replace; a driving cell on the clock port would otherwise enter
+# every arc. The constraints are read from copies without those lines.
+set views $build_dir/abstract
+set copies $views/constraints
+file mkdir $copies
+foreach file $::env(SDC_FILES) {
+  set text [read [open $file]]
+  set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
+  set out [open $copies/[file tail $file] w]
+  puts $out [join $kept \n]
+  close $out
+}
+
+read_views
+read_db $build_dir/7_place.odb
+read_checked_sdc $copies/[file tail $::env(SDC)]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+write_timing_model -library_name $::env(TOP)_slow -cell_name $::env(TOP) $views/$::env(TOP)_slow.lib
