@@ -36,7 +36,8 @@ module ptu_fp32_mul (
   end
 
   // full product in [2^46, 2^48), normalized by one place at most
-  wire [47:0] full = sum_1 + carry_1;
+  // carry bits 0, 1, 2, 4 and 6 of the tree are always zero, so their registers are left unread
+  wire [47:0] full = sum_1 + (carry_1 & ~48'h57);
   wire [23:0] kept = full[47] ? full[47:24] : full[46:23];
   wire        guard = full[47] ? full[23] : full[22];
   wire        sticky = full[47] ? |full[22:0] : |full[21:0];

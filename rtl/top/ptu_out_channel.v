@@ -58,7 +58,8 @@ module ptu_out_channel (
   end
 
   // stage 2: the product's leading one is at bit 47 or 46 once shifted by the zeros of |z|
-  wire [47:0] product = sum_1 + carry_1;
+  // carry bits 1 and 0 of the tree are always zero, so their registers are left unread
+  wire [47:0] product = sum_1 + (carry_1 & ~48'h3);
   wire [47:0] shifted = product << zeros_1;
   wire [23:0] kept = shifted[47] ? shifted[47:24] : shifted[46:23];
   wire        guard = shifted[47] ? shifted[23] : shifted[22];
