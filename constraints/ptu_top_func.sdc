@@ -65,20 +65,21 @@ set_output_delay {*}$cfg_outside -max 350 $cfg_scan_output
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_output
 
 # resets
-# core_rst_n is asynchronous and reaches only the set and clear pins of its synchronizer. Its assertion is bounded
-# to one core_clk period, so the handshake outputs that the synchronizer gates fall within a cycle of the pin.
+# core_rst_n is asynchronous and reaches only the set and clear pins of its synchronizer, which are bounded to
+# one core_clk period.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
 # The synchronizer decides the release edge, so the pin has no hold relation to core_clk.
 set_false_path -hold -from [get_ports core_rst_n]
-# cfg_rst_n is asynchronous in the same way and bounded to one core_clk period as well, which keeps its wire short.
+# cfg_rst_n is asynchronous in the same way. It takes the same bound, which keeps its wire short.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports cfg_rst_n]
 # The synchronizer decides the release edge, so the pin has no hold relation to cfg_clk.
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # register block to core
-# The commit request enters core_clk through a two-flop synchronizer, and the staged values are captured only
-# once that request has been synchronized. The bound of one core_clk period keeps every bit within one sampling
-# edge of the request, and ignores clock latency because the two clocks have no phase relation.
+# The commit request enters core_clk through a two-flop synchronizer. The staged values settle at least one
+# cfg_clk period before the request rises and are captured only after it has passed the synchronizer, so a bound
+# of one core_clk period leaves them stable at the capture. Clock latency is ignored because the two clocks have
+# no phase relation.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # A synchronizer or a qualified capture has no hold relation to the launching clock.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
