@@ -13,6 +13,10 @@ def bits(sign, field, fraction):
 
 
 def power(exponent, sign=0):
+    """FP32 bits of 2^exponent, subnormal below 2^-126."""
+    assert -149 <= exponent <= 127
+    if exponent < -126:
+        return bits(sign, 0, 1 << (exponent + 149))
     return bits(sign, exponent + 127, 0)
 
 
