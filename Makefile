@@ -58,6 +58,9 @@ $(B)/%/synth.sig: FORCE
 	@STAMP_TEXT="$(KIT_TEXT) $(SYNTH) $(BLACKBOXES)" scripts/stamp.sh $@ $(RTL) $(SDC_FILES) $(EXTRA_LIBS) \
 	  tools/synth.tcl flow/platform.mk
 
+$(B)/ptu_top/synth.sig: $(PART_ABSTRACT_LIB)
+$(B)/ptu_top/1_floorplan.sig: $(PART_ABSTRACT_LEF)
+
 $(B)/%/synth.v: $(B)/%/synth.sig
 	$(call synthesize,$(LEVEL),$(@D),$(RTL),$(SDC),$(BLACKBOXES),$(EXTRA_LIBS))
 

@@ -92,8 +92,11 @@ proc read_checked_sdc {file} {
   }
 }
 
+# Inputs bounded only by set_max_delay, such as asynchronous resets, have no
+# input delay by design, so that check is left out.
 proc check_constraints {report} {
-  if {![check_setup -verbose > $::build_dir/reports/$report]} {
+  set checks {-unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+  if {![check_setup -verbose {*}$checks > $::build_dir/reports/$report]} {
     flow_fail "timing setup has gaps, see reports/$report"
   }
 }
@@ -233,6 +236,30 @@ proc port_net {name} {
     $bterm connect $net
   }
   return $net
+}
+
+# the clock port behind a register, through clock gates and repeaters
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set gate [$driver getInst]
+    set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$gate findITerm $input]
+    if {$iterm eq "NULL"} {
+      break
+    }
+    set net [$iterm getNet]
+  }
+  flow_fail "no clock port found behind [plain_name $inst]"
 }
 
 proc check_supplies {args} {

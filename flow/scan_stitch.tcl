@@ -1,23 +1,11 @@
 source $::env(FLOW_DIR)/common.tcl
 
 load_stage 5_spares
-
 set block [ord::get_db_block]
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![matches_any [plain_name $inst] $SCAN_EXCLUDE]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
-  }
-}
-set total [llength $flops]
-if {$total < $SCAN_CHAINS} {
-  flow_fail "$total scan flops for $SCAN_CHAINS chains"
-}
 
-# Chains by location: the flops are cut into equal stripes by x, one a chain.
-# A chain runs north up the west half of its stripe and back south down the
-# east half, in bands of rows, so both its ends lie near the south edge.
+# Chains by location: the flops of one clock are cut into equal stripes by x,
+# one a chain. A chain runs north up the west half of its stripe and back
+# south down the east half, in bands of rows, so both ends lie near the south.
 proc by_bands {flops band descending} {
   set keyed {}
   foreach flop $flops {
@@ -27,17 +15,40 @@ proc by_bands {flops band descending} {
   }
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
+
+set groups {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![matches_any [plain_name $inst] $SCAN_EXCLUDE]} {
+    lassign [$inst getLocation] x y
+    dict lappend groups [clock_source $inst] [list $inst $x $y]
+  }
+}
 set band [dbu $SCAN_BAND]
-set flops [lsort -integer -index 1 $flops]
 set chains {}
-for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-  set first [expr {$chain * $total / $SCAN_CHAINS}]
-  set last [expr {($chain + 1) * $total / $SCAN_CHAINS - 1}]
-  set stripe [lrange $flops $first $last]
-  set half [expr {[llength $stripe] / 2}]
-  set order [concat [by_bands [lrange $stripe 0 [expr {$half - 1}]] $band 0] \
-    [by_bands [lrange $stripe $half end] $band 1]]
-  lappend chains $order
+foreach {clock ports} $SCAN_GROUPS {
+  if {![dict exists $groups $clock]} {
+    flow_fail "no scan flops on $clock"
+  }
+  set flops [lsort -integer -index 1 [dict get $groups $clock]]
+  dict unset groups $clock
+  set total [llength $flops]
+  set count [llength $ports]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set stripe [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set order [concat [by_bands [lrange $stripe 0 [expr {$half - 1}]] $band 0] \
+      [by_bands [lrange $stripe $half end] $band 1]]
+    # a chain never ends on a synchronizer's first stage
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [matches_any [plain_name [lindex $order $last]] $SCAN_CHAIN_END_EXCLUDE]} {
+      incr last -1
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    lappend chains [lindex $ports $chain] $order
+  }
+}
+if {[dict size $groups]} {
+  flow_fail "scan flops on clocks without chains: [dict keys $groups]"
 }
 
 # stitch: scan_in to the first scan input, each inverting output to the next
@@ -52,8 +63,8 @@ proc output_net {inst} {
   return $net
 }
 set report [open $build_dir/reports/scan_chains.txt w]
-for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-  set order [lindex $chains $chain]
+set lengths {}
+foreach {chain order} $chains {
   set previous [port_net "$SCAN_IN\[$chain\]"]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
@@ -80,10 +91,10 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   foreach inst $order {
     puts $report "  [plain_name $inst]"
   }
+  lappend lengths [llength $order]
 }
 close $report
 
-set lengths [lmap order $chains {llength $order}]
-puts "scan stitch: $total flops in $SCAN_CHAINS chains of [join $lengths {, }]"
+puts "scan stitch: chains of [join $lengths {, }] flops"
 check_constraints stitch_setup.rpt
 save_stage 6_stitch

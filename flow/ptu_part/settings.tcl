@@ -41,7 +41,8 @@ set PDN_M6_PITCH 5.4
 set PDN_M6_OFFSET 0.513
 
 # scan
-set SCAN_CHAINS 4
+# chains by clock port: the scan port indices of each
+set SCAN_GROUPS {core_clk {0 1 2 3}}
 set SCAN_ENABLE scan_en
 set SCAN_IN scan_in
 set SCAN_OUT scan_out
@@ -55,6 +56,7 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M6
 set MIN_CLOCK_ROUTING_LAYER M4
 set PLACE_DENSITY_MARGIN 0.08
+set PLACE_DENSITY_FLOOR 0.6
 
 # spare cells; the kit has no mux, so AO22x1 with a spare inverter serves as one
 set SPARE_SHARE 0.03
