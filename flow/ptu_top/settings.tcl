@@ -1,0 +1,64 @@
+# kit
+set PLACE_SITE asap7sc7p5t
+set CELL_SUFFIX _ASAP7_75t_R
+
+# floorplan
+set CORE_MARGIN 0.54
+# the normalizer, output path and register block take a strip along the west edge
+set WEST_STRIP 20.0
+# channels between the partitions, each row's channel below it
+set CHANNEL 10.0
+set NORTH_STRIP 10.0
+set EAST_STRIP 8.0
+set MACRO_PLACE_HALO 2.0
+set MACRO_Y_STEP 0.048
+set TAP_DISTANCE 25
+set BLOCK_QUERY {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
+
+# pins: the pair stream on the west edge around mid-height, the rest on the north edge
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set PIN_WEST {pair_*}
+set PIN_WEST_SPAN 120.0
+set PIN_NORTH {wt_* reg_* core_clk core_rst_n cfg_clk cfg_rst_n scan_*}
+
+# power grid
+set PDN_M5_WIDTH 0.12
+set PDN_M5_SPACING 0.072
+set PDN_M5_PITCH 5.4
+set PDN_M5_OFFSET 0.3
+set PDN_M6_WIDTH 0.288
+set PDN_M6_SPACING 0.096
+set PDN_M6_PITCH 5.4
+set PDN_M6_OFFSET 0.513
+set PDN_M7_WIDTH 0.544
+set PDN_M7_SPACING 0.6
+set PDN_M7_PITCH 10.8
+set PDN_M7_OFFSET 2.0
+# V6 cuts further apart than the grid builder's default, for the cut spacing rule
+set PDN_M6_M7_CUT_PITCH 0.078
+
+# scan; the reset synchronizers stay out of the chains
+set SCAN_GROUPS {core_clk {32 33 34 35} cfg_clk 36}
+set SCAN_ENABLE scan_en
+set SCAN_IN scan_in
+set SCAN_OUT scan_out
+set SCAN_SWAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set SCAN_EXCLUDE {u_core_reset/* u_cfg_reset/*}
+set SCAN_CHAIN_END_EXCLUDE {*_sync/first*}
+set SCAN_BAND 5.0
+
+# placement
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MIN_CLOCK_ROUTING_LAYER M4
+set PLACE_DENSITY_MARGIN 0.08
+set PLACE_DENSITY_FLOOR 0.6
+
+# spare cells, with clusters beside the output rounding and the register block
+set SPARE_SHARE 0.03
+set BUFFER_SHARE 0.035
+set SPARE_GATES {NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 INVx1 INVx1 AOI21x1 OAI21x1 XOR2x1 AO22x1}
+set SPARE_FLOPS 2
+set SPARE_FLOP SDFHx1
+set SPARE_HOT_SPOTS {u_out_arith/* 4 u_regs/* 4}
