@@ -261,7 +261,74 @@ if {$level eq "ptu_part"} {
   if {!$misplaced} {
     pass "[llength [$block getBTerms]] pins on their sides of the south edge"
   }
-  set chain_target 4
+}
+
+if {$level eq "ptu_top"} {
+  # eight partitions at R0 in two columns of four, row i holding u_part(2i)
+  # west and u_part(2i+1) east, with channels of 10 um at most
+  set channel_limit 10.0
+  set boxes {}
+  foreach inst $macros {
+    if {[regexp {^u_part(\d)$} [plain_name $inst] -> index]} {
+      dict set boxes $index [$inst getBBox]
+      if {[$inst getOrient] ne "R0"} {
+        miss "[plain_name $inst] is placed at [$inst getOrient]"
+      }
+    }
+  }
+  if {[dict size $boxes] != 8} {
+    miss "[dict size $boxes] partitions, the plan has 8"
+  } else {
+    set layout_ok 1
+    for {set row 0} {$row < 4} {incr row} {
+      set west [dict get $boxes [expr {2 * $row}]]
+      set east [dict get $boxes [expr {2 * $row + 1}]]
+      set gap [um [expr {[$east xMin] - [$west xMax]}]]
+      if {[$west yMin] != [$east yMin] || $gap < 0 || $gap > $channel_limit + 1e-6} {
+        miss "row $row: u_part[expr {2 * $row}] and u_part[expr {2 * $row + 1}] are not side by side within $channel_limit um"
+        set layout_ok 0
+      }
+      if {$row > 0} {
+        set above [dict get $boxes [expr {2 * $row - 2}]]
+        set gap [um [expr {[$above yMin] - [$west yMax]}]]
+        if {[$west xMin] != [$above xMin] || $gap < 0 || $gap > $channel_limit + 1e-6} {
+          miss "row $row does not sit under row [expr {$row - 1}] within $channel_limit um"
+          set layout_ok 0
+        }
+      }
+    }
+    if {$layout_ok} {
+      pass "partitions in two columns of four with channels of $channel_limit um at most"
+    }
+  }
+
+  # pair pins on the west edge at mid-height, the rest on the north edge
+  set die [$block getDieArea]
+  set third [expr {[$die dy] / 3}]
+  set misplaced 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[string match pair_* $name]} {
+        if {[$box xMin] != [$die xMin] || $y < [$die yMin] + $third || $y > [$die yMax] - $third} {
+          miss "pin $name is not on the middle third of the west edge"
+          incr misplaced
+        }
+      } elseif {[$box yMax] != [$die yMax]} {
+        miss "pin $name is not on the north edge"
+        incr misplaced
+      }
+    }
+  }
+  if {!$misplaced} {
+    pass "[llength [$block getBTerms]] pins on the west and north edges"
+  }
+  puts [format "note: die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
 }
 
 # scan chains, traced from each scan input through buffers and inverters
@@ -317,51 +384,71 @@ proc scan_loads {net} {
   return $found
 }
 
+# the plan's chains: four in each partition, and in the top four on core_clk
+# and one on cfg_clk beside the partitions' own
+set planned_chains [dict get {ptu_part {core_clk {0 1 2 3}} ptu_top {core_clk {32 33 34 35} cfg_clk 36}} $level]
+if {$SCAN_GROUPS ne $planned_chains} {
+  miss "scan chains $SCAN_GROUPS in the settings, the plan has $planned_chains"
+}
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }
-set lengths {}
-set chain_count 0
-while {1} {
-  set port [$block findBTerm "$SCAN_IN\[$chain_count\]"]
-  if {$port eq "NULL"} {
-    break
-  }
-  set net [$port getNet]
-  set length 0
-  set end ""
-  set last ""
-  while {$net ne "NULL"} {
-    set loads [scan_loads $net]
-    if {[llength $loads] != 1} {
-      miss "chain $chain_count splits or stops after $length flops at [$net getName] ([llength $loads] scan loads: [lmap load $loads {if {[lindex $load 0] eq "port"} {lindex $load 1} else {plain_name [lindex $load 1]}}])"
-      break
+set all_chained 1
+foreach {clock chains} $planned_chains {
+  set lengths {}
+  foreach chain $chains {
+    set port [$block findBTerm "$SCAN_IN\[$chain\]"]
+    if {$port eq "NULL"} {
+      miss "no port $SCAN_IN\[$chain\]"
+      set all_chained 0
+      continue
     }
-    lassign [lindex $loads 0] kind object
-    if {$kind eq "port"} {
-      set end $object
-      break
+    set net [$port getNet]
+    set length 0
+    set end ""
+    set last ""
+    set clocks {}
+    while {$net ne "NULL"} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        miss "chain $chain splits or stops after $length flops at [$net getName] ([llength $loads] scan loads)"
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      if {[dict get $scan_flops [$object getName]]} {
+        miss "chain $chain loops at [plain_name $object]"
+        break
+      }
+      dict set scan_flops [$object getName] 1
+      dict set clocks [clock_source $object] 1
+      incr length
+      set last $object
+      set net [[$object findITerm QN] getNet]
     }
-    if {[dict get $scan_flops [$object getName]]} {
-      miss "chain $chain_count loops at [plain_name $object]"
-      break
+    if {$end ne "$SCAN_OUT\[$chain\]"} {
+      miss "chain $chain from $SCAN_IN\[$chain\] ends at '$end'"
+      set all_chained 0
     }
-    dict set scan_flops [$object getName] 1
-    incr length
-    set last $object
-    set net [[$object findITerm QN] getNet]
+    if {[dict keys $clocks] ne [list $clock]} {
+      miss "chain $chain holds flops of [join [dict keys $clocks] {, }], not of $clock alone"
+    }
+    if {$last ne "" && [matches_any [plain_name $last] $SCAN_CHAIN_END_EXCLUDE]} {
+      miss "chain $chain ends on the synchronizer stage [plain_name $last]"
+    }
+    lappend lengths $length
   }
-  if {$end ne "$SCAN_OUT\[$chain_count\]"} {
-    miss "chain $chain_count from $SCAN_IN\[$chain_count\] ends at '$end'"
+  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    miss "$clock chains are not balanced: [join $lengths {, }]"
+  } else {
+    pass "$clock chains [join $chains {, }] of [join $lengths {, }] flops"
   }
-  if {$last ne "" && [matches_any [plain_name $last] $SCAN_CHAIN_END_EXCLUDE]} {
-    miss "chain $chain_count ends on the synchronizer stage [plain_name $last]"
-  }
-  lappend lengths $length
-  incr chain_count
 }
 set unchained 0
 dict for {name chained} $scan_flops {
@@ -369,17 +456,8 @@ dict for {name chained} $scan_flops {
     incr unchained
   }
 }
-if {$chain_count != $chain_target} {
-  miss "$chain_count scan chains, the plan has $chain_target"
-}
 if {$unchained} {
   miss "$unchained scan flops are in no chain"
-}
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  miss "chains are not balanced: [join $lengths {, }]"
-}
-if {$chain_count == $chain_target && !$unchained} {
-  pass "$chain_count chains of [join $lengths {, }] flops"
 }
 set plain_flops 0
 foreach inst [$block getInsts] {
