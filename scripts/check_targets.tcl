@@ -1,5 +1,3 @@
-# Holds a placed level and its flow settings to the plan's floorplan and scan
-# targets. Every miss is listed, and any miss ends the run with status 1.
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/7_place.odb"}]
 source $::env(FLOW_DIR)/common.tcl
 
