@@ -4,8 +4,10 @@ load_stage 5_spares
 set block [ord::get_db_block]
 
 # Chains by location: the flops of one clock are cut into equal stripes by x,
-# one a chain. A chain runs north up the west half of its stripe and back
-# south down the east half, in bands of rows, so both ends lie near the south.
+# one a chain, and the stripes go to the chains' ports in the order of the
+# ports along the edge. A chain runs away from the edge of its ports in the
+# west half of its stripe and back in the east half, in bands of rows, so
+# that both its ends lie near its ports.
 proc by_bands {flops band descending} {
   set keyed {}
   foreach flop $flops {
@@ -23,9 +25,27 @@ foreach inst [$block getInsts] {
     dict lappend groups [clock_source $inst] [list $inst $x $y]
   }
 }
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    flow_fail "port $name is missing"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set band [dbu $SCAN_BAND]
 set chains {}
 foreach {clock ports} $SCAN_GROUPS {
+  set placed {}
+  foreach port $ports {
+    lassign [pin_centre "$SCAN_OUT\[$port\]"] x y
+    lappend placed [list $port $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set ports [lmap entry $placed {lindex $entry 0}]
+  set from_north [expr {[lindex $placed 0 2] > $middle}]
   if {![dict exists $groups $clock]} {
     flow_fail "no scan flops on $clock"
   }
@@ -36,8 +56,8 @@ foreach {clock ports} $SCAN_GROUPS {
   for {set chain 0} {$chain < $count} {incr chain} {
     set stripe [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set half [expr {[llength $stripe] / 2}]
-    set order [concat [by_bands [lrange $stripe 0 [expr {$half - 1}]] $band 0] \
-      [by_bands [lrange $stripe $half end] $band 1]]
+    set order [concat [by_bands [lrange $stripe 0 [expr {$half - 1}]] $band $from_north] \
+      [by_bands [lrange $stripe $half end] $band [expr {!$from_north}]]]
     # a chain never ends on a synchronizer's first stage
     set last [expr {[llength $order] - 1}]
     while {$last > 0 && [matches_any [plain_name [lindex $order $last]] $SCAN_CHAIN_END_EXCLUDE]} {
