@@ -25,11 +25,11 @@ scan flops, spare cells, taps and buffers that layout adds.
      - 1,070 (4.7%)
      - 28,000
    * - ``ptu_top``
-     - not run
-     - 
-     - 
-     - 
-     - 
+     - 4d2538e
+     - 38,874
+     - 9,141
+     - 5,813.6
+     - 3,481 (9.0%)
      - 16,000
 
 The partition comes out at 81% of the planned cell count. Its cell area without the
@@ -39,4 +39,10 @@ after layout, while its own timing with ideal clocks and wires by fan-out alone 
 98 ps of negative slack, on the requantizer's scaled gate product
 (``u_requant/u_gate_scale/sum_row`` to ``u_requant/gate_scaled``).
 
-The top has not been synthesized, because its RTL is not yet committed.
+The top was synthesized with the eight partitions as hardened blocks, timed by the slow
+view that the placed partition gives (``make part-abstract``), so its cell count holds
+38,866 cells of its own and the eight partition instances. That is 2.4 times the plan's
+16,000 and 1.5 times the 26,000 that the design review counted for the planned
+datapaths. It stays under the sign-off size bar of 1.5 times the locked 32,000 cells
+(48,000). Synthesis estimated the clock as missed by 2 ps after layout, on the path from
+the core reset's timed stage (``u_core_reset/timed_n[1]``) to ``wt_ready``.
