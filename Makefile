@@ -91,13 +91,22 @@ $(B)/%.sig: FORCE
 $(B)/%.odb: $(B)/%.sig
 	$(call layout_script,$(call stage_script,$(firstword $(subst _, ,$(notdir $*))),$(LEVEL)),$(@D)/logs/$(notdir $*).log)
 
-# abstract and slow timing view of a placed level, for its parent
+# abstract and timing views of a placed level, for its parent, one corner a session
 $(B)/%/abstract.sig: $(B)/%/7_place.sig FORCE
-	@STAMP_TEXT="$(LAYOUT)" scripts/stamp.sh $@ $< flow/abstract.tcl
+	@STAMP_TEXT="$(LAYOUT)" scripts/stamp.sh $@ $< flow/abstract.tcl flow/platform.mk
 
+$(B)/%/abstract/ptu_part.lef $(B)/%/abstract/ptu_part_slow.lib: export VIEW_CORNER = slow
+$(B)/%/abstract/ptu_part_typical.lib: export VIEW_CORNER = typical
+$(B)/%/abstract/ptu_part_fast.lib: export VIEW_CORNER = fast
 $(B)/%/abstract/ptu_part.lef $(B)/%/abstract/ptu_part_slow.lib &: $(B)/%/abstract.sig | $(B)/%/7_place.odb
 	@mkdir -p $(@D)
-	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract.log)
+	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract_slow.log)
+
+$(B)/%/abstract/ptu_part_typical.lib: $(B)/%/abstract.sig | $(B)/%/abstract/ptu_part.lef
+	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract_typical.log)
+
+$(B)/%/abstract/ptu_part_fast.lib: $(B)/%/abstract.sig | $(B)/%/abstract/ptu_part.lef
+	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract_fast.log)
 
 $(B)/%/picture.sig: $(B)/%/7_place.sig FORCE
 	@STAMP_TEXT="$(VIEWER)" scripts/stamp.sh $@ $< flow/picture.tcl
@@ -114,7 +123,8 @@ part-spares: $(B)/ptu_part/5_spares.odb
 part-stitch: $(B)/ptu_part/6_stitch.odb
 part-place: $(B)/ptu_part/7_place.odb $(B)/ptu_part/placed.png
 # the placed design against the floorplan and scan targets
-part-abstract: $(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB)
+part-abstract: $(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB) \
+  $(B)/ptu_part/abstract/ptu_part_typical.lib $(B)/ptu_part/abstract/ptu_part_fast.lib
 part-check: $(B)/ptu_part/7_place.odb
 	$(call layout_script,scripts/check_targets.tcl,$(BUILD_DIR)/logs/targets.log)
 	@grep -E '^(MISS|targets)' $(BUILD_DIR)/logs/targets.log

@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
 
+# one corner a session, since a view written with several corners loaded
+# takes the slow clock-to-output at every corner
+set corner $::env(VIEW_CORNER)
+
 # The views are timed without the ports' driving cells, which the parent's own
 # drivers replace; a driving cell on the clock port would otherwise enter
 # every arc. The constraints are read from copies without those lines.
@@ -14,11 +18,19 @@ foreach file $::env(SDC_FILES) {
   close $out
 }
 
-read_views
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env([string toupper $corner]_LIB_FILES) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
 read_db $build_dir/7_place.odb
 read_checked_sdc $copies/[file tail $::env(SDC)]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
-write_timing_model -library_name $::env(TOP)_slow -cell_name $::env(TOP) $views/$::env(TOP)_slow.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+}
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/$::env(TOP)_$corner.lib
