@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .SUFFIXES:
 .PHONY: FORCE
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/platform.mk
 
@@ -141,8 +143,10 @@ part-run top-run:
 	@mkdir -p $(BUILD_DIR)/logs
 	$(call layout_session,$(SCRIPT))
 
+all: part-check part-place part-abstract top-check top-place
+
 # the continuous-integration path: the partition through placement and its target check
 ci-flow: part-check
 
-.PHONY: part-abstract part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
+.PHONY: all part-abstract part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
 .PHONY: top-synth top-floorplan top-place top-check ci-flow part-run top-run
