@@ -10,7 +10,11 @@ the partition's own stages included.
 The die is 250.560 by 779.220 um. The partitions stand at R0 in two columns of four, with
 channels of 9.996 um between the columns and 9.956 um between the rows, behind a west
 strip of 20 um and under a north strip of 10 um. The target check met every target.
-The top's cells fill 26.7% of its rows, which are the strips and channels.
+The top's cells fill 26.7% of its rows, which are the strips and channels. Its 118 spare
+clusters take 3.06% of its cell area, eight of them beside the output path and the
+register block, and 16 of their 236 spare flops hang on ``cfg_clk`` leaves. The early
+sign-off run on ``7_place.def`` gave SIGNOFF PARTIAL with lock, placement, constrained,
+exceptions and sdc passed.
 
 Stitching
 ---------
