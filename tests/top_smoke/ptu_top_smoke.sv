@@ -249,11 +249,17 @@ module ptu_top_smoke;
 
   // output monitor
   int     out_beats = 0;
+  bit     realign = 1'b0;
   int     out_tokens = 0;
   longint token_cycle [$];
   bit     random_stall = 1'b0;
 
+  // a core reset drops a token part sent, so the count starts again at a token
   always @(negedge core_clk) begin
+    if (realign) begin
+      out_beats <= (out_beats + 7) / 8 * 8;
+      realign <= 1'b0;
+    end
     if (pair_out_valid && pair_out_ready) begin
       last_progress <= cycle;
       check(pair_out_last == (out_beats % 8 == 7), $sformatf("pair_out_last on output beat %0d", out_beats));
@@ -450,6 +456,60 @@ module ptu_top_smoke;
       wait_status(ACTIVE, 1'b0, "layer 4 ends");
       expect_reg(STATUS, 32'h2, "layer 4: flags cleared, LOADED kept");
       check(out_beats == 160 * 8, $sformatf("%0d output beats in all", out_beats));
+
+      // layer 5: a register reset alone in mid-layer leaves the layer running
+      reg_write_value(TILES, 32'd1);
+      commit("layer 5");
+      fork
+        begin
+          @(posedge core_clk);
+          send_layer(1, 0, -1);
+        end
+      join_none
+      wait_tokens(170);
+      @(posedge cfg_clk);
+      cfg_rst_n <= #0.1 1'b0;
+      repeat (3) @(posedge cfg_clk);
+      cfg_rst_n <= #0.1 1'b1;
+      repeat (4) @(posedge cfg_clk);
+      expect_reg(TILES, 32'h1, "TILES back at reset value after the register reset");
+      expect_reg(LAYER, 32'h0, "LAYER back at reset value after the register reset");
+      expect_reg(STATUS, 32'h3, "layer 5 still running after the register reset");
+      wait_tokens(192);
+      wait_status(ACTIVE, 1'b0, "layer 5 ends after the register reset");
+
+      // layer 6: a core reset alone in mid-layer abandons it and drops the weights
+      reg_write_value(TILES, 32'd2);
+      reg_write_value(LAYER, 32'h100);
+      commit("layer 6");
+      fork : layer6_input
+        begin
+          @(posedge core_clk);
+          send_layer(2, 0, -1);
+        end
+      join_none
+      wait_tokens(200);
+      repeat (300) @(posedge core_clk);
+      core_rst_n <= #0.1 1'b0;
+      repeat (5) @(posedge core_clk);
+      core_rst_n <= #0.1 1'b1;
+      disable layer6_input;
+      pair_in_valid <= #0.1 1'b0;
+      realign = 1'b1;
+      repeat (5) @(posedge core_clk);
+      check(!pair_out_valid && !pair_in_ready && !wt_ready, "core reset clears the stores and the load");
+      repeat (3) @(posedge cfg_clk);
+      expect_reg(STATUS, 32'h0, "core reset clears ACTIVE and LOADED");
+      expect_reg(TILES, 32'h2, "core reset keeps the registers");
+
+      // layer 7: no tiles, a fresh load, then the end
+      reg_write_value(TILES, 32'd0);
+      reg_write_value(LAYER, 32'h107);
+      commit("layer 7");
+      expect_reg(STATUS, 32'h1, "layer 7 loads the weights dropped by the core reset");
+      send_weights(13311);
+      wait_status(ACTIVE, 1'b0, "layer 7 ends once its weights are loaded");
+      expect_reg(STATUS, 32'h2, "layer 7: LOADED");
     end
 
     repeat (20) @(posedge core_clk);
