@@ -50,8 +50,8 @@ reason = "asynchronous reset pin, taken only by the set and clear pins of its tw
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs*commit_req*"]
-reason = "commit request, a level held until the acknowledge returns, into a two-flop synchronizer on core_clk"
+from = ["u_regs*request*"]
+reason = "commit request, a level held until the acknowledge returns and withdrawn by the register reset's asynchronous stage, into a two-flop synchronizer on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"

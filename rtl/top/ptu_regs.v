@@ -11,7 +11,7 @@ module ptu_regs (
   output            reg_ack,
   output reg [31:0] reg_rdata,
 
-  output reg        commit_req,
+  output            commit_req,
   input             commit_ack,
   input      [4:0]  core_status,
 
@@ -53,7 +53,8 @@ module ptu_regs (
   wire       access = reg_req & ~ack & stage_rst_n;
   wire       write = access & reg_write;
   wire [3:0] index = reg_addr[5:2];
-  wire       in_flight = commit_req | ack_seen;
+  reg        request;
+  wire       in_flight = request | ack_seen;
   wire       stage_write = write & ~in_flight;
 
   always @(posedge cfg_clk) begin
@@ -68,12 +69,16 @@ module ptu_regs (
   // commit request, four-phase with the core
   always @(posedge cfg_clk) begin
     if (!rst_n)
-      commit_req <= 1'b0;
+      request <= 1'b0;
     else if (ack_seen)
-      commit_req <= 1'b0;
+      request <= 1'b0;
     else if (write && index == CTRL && reg_wdata[0] && !in_flight)
-      commit_req <= 1'b1;
+      request <= 1'b1;
   end
+
+  // the asynchronous stage withdraws the request as the reset pin falls, so that a core reset that ends
+  // first cannot capture a commit that the register reset is about to clear
+  assign commit_req = request & rst_async_n;
 
   // staged values
   reg [7:0] layer_number;
