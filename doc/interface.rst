@@ -42,11 +42,11 @@ within the cycle.
      - Release
    * - ``core_rst_n``
      - 5 ``core_clk`` cycles
-     - the logic leaves reset on the fourth rising edge after the input rises, so a transfer offered from the
-       release completes on the fifth edge
+     - the logic leaves reset on the fourth rising edge after the input rises, and acts first on the fifth
    * - ``cfg_rst_n``
      - 3 ``cfg_clk`` cycles
-     - the register block leaves reset on the fifth rising edge after the input rises
+     - the register block leaves reset on the fifth rising edge after the input rises, so an access offered
+       from the release is made on the sixth edge and acknowledged in the cycle after it
 
 The minimum lengths put every register of the domain into reset before the input rises. In the core domain the
 two timed flops take two edges and the copy of the reset sent to the partitions passes three more register
@@ -65,16 +65,19 @@ A shorter pulse is still stretched by the synchronizer, but its effect is not sp
      - The running layer is abandoned, the input sequence, the token store, the residual and output store and
        the partitions' slot state are cleared, the weights are marked not loaded, a captured commit is
        dropped, and the error flags clear. SRAM contents are kept but no longer count as loaded. The register
-       block keeps its values. A commit request that is still raised when the reset ends is captured then.
-       Otherwise the values must be committed again.
+       block keeps its values. A commit request that is still raised when the reset ends is captured and
+       applied then, through the request's synchronizer, so that the first input beat of its layer is taken on
+       the eighth edge after the input rises and its first weight beat on the ninth, when they are offered
+       from the release. Otherwise the values must be
+       committed again.
    * - ``cfg_rst_n`` alone
-     - The registers return to their reset values and a commit request that the core has not captured is
-       withdrawn. The core is not disturbed: a running layer completes with the values it captured, and a
-       commit that the core has captured is applied as usual. STATUS reads the core's flags again three
-       ``cfg_clk`` cycles after the reset ends.
-   * - both
-     - Each acts as above, in either order and with any overlap. After both have ended the unit is idle with
-       reset values and no layer.
+     - The registers return to their reset values, and a commit request that the core has not captured is
+       withdrawn from the moment the input falls. The core is not disturbed: a running layer completes with
+       the values it captured, and a commit that the core has captured is applied as usual. STATUS reads the
+       core's flags again three ``cfg_clk`` cycles after the reset ends.
+   * - both, overlapping
+     - Each acts as above, in either order. A commit in flight is withdrawn by the register reset before the
+       core reset ends, so after both have ended the unit is idle with reset values and no layer.
 
 Top-level ports
 ---------------
@@ -265,7 +268,9 @@ sets, PENDING, ORDER_ERR and WT_ERR clear, and LOADED clears unless REUSE is set
 (``pair_in_ready`` low) between layers, so no beat of the next layer is taken with the previous layer's values.
 
 A layer with LOADED clear first loads its weights. ``wt_ready`` is high while the layer is active and LOADED is
-clear, and the top sends the beats to the partitions in turn. LOADED sets after the last of the 13,312 beats is
+clear, and the top sends the beats to the partitions in turn. Because the partitions take weight beats only
+between slots, ``wt_ready`` rises no earlier than 768 cycles after the start of the previous layer's last slot.
+LOADED sets after the last of the 13,312 beats is
 written, and ``wt_ready`` then stays low until a later layer is applied without REUSE. A layer with REUSE set and
 LOADED still set from the previous layer loads nothing. REUSE after a core reset has no weights to keep, so the
 layer loads. The first slot starts only when LOADED is set, so a layer never computes with a partial load.
