@@ -12,6 +12,14 @@ repair_tie_fanout [lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CE
 repair_tie_fanout [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]
 
 detailed_placement
+
+# setup repair at the slow corner, with the derates of the constraints
+estimate_parasitics -placement
+report_worst_slack -max
+set_thread_count $PLACE_REPAIR_THREADS
+repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
+detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 connect_supplies

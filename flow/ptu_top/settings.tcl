@@ -54,6 +54,9 @@ set MAX_ROUTING_LAYER M7
 set MIN_CLOCK_ROUTING_LAYER M4
 set PLACE_DENSITY_MARGIN 0.08
 set PLACE_DENSITY_FLOOR 0.6
+# setup repair at the end of placement, on a fixed thread count so that a run repeats
+set PLACE_SETUP_MARGIN 0
+set PLACE_REPAIR_THREADS 4
 
 # spare cells, with clusters beside the output rounding and the register block
 set SPARE_SHARE 0.03
