@@ -35,6 +35,16 @@ module ptu_norm_sequencer (
     end
   endfunction
 
+  // EPSILON and IN_SCALE are read from sanitized copies beside the operand registers. The values change only
+  // when a layer is applied, long before a token's statistics are complete.
+  reg  [31:0] epsilon_entry;
+  reg  [31:0] scale_entry;
+
+  always @(posedge core_clk) begin
+    epsilon_entry <= entry(epsilon);
+    scale_entry <= entry(in_scale);
+  end
+
   // each step loads its operands in phase 0, and its result is in add_result or mul_result four cycles later
   reg  [4:0]  step;
   reg  [1:0]  phase;
@@ -116,7 +126,7 @@ module ptu_norm_sequencer (
       5'd10: begin
         next_add = 1'b1;
         next_a = variance;
-        next_b = entry(epsilon);
+        next_b = epsilon_entry;
       end
       5'd11: begin
         next_b = HALF;
@@ -138,7 +148,7 @@ module ptu_norm_sequencer (
       end
       default: begin
         next_a = root_largest ? LARGEST : result;
-        next_b = entry(in_scale);
+        next_b = scale_entry;
       end
     endcase
   end

@@ -1,4 +1,6 @@
-module ptu_row (
+module ptu_row #(
+  parameter BELOW = 0
+) (
   input              core_clk,
 
   input              ctl_rst_n,
@@ -11,7 +13,7 @@ module ptu_row (
   input              tok_valid,
   input      [7:0]   tok_data,
   input      [127:0] wt_data,
-  input      [1:0]   wt_valid,
+  input      [2*BELOW+1:0] wt_valid,
 
   output reg         part_rst_n,
   output reg         part_start,
@@ -23,14 +25,15 @@ module ptu_row (
   output reg         part_tok_valid,
   output reg [7:0]   part_tok_data,
   output reg [127:0] part_wt_data,
-  output reg [1:0]   part_wt_valid,
+  output reg [2*BELOW+1:0] part_wt_valid,
 
   input      [95:0]  psum_even,
   input      [95:0]  psum_odd,
   output     [99:0]  row_sum
 );
 
-  // control, token and weights towards the row's two partitions
+  // control, token and weights towards the row's two partitions; the weight register also feeds the next
+  // row, so part_wt_valid carries the valids of the rows below beside the row's own two in bits 1 and 0
   always @(posedge core_clk) begin
     part_rst_n <= ctl_rst_n;
     part_start <= ctl_start;

@@ -268,12 +268,16 @@ module ptu_top (
   wire [3:0]   part_tok_valid;
   wire [31:0]  part_tok_data;
   wire [511:0] part_wt_data;
-  wire [7:0]   part_wt_valid;
+  wire [7:0]   row0_wt_valid;
+  wire [5:0]   row1_wt_valid;
+  wire [3:0]   row2_wt_valid;
+  wire [1:0]   row3_wt_valid;
   wire         psum_valid;
   wire [767:0] psum_data;
   wire [399:0] row_sum;
 
-  ptu_row u_row0 (
+  // the weight trunk passes the rows in turn, north to south, and each row's valids travel with its data
+  ptu_row #(.BELOW(3)) u_row0 (
     .core_clk       (core_clk),
     .ctl_rst_n      (ctl_rst_n),
     .ctl_start      (ctl_start),
@@ -285,7 +289,7 @@ module ptu_top (
     .tok_valid      (tok_valid),
     .tok_data       (tok_data),
     .wt_data        (north_data),
-    .wt_valid       (north_valid[1:0]),
+    .wt_valid       (north_valid),
     .part_rst_n     (part_rst_n[0]),
     .part_start     (part_start[0]),
     .part_up        (part_up[0]),
@@ -296,13 +300,13 @@ module ptu_top (
     .part_tok_valid (part_tok_valid[0]),
     .part_tok_data  (part_tok_data[7:0]),
     .part_wt_data   (part_wt_data[127:0]),
-    .part_wt_valid  (part_wt_valid[1:0]),
+    .part_wt_valid  (row0_wt_valid),
     .psum_even      (psum_data[95:0]),
     .psum_odd       (psum_data[191:96]),
     .row_sum        (row_sum[99:0])
   );
 
-  ptu_row u_row1 (
+  ptu_row #(.BELOW(2)) u_row1 (
     .core_clk       (core_clk),
     .ctl_rst_n      (ctl_rst_n),
     .ctl_start      (ctl_start),
@@ -313,8 +317,8 @@ module ptu_top (
     .ctl_wload      (ctl_wload),
     .tok_valid      (tok_valid),
     .tok_data       (tok_data),
-    .wt_data        (north_data),
-    .wt_valid       (north_valid[3:2]),
+    .wt_data        (part_wt_data[127:0]),
+    .wt_valid       (row0_wt_valid[7:2]),
     .part_rst_n     (part_rst_n[1]),
     .part_start     (part_start[1]),
     .part_up        (part_up[1]),
@@ -325,13 +329,13 @@ module ptu_top (
     .part_tok_valid (part_tok_valid[1]),
     .part_tok_data  (part_tok_data[15:8]),
     .part_wt_data   (part_wt_data[255:128]),
-    .part_wt_valid  (part_wt_valid[3:2]),
+    .part_wt_valid  (row1_wt_valid),
     .psum_even      (psum_data[287:192]),
     .psum_odd       (psum_data[383:288]),
     .row_sum        (row_sum[199:100])
   );
 
-  ptu_row u_row2 (
+  ptu_row #(.BELOW(1)) u_row2 (
     .core_clk       (core_clk),
     .ctl_rst_n      (ctl_rst_n),
     .ctl_start      (ctl_start),
@@ -342,8 +346,8 @@ module ptu_top (
     .ctl_wload      (ctl_wload),
     .tok_valid      (tok_valid),
     .tok_data       (tok_data),
-    .wt_data        (north_data),
-    .wt_valid       (north_valid[5:4]),
+    .wt_data        (part_wt_data[255:128]),
+    .wt_valid       (row1_wt_valid[5:2]),
     .part_rst_n     (part_rst_n[2]),
     .part_start     (part_start[2]),
     .part_up        (part_up[2]),
@@ -354,13 +358,13 @@ module ptu_top (
     .part_tok_valid (part_tok_valid[2]),
     .part_tok_data  (part_tok_data[23:16]),
     .part_wt_data   (part_wt_data[383:256]),
-    .part_wt_valid  (part_wt_valid[5:4]),
+    .part_wt_valid  (row2_wt_valid),
     .psum_even      (psum_data[479:384]),
     .psum_odd       (psum_data[575:480]),
     .row_sum        (row_sum[299:200])
   );
 
-  ptu_row u_row3 (
+  ptu_row #(.BELOW(0)) u_row3 (
     .core_clk       (core_clk),
     .ctl_rst_n      (ctl_rst_n),
     .ctl_start      (ctl_start),
@@ -371,8 +375,8 @@ module ptu_top (
     .ctl_wload      (ctl_wload),
     .tok_valid      (tok_valid),
     .tok_data       (tok_data),
-    .wt_data        (north_data),
-    .wt_valid       (north_valid[7:6]),
+    .wt_data        (part_wt_data[383:256]),
+    .wt_valid       (row2_wt_valid[3:2]),
     .part_rst_n     (part_rst_n[3]),
     .part_start     (part_start[3]),
     .part_up        (part_up[3]),
@@ -383,11 +387,25 @@ module ptu_top (
     .part_tok_valid (part_tok_valid[3]),
     .part_tok_data  (part_tok_data[31:24]),
     .part_wt_data   (part_wt_data[511:384]),
-    .part_wt_valid  (part_wt_valid[7:6]),
+    .part_wt_valid  (row3_wt_valid),
     .psum_even      (psum_data[671:576]),
     .psum_odd       (psum_data[767:672]),
     .row_sum        (row_sum[399:300])
   );
+
+  // Each partition chain passes a register beside the north edge on its way in and another on its way out,
+  // because the south rows lie up to 700 um from the scan ports. A partition chain is therefore two flops
+  // longer at the ports than in the partition.
+  reg  [31:0] scan_in_stage;
+  reg  [31:0] scan_out_stage;
+  wire [31:0] part_scan_out;
+
+  always @(posedge core_clk) begin
+    scan_in_stage <= scan_in[31:0];
+    scan_out_stage <= part_scan_out;
+  end
+
+  assign scan_out[31:0] = scan_out_stage;
 
   // partitions, row i holds u_part(2i) and u_part(2i+1)
   // the partitions run in lockstep, so the drain of u_part0 marks every partial sum
@@ -403,13 +421,13 @@ module ptu_top (
     .ctl_wload  (part_wload[0]),
     .tok_valid  (part_tok_valid[0]),
     .tok_data   (part_tok_data[7:0]),
-    .wt_valid   (part_wt_valid[0]),
+    .wt_valid   (row0_wt_valid[0]),
     .wt_data    (part_wt_data[127:0]),
     .psum_valid (psum_valid),
     .psum_data  (psum_data[95:0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:0]),
-    .scan_out   (scan_out[3:0])
+    .scan_in    (scan_in_stage[3:0]),
+    .scan_out   (part_scan_out[3:0])
   );
 
   ptu_part u_part1 (
@@ -423,13 +441,13 @@ module ptu_top (
     .ctl_wload  (part_wload[0]),
     .tok_valid  (part_tok_valid[0]),
     .tok_data   (part_tok_data[7:0]),
-    .wt_valid   (part_wt_valid[1]),
+    .wt_valid   (row0_wt_valid[1]),
     .wt_data    (part_wt_data[127:0]),
     .psum_valid (),
     .psum_data  (psum_data[191:96]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:4]),
-    .scan_out   (scan_out[7:4])
+    .scan_in    (scan_in_stage[7:4]),
+    .scan_out   (part_scan_out[7:4])
   );
 
   ptu_part u_part2 (
@@ -443,13 +461,13 @@ module ptu_top (
     .ctl_wload  (part_wload[1]),
     .tok_valid  (part_tok_valid[1]),
     .tok_data   (part_tok_data[15:8]),
-    .wt_valid   (part_wt_valid[2]),
+    .wt_valid   (row1_wt_valid[0]),
     .wt_data    (part_wt_data[255:128]),
     .psum_valid (),
     .psum_data  (psum_data[287:192]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[11:8]),
-    .scan_out   (scan_out[11:8])
+    .scan_in    (scan_in_stage[11:8]),
+    .scan_out   (part_scan_out[11:8])
   );
 
   ptu_part u_part3 (
@@ -463,13 +481,13 @@ module ptu_top (
     .ctl_wload  (part_wload[1]),
     .tok_valid  (part_tok_valid[1]),
     .tok_data   (part_tok_data[15:8]),
-    .wt_valid   (part_wt_valid[3]),
+    .wt_valid   (row1_wt_valid[1]),
     .wt_data    (part_wt_data[255:128]),
     .psum_valid (),
     .psum_data  (psum_data[383:288]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:12]),
-    .scan_out   (scan_out[15:12])
+    .scan_in    (scan_in_stage[15:12]),
+    .scan_out   (part_scan_out[15:12])
   );
 
   ptu_part u_part4 (
@@ -483,13 +501,13 @@ module ptu_top (
     .ctl_wload  (part_wload[2]),
     .tok_valid  (part_tok_valid[2]),
     .tok_data   (part_tok_data[23:16]),
-    .wt_valid   (part_wt_valid[4]),
+    .wt_valid   (row2_wt_valid[0]),
     .wt_data    (part_wt_data[383:256]),
     .psum_valid (),
     .psum_data  (psum_data[479:384]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[19:16]),
-    .scan_out   (scan_out[19:16])
+    .scan_in    (scan_in_stage[19:16]),
+    .scan_out   (part_scan_out[19:16])
   );
 
   ptu_part u_part5 (
@@ -503,13 +521,13 @@ module ptu_top (
     .ctl_wload  (part_wload[2]),
     .tok_valid  (part_tok_valid[2]),
     .tok_data   (part_tok_data[23:16]),
-    .wt_valid   (part_wt_valid[5]),
+    .wt_valid   (row2_wt_valid[1]),
     .wt_data    (part_wt_data[383:256]),
     .psum_valid (),
     .psum_data  (psum_data[575:480]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:20]),
-    .scan_out   (scan_out[23:20])
+    .scan_in    (scan_in_stage[23:20]),
+    .scan_out   (part_scan_out[23:20])
   );
 
   ptu_part u_part6 (
@@ -523,13 +541,13 @@ module ptu_top (
     .ctl_wload  (part_wload[3]),
     .tok_valid  (part_tok_valid[3]),
     .tok_data   (part_tok_data[31:24]),
-    .wt_valid   (part_wt_valid[6]),
+    .wt_valid   (row3_wt_valid[0]),
     .wt_data    (part_wt_data[511:384]),
     .psum_valid (),
     .psum_data  (psum_data[671:576]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[27:24]),
-    .scan_out   (scan_out[27:24])
+    .scan_in    (scan_in_stage[27:24]),
+    .scan_out   (part_scan_out[27:24])
   );
 
   ptu_part u_part7 (
@@ -543,13 +561,13 @@ module ptu_top (
     .ctl_wload  (part_wload[3]),
     .tok_valid  (part_tok_valid[3]),
     .tok_data   (part_tok_data[31:24]),
-    .wt_valid   (part_wt_valid[7]),
+    .wt_valid   (row3_wt_valid[1]),
     .wt_data    (part_wt_data[511:384]),
     .psum_valid (),
     .psum_data  (psum_data[767:672]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:28]),
-    .scan_out   (scan_out[31:28])
+    .scan_in    (scan_in_stage[31:28]),
+    .scan_out   (part_scan_out[31:28])
   );
 
   // the top's own chains are stitched after placement
@@ -579,9 +597,18 @@ module ptu_top (
     .result_quarter (result_quarter)
   );
 
+  // The output conversion reads OUT_SCALE from a copy beside it. The value changes only when a layer is
+  // applied, thousands of cycles before the first sum arrives, so the copy takes the wire from the layer
+  // control out of the first conversion stage.
+  reg [31:0] out_scale_copy;
+
+  always @(posedge core_clk) begin
+    out_scale_copy <= out_scale;
+  end
+
   ptu_out_arith u_out_arith (
     .core_clk  (core_clk),
-    .out_scale (out_scale),
+    .out_scale (out_scale_copy),
     .in_sum    (tree_sum),
     .in_res    (residual),
     .out_data  (result_data),

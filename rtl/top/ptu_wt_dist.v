@@ -102,14 +102,15 @@ module ptu_wt_dist (
       wt_err <= 1'b1;
   end
 
-  // LOADED once the last beat has passed the row and partition input registers and is written
-  reg [2:0] written;
+  // LOADED once the last beat, which goes to the south row, has passed the four row registers and the
+  // partition's input register and is written
+  reg [5:0] written;
 
   always @(posedge core_clk) begin
     if (!rst_n)
-      written <= 3'd0;
+      written <= 6'd0;
     else
-      written <= {written[1:0], north_any & north_final};
+      written <= {written[4:0], north_any & north_final};
   end
 
   always @(posedge core_clk) begin
@@ -117,7 +118,7 @@ module ptu_wt_dist (
       loaded <= 1'b0;
     else if (layer_start)
       loaded <= loaded & layer_reuse;
-    else if (written[2])
+    else if (written[5])
       loaded <= 1'b1;
   end
 
