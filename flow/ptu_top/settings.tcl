@@ -38,13 +38,14 @@ set PDN_M7_OFFSET 2.0
 # V6 cuts further apart than the grid builder's default, for the cut spacing rule
 set PDN_M6_M7_CUT_PITCH 0.078
 
-# scan; the reset synchronizers stay out of the chains
+# scan; the reset synchronizers stay out of the chains, and so do the stages
+# that the partition chains pass beside the north edge, which belong to them
 set SCAN_GROUPS {core_clk {32 33 34 35} cfg_clk 36}
 set SCAN_ENABLE scan_en
 set SCAN_IN scan_in
 set SCAN_OUT scan_out
 set SCAN_SWAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set SCAN_EXCLUDE {u_core_reset/* u_cfg_reset/*}
+set SCAN_EXCLUDE {u_core_reset/* u_cfg_reset/* scan_in_stage* scan_out_stage*}
 set SCAN_CHAIN_END_EXCLUDE {*_sync/first*}
 set SCAN_BAND 5.0
 
