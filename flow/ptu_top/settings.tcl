@@ -4,8 +4,9 @@ set CELL_SUFFIX _ASAP7_75t_R
 
 # floorplan
 set CORE_MARGIN 0.54
-# the normalizer, output path and register block take a strip along the west edge
-set WEST_STRIP 20.0
+# the normalizer, output path, stores and register block take a strip along the
+# west edge, wide enough to hold them around mid-height at the placement density
+set WEST_STRIP 50.0
 # channels between the partitions, each row's channel below it
 set CHANNEL 10.0
 set NORTH_STRIP 10.0
