@@ -175,8 +175,24 @@ its entry of the shared residual and output store, and the head entry drives pai
      - 11
 
 Weights enter on the north edge, pass a register there and run down the central channel, registered again at
-each row. Each partition receives its 1,664 beats in turn. The register block with the scales, epsilon, layer,
-tile count, control and status sits in the west strip at mid-height.
+each row. The row registers form a chain, so the north register feeds row 0, row 0 feeds row 1, and so on, and
+no register drives a wire longer than one row pitch. Each beat carries the valid of its own partition along the
+chain, so a partition in row r receives its beats r + 1 cycles after the north register. Each partition receives
+its 1,664 beats in turn. The last beat of a load goes to ``u_part7`` in the south row. It passes the four row
+registers and the partition's input register and is written six cycles after it enters the north register, and
+LOADED sets one cycle later.
+
+The register block with the scales, epsilon, layer, tile count, control and status sits in the west strip at
+mid-height. The core's copies of OUT_SCALE, IN_SCALE and EPSILON are registered once more beside their readers,
+the output conversion and the normalizer's sequencer, and the sequencer's copies hold the sanitized values. These
+values change only when a layer is applied, and they are first read thousands of cycles later, so the extra
+register changes no result while it keeps the wire from the layer control out of the first datapath stage.
+
+Each partition chain passes a register beside the north edge between its ``scan_in`` port and the partition,
+and another between the partition and its ``scan_out`` port. The south rows lie up to 700 um from the scan
+ports, and without these stages their scan ports missed the functional port budget of 350 ps by up to 150 ps
+even after timing repair. A partition chain is therefore two flops longer at the top's ports than in the
+partition. The stages are plain flops on ``core_clk`` and belong to no chain of the top.
 
 .. list-table::
    :header-rows: 1
@@ -230,11 +246,20 @@ central and east columns, next to V0, V1 and D1. The shared requantization pipel
 memories in the south half. The partition's pins are on its south edge, token, control and partial sums on the
 west half and weights on the east half. Routing uses M1 to M6.
 
-The top places the partitions in two columns of four with channels of 10 um between them. A strip of about 20 um
-along the west edge holds the normalizer, the output path and the register block at mid-height, where the pair
-pins are concentrated. Each row's partition pins face the channel below the row, which carries that row's traffic
-and its partial-sum adder. The central channel carries the weight trunk. The top routes over the partitions on M7
-only. The die is about 250 by 780 um and is fixed at RTL freeze.
+The top places the partitions in two columns of four with channels of 10 um between them. A strip along the
+west edge holds the normalizer, the output path, the token store, the residual and output store, the adder tree
+and the register block at mid-height, where the pair pins are concentrated. Each row's partition pins face the
+channel below the row, which carries that row's traffic and its partial-sum adder. The central channel carries
+the weight trunk. The top routes over the partitions on M7 only.
+
+The strip's width follows from the top's measured cell area. The first placement of the top gave 8,143 um2 of
+cells, of which 507 um2 were taps, so the logic took 7,636 um2 with its spare cells and repair buffers. The
+modules that belong in the strip make up 92% of the top's synthesized area (5,134 of 5,584 um2), and the row
+registers, row adders and weight trunk make up the rest, which lies in the channels. The strip therefore holds
+about 7,020 um2 of cells, which need 11,700 um2 of rows at the placement density of 60%. Kept within the middle
+third of the die height (260 um), around the pair pins, that is a strip 45 um wide. The strip is 50 um wide, which
+leaves about a tenth of it for taps and for the cells that timing repair adds. The die grows in x alone and is
+280.6 by 779.2 um, fixed at RTL freeze.
 
 Power grid
 ----------
