@@ -12,7 +12,19 @@
     "top": "ptu_tb",
     "files": ["tb/ptu_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps +seed=11",
+      "+test=rfirst +seed=12",
+      "+test=misorder",
+      "+test=regs",
+      "+test=interlock +seed=13",
+      "+test=resets_core +seed=16 +verilator+rand+reset+2 +verilator+seed+16 +cfg_phase_ps=4711",
+      "+test=resets_cfg +seed=17 +verilator+rand+reset+2 +verilator+seed+17 +cfg_phase_ps=1234",
+      "+test=resets_both +seed=18 +verilator+rand+reset+2 +verilator+seed+18 +cfg_phase_ps=7777",
+      "+test=resets_sweep +seed=19 +verilator+rand+reset+2 +verilator+seed+19 +cfg_period_ps=10037"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ptu.py",
