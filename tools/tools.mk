@@ -25,3 +25,35 @@ layout_session = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit $(1)
 # pictures come from the open viewer, which reads DEF
 picture = @echo "picture -> $(2)"; QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
   || { tail -20 $(2); exit 1; }
+
+# equivalence of a netlist with the RTL:
+# $(call equivalence,TOP,WORK_DIR,NETLIST,FILES,STAGES,CLOCK,SCAN_ENABLE,SCAN_OUT)
+# the checker refuses paths through symbolic links and inputs beside its job, so it runs
+# in the real folder with its inputs one level below; the scan outputs come off both
+# designs, since the RTL ties them low
+equivalence_libs = $(realpath $(SLOW_LIB_FILES) $(MACRO_LIBS))
+define equivalence
+@echo "equivalence of $(3) with the RTL -> $(2)"
+@rm -rf $(2) && mkdir -p $(2)/in
+
+@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(equivalence_libs)) --remove-port $(8) \
+  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 \
+  || { tail -20 $(2)/ref.log; exit 1; }
+
+@sed -e '/^module $(1) (/,/);$$/{/^ *$(8),$$/d}' \
+  -e 's/^ output \(\[[0-9]*:0\] \)\?$(8);$$/ wire \1$(8);/' $(3) > $(2)/in/net.v
+@grep -Eq '^ wire (\[[0-9]+:0\] )?$(8);$$' $(2)/in/net.v && ! grep -Eq '^ *$(8)[,)]' $(2)/in/net.v \
+  || { echo "equivalence: $(8) is still a port of the netlist copy"; exit 1; }
+@cp -r $(5) $(2)/in/stages
+
+@{ printf "verilog_design1_top: '%s'\nverilog_design2_top: '%s'\n" $(1) $(1); \
+  printf "clock: ['%s']\nconstants: {%s: 0}\nthreads: %s\nliberty_files:\n" $(6) $(7) $(THREADS); \
+  printf "  - '%s'\n" $(equivalence_libs); \
+  cat tools/eqcheck.yaml; } > $(2)/job.yaml
+
+@cd $$(realpath $(2)) && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep -E 'Verdict|diagnosis' run.log; \
+  [ $$status -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' run.log; } \
+  || { echo "equivalence: no proof, see $(2)/run.log"; exit 1; }
+@touch $(2)/proof
+endef
