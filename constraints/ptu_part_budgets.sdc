@@ -1,8 +1,8 @@
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# The partition registers every port at its edge. The rest of each cycle belongs to the top: 550 ps ahead of an
-# input pin and 600 ps after an output pin, until flat timing of the whole unit confirms the split.
+# The partition registers every port at its edge and leaves the top 550 ps ahead of each input pin and 600 ps
+# after each output pin. These are starting budgets until flat timing of the whole unit confirms them.
 set part_inputs [get_ports {rst_n ctl_* tok_* wt_* scan_in[*]}]
 set part_outputs [get_ports {psum_* scan_out[*]}]
 

@@ -14,7 +14,7 @@ sdc = ["constraints/ptu_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/ptu_part_shift.sdc"]
 
-# partition budgets, the rest of each cycle being the top's
+# partition port budgets
 [[timing.port]]
 name = "*"
 modes = ["func"]
