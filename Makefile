@@ -131,6 +131,17 @@ part-check: $(B)/ptu_part/7_place.odb
 	$(call layout_script,scripts/check_targets.tcl,$(BUILD_DIR)/logs/targets.log)
 	@grep -E '^(MISS|targets)' $(BUILD_DIR)/logs/targets.log
 
+# the placed netlist against the RTL, redone when either changes in content
+PART_EQUIVALENCE_NETLIST ?= $(B)/ptu_part/7_place.v
+$(B)/ptu_part/equivalence.sig: FORCE | $(B)/ptu_part/7_place.odb
+	@STAMP_TEXT="$(KIT_TEXT) $(EQUIVALENCE)" scripts/stamp.sh $@ $(PART_EQUIVALENCE_NETLIST) $(PART_RTL) \
+	  tools/eqcheck.yaml tools/tools.mk
+
+$(B)/ptu_part/equivalence/proof: $(B)/ptu_part/equivalence.sig
+	$(call equivalence,ptu_part,$(@D),$(PART_EQUIVALENCE_NETLIST),$(PART_RTL),$(B)/ptu_part/stages,core_clk,scan_en,scan_out)
+
+part-eqcheck: $(B)/ptu_part/equivalence/proof
+
 top-synth: $(B)/ptu_top/synth.v
 top-floorplan: $(B)/ptu_top/1_floorplan.odb
 top-place: $(B)/ptu_top/7_place.odb $(B)/ptu_top/placed.png
@@ -145,8 +156,10 @@ part-run top-run:
 
 all: part-check part-place part-abstract top-check top-place
 
-# the continuous-integration path: the partition through placement and its target check
-ci-flow: part-check
+# the continuous-integration path: the partition through placement, its target check and
+# its equivalence with the RTL
+ci-flow: part-check part-eqcheck
 
 .PHONY: all part-abstract part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
 .PHONY: top-synth top-floorplan top-place top-check ci-flow part-run top-run
+.PHONY: part-eqcheck
