@@ -213,7 +213,10 @@ module ptu_tb;
 
   // input stream in the buffer's order
   logic [259:0] send_mem [MAX_SEND];
+  logic [1:0] send_pass [MAX_SEND];
   int gap_before [MAX_SEND];
+  int send_slot_end [MAX_SEND];
+  bit send_layer_end [MAX_SEND];
   int send_total = 0;
   int slot_stats_at [MAX_SLOTS];
   int slot_res_at [MAX_SLOTS];
@@ -234,6 +237,10 @@ module ptu_tb;
     int stats_src;
     int res_src;
     first = send_total;
+    for (int i = first; i < MAX_SEND; i++) begin
+      send_slot_end[i] = -1;
+      send_layer_end[i] = 1'b0;
+    end
     tiles = case_tiles[which];
     slots = tiles == 0 ? 0 : 32 * (tiles + 1);
     beat = 0;
@@ -272,9 +279,40 @@ module ptu_tb;
         slot_res_at[k] = send_total;
         for (int i = 0; i < 8; i++) send_mem[send_total++] = input_mem[which][res_src + i];
       end
+      send_slot_end[send_total - 1] = k;
+      send_layer_end[send_total - 1] = k == slots - 1;
       beat += (up ? 16 : 0) + (down ? 8 : 0);
     end
-    for (int i = first; i < send_total; i++) gap_before[i] = 0;
+    for (int i = first; i < send_total; i++) begin
+      gap_before[i] = 0;
+      send_pass[i] = send_mem[i][257:256];
+    end
+  endtask
+
+  // the outputs of a layer with OUT_SCALE = NaN, which enters as zero, so each output is its residual
+  // beat with infinities saturated and NaN, subnormals and zeros as +0
+  function automatic logic [15:0] residual_only(logic [15:0] x);
+    if (x[14:7] == 8'hFF) return x[6:0] != 0 ? 16'h0000 : {x[15], 15'h7F7F};
+    if (x[14:7] == 8'h00) return 16'h0000;
+    return x;
+  endfunction
+
+  task automatic expect_residual_only(int from, int which);
+    int first;
+    send_total = 0;
+    build_stream(from, first);
+    for (int t = 0; t < case_outputs[from] / 8; t++)
+      for (int b = 0; b < 8; b++) begin
+        logic [259:0] beat;
+        beat = send_mem[slot_res_at[t + 32] + b];
+        expect_mem[which][8 * t + b] = {3'b0, b == 7, 256'd0};
+        for (int c = 0; c < 16; c++) expect_mem[which][8 * t + b][16 * c +: 16] = residual_only(beat[16 * c +: 16]);
+      end
+    case_tiles[which] = case_tiles[from];
+    case_inputs[which] = case_inputs[from];
+    case_outputs[which] = case_outputs[from];
+    case_name[which] = {case_name[from], " with OUT_SCALE NaN"};
+    send_total = 0;
   endtask
 
   // random gaps on pair_in_valid, the long ones inside the residual beats of down slots
@@ -416,7 +454,12 @@ module ptu_tb;
   logic out_held_last;
   int wt_first_edge = -1;
   int in_at_load = -1;
+  int serial_left = 0;
+  bit serial = 1'b0;
   int in_first_edge = -1;
+  int slot_bound = 0;
+  int last_slot_bound = -1;
+  bit wt_ready_seen = 1'b0;
 
   always @(posedge core_clk) begin
     core_cycle++;
@@ -462,7 +505,36 @@ module ptu_tb;
         end
       end
 
+      // A slot starts no earlier than the edge that takes its last input beat, nor within 768 cycles of the
+      // slot before, which bounds the start of a layer's last slot from below.
+      if (pair_in_valid && pair_in_ready && in_count < send_total && send_slot_end[in_count] >= 0) begin
+        if (send_slot_end[in_count] == 0 || slot_bound + 768 < core_cycle) slot_bound = core_cycle;
+        else slot_bound += 768;
+        if (send_layer_end[in_count]) last_slot_bound = slot_bound;
+      end
+
+      if (wt_ready && !wt_ready_seen && last_slot_bound >= 0) begin
+        if (core_cycle - last_slot_bound < 768)
+          fail($sformatf("wt_ready rose %0d cycles after the earliest start of the last slot of the layer before",
+                         core_cycle - last_slot_bound));
+        else
+          $display("wt_ready rose %0d cycles after the earliest start of the last slot of the layer before",
+                   core_cycle - last_slot_bound);
+        last_slot_bound = -1;
+      end
+      wt_ready_seen = wt_ready;
+
+      // Statistics and normalization beats are taken one channel a cycle, so none of them is taken in the
+      // 15 cycles after another. A residual beat may be taken in between.
       if (pair_in_valid && pair_in_ready) begin
+        serial = in_count < MAX_SEND && send_pass[in_count] != 2'd2;
+        assert (!serial || serial_left == 0)
+        else fail($sformatf("statistics or normalization beat %0d taken %0d cycles after the one before", in_count,
+                            16 - serial_left));
+      end
+      if (serial_left > 0) serial_left--;
+      if (pair_in_valid && pair_in_ready) begin
+        if (serial) serial_left = 15;
         if (in_first_edge < 0) in_first_edge = core_up;
         if (in_count >= in_limit) fail($sformatf("input beat %0d taken while no layer wants it", in_count));
         if (in_count == first_bad_input && out_layer < plan_layers) plan_check[out_layer] = out_index;
@@ -482,6 +554,8 @@ module ptu_tb;
   always @(negedge core_rst_n) begin
     core_checks = 1'b1;
     out_waiting = 1'b0;
+    serial_left = 0;
+    last_slot_bound = -1;
     #0.001;
     assert (!(pair_in_ready || pair_out_valid || wt_ready))
     else fail("core handshake output still high after the reset pin fell");
@@ -499,9 +573,13 @@ module ptu_tb;
   int cfg_cycle = 0;
 
   int ack_edge = 0;
+  realtime cfg_edge_at = 0;
+  realtime access_at = 0;
 
   always @(posedge cfg_clk) begin
     cfg_cycle++;
+    if (reg_ack) access_at = cfg_edge_at;
+    cfg_edge_at = $realtime;
     if (!cfg_rst_n) cfg_up = 0;
     else if (cfg_up < 1000000) cfg_up++;
     ack_taken = reg_ack;
@@ -510,8 +588,8 @@ module ptu_tb;
     if (cfg_checks) begin
       assert (reg_ack == ack_due)
       else fail($sformatf("reg_ack is %b %0d edges after the cfg reset, expected %b", reg_ack, cfg_up, ack_due));
-      // the block leaves reset on the fifth edge and acknowledges in the cycle after the access
-      ack_due = cfg_up >= 5 && reg_req && !reg_ack;
+      // the block leaves reset on the fifth edge, so the first access is made on the sixth
+      ack_due = cfg_up >= 6 && reg_req && !reg_ack;
       assert (reg_ack || !rdata_known || reg_rdata == rdata_last) else fail("reg_rdata changed between acknowledges");
       if (reg_ack) begin
         rdata_last = reg_rdata;
@@ -1007,6 +1085,7 @@ module ptu_tb;
   task automatic test_resets_core();
     int first;
     int bad;
+    int next_token;
     load_case(0, "tiny");
     start_random();
 
@@ -1028,17 +1107,18 @@ module ptu_tb;
     wait_core(300);
     expect_status(ACTIVE, 32'h0, "no layer without a new commit");
 
-    // in mid-traffic on every core port with ORDER_ERR set, after a REUSE commit that must still load
+    // In mid-traffic on every core port with ORDER_ERR set, after a REUSE commit that must still load.
+    // OUT_SCALE is NaN, so the outputs up to the misordered beat are their residuals.
+    expect_residual_only(0, 1);
     plan_clear();
-    send_total = 0;
     build_stream(0, first);
-    bad = slot_res_at[33] + 1;
+    bad = slot_res_at[34] + 1;
     send_mem[bad][257:256] = 2'd0;
     first_bad_input = bad;
     wt_count = 0;
     wt_limit = 0;
-    plan_add(0, WEIGHT_BEATS);
-    write_case_values(0, case_tiles[0], REUSE);
+    plan_add(1, WEIGHT_BEATS);
+    write_values(case_config[0][0], 32'h7FC00000, case_config[0][2], case_tiles[0], REUSE);
     commit();
     wait_status(ACTIVE | LOADED, ACTIVE, 40, "REUSE after a core reset loads");
     fork
@@ -1047,9 +1127,13 @@ module ptu_tb;
     join_none
     while (in_count <= bad + 8 || out_index < 20) @(posedge core_clk);
     expect_status(ORDER_ERR, ORDER_ERR, "misordered beat before the reset");
+    // The next round drains 64 cycles after the one that fed beat 0, and that beat leaves at most 12
+    // cycles after its drain began, so a reset 58 cycles after it falls inside a drain.
+    next_token = out_index - out_index % 8 + 8;
+    while (out_index <= next_token) @(posedge core_clk);
     out_hold_low = 1'b1;
-    while (!pair_out_valid || !pair_in_valid || pair_in_ready) @(posedge core_clk);
-    wait_core(3);
+    wait_core(57);
+    if (!pair_out_valid) fail("no output beat waiting before the reset in mid-layer");
     core_reset(5);
     out_hold_low = 1'b0;
     plan_clear();
@@ -1088,8 +1172,10 @@ module ptu_tb;
       drive_inputs(first, send_total, 1'b1);
     join_none
     wait_layer(0, 100000);
-    if (wt_first_edge != 5)
-      fail($sformatf("weight beat offered from the release taken on edge %0d, expected 5", wt_first_edge));
+    if (wt_first_edge != 9)
+      fail($sformatf("weight beat offered from the release taken on edge %0d, expected 9", wt_first_edge));
+    if (in_first_edge != 8)
+      fail($sformatf("input beat offered from the release taken on edge %0d, expected 8", in_first_edge));
     $display("first transfers after the core reset: weight on edge %0d, input on edge %0d", wt_first_edge,
              in_first_edge);
     wait_cfg(3);
@@ -1145,7 +1231,7 @@ module ptu_tb;
     end while (!ack_taken && reg_edges < 12);
     data = rdata_taken;
     reg_req = 1'b0;
-    if (ack_edge != 6) fail($sformatf("access offered from the cfg release acknowledged on edge %0d, expected 6",
+    if (ack_edge != 7) fail($sformatf("access offered from the cfg release acknowledged on edge %0d, expected 7",
                                       ack_edge));
     if (data != 32'h3F800000) fail($sformatf("OUT_SCALE reads %h right after the cfg reset", data));
     check_reset_values("after a cfg reset under a running layer");
@@ -1246,6 +1332,40 @@ module ptu_tb;
         wait_cfg(4);
       end
     end
+
+    // A commit raised while the core is held in reset is withdrawn by a register reset that falls before the
+    // core reset ends, first with the core released 0.6 cycles after the cfg pin falls, then with the whole
+    // cfg pulse inside the core reset.
+    for (int order = 3; order < 5; order++) begin
+      @(posedge core_clk);
+      #(0.37 * core_period);
+      core_rst_n = 1'b0;
+      write_case_values(0, 0, 32'h0);
+      commit();
+      wait_cfg(2);
+      expect_reg(CTRL, 32'h1, $sformatf("commit held in a core reset, order %0d", order));
+      @(posedge cfg_clk);
+      #(0.41 * cfg_period);
+      cfg_rst_n = 1'b0;
+      if (order == 3) begin
+        #(0.6 * core_period);
+        core_rst_n = 1'b1;
+        #(3 * cfg_period - 0.6 * core_period);
+        cfg_rst_n = 1'b1;
+      end else begin
+        #(3 * cfg_period);
+        cfg_rst_n = 1'b1;
+        #(2.3 * core_period);
+        core_rst_n = 1'b1;
+      end
+      wait_cfg(6);
+      check_idle($sformatf("after both resets, order %0d", order));
+      repeat (200) begin
+        @(posedge core_clk);
+        if (wt_ready) fail($sformatf("withdrawn commit started a load after both resets, order %0d", order));
+      end
+      expect_status(32'hFFFFFFFF, 32'h0, $sformatf("withdrawn commit after both resets, order %0d", order));
+    end
   endtask
 
   // design review row 14: a reset in each cycle of a commit handshake
@@ -1254,6 +1374,10 @@ module ptu_tb;
     int start;
     int taken;
     int dropped;
+    int held;
+    realtime fall_at;
+    realtime rise_at;
+    realtime commit_at;
     logic [31:0] status;
     load_case(0, "tiny");
     start_random();
@@ -1269,6 +1393,7 @@ module ptu_tb;
 
     taken = 0;
     dropped = 0;
+    held = 0;
     for (int k = 0; k < length; k++) begin
       fork
         commit();
@@ -1276,13 +1401,22 @@ module ptu_tb;
           @(posedge core_clk);
           #((k + 0.37) * core_period);
           core_rst_n = 1'b0;
+          fall_at = $realtime;
           #(5 * core_period);
           core_rst_n = 1'b1;
+          rise_at = $realtime;
         end
       join
+      commit_at = access_at;
       wait_commit_done(40, $sformatf("commit with a core reset at offset %0d", k));
       wait_cfg(3);
       read_status(status);
+      // a commit written while the core is in reset is still raised when the reset ends, so it applies
+      if (commit_at > fall_at && commit_at < rise_at) begin
+        held++;
+        if (status != ACTIVE)
+          fail($sformatf("offset %0d: commit written inside the core reset not applied, STATUS %h", k, status));
+      end
       if (status == ACTIVE) begin
         taken++;
         if (!wt_ready) fail($sformatf("offset %0d: layer active but wt_ready low", k));
@@ -1300,9 +1434,10 @@ module ptu_tb;
       wait_cfg(4);
       expect_status(32'hFFFFFFFF, 32'h0, "core reset abandons the load");
     end
-    $display("core reset sweep: %0d commits taken at release, %0d to be repeated", taken, dropped);
-    if (taken == 0 || dropped == 0) fail("the core reset sweep did not reach both ends of the handshake");
-
+    $display("core reset sweep: %0d commits taken at release, %0d to be repeated, %0d written inside the reset",
+             taken, dropped, held);
+    if (taken == 0 || dropped == 0 || held == 0)
+      fail("the core reset sweep did not reach every part of the handshake");
   endtask
 
   initial begin
