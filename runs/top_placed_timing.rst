@@ -44,8 +44,10 @@ West strip
 In ``top_place_3`` the 20 um strip held 3,684 um2 of cells, 90% of them spread between y = 258 and 691 um, and
 4,036 um2 lay outside it, much of the strip's logic among them. The plan derives a strip of 50 um from the
 measured cell area. In ``top_place_4`` (commit 818da95) the strip holds 5,502 um2, 90% of it between y = 299 and
-542 um around the pair pins, and 1,971 um2 lie in the channels and the north strip. The worst paths are now
-mostly logic within one stage, and the scan stages and row registers have room:
+542 um around the pair pins, and 1,971 um2 lie in the channels and the north strip. The message of commit
+3982ead quotes +39 ps from a run on a working tree whose partition views came from an abstract script with
+uncommitted edits, and the clean run gives +33.7 ps. The worst paths are now mostly logic within one stage, and
+the scan stages and row registers have room:
 
 .. code-block:: text
 
