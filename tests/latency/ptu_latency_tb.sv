@@ -22,7 +22,7 @@ module ptu_latency_tb;
 
   initial void'($value$plusargs("latency_limit=%d", limit));
 
-  // each beat is fed first by drain cycle 0 or 4 of its round, four psum cycles a beat
+  // design review row 8: each beat is fed first by drain cycle 0 or 4 of its round, four psum cycles a beat
   always @(posedge bench.core_clk) begin
     cycle++;
     for (int p = 0; p < 8; p++)
