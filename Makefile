@@ -24,7 +24,8 @@ PART_ABSTRACT_LEF = $(B)/ptu_part/abstract/ptu_part.lef
 PART_ABSTRACT_LIB = $(B)/ptu_part/abstract/ptu_part_slow.lib
 
 STAGE_SCRIPTS_ptu_part = flow/ptu_part/floorplan.tcl flow/ptu_part/pdn.tcl flow/scan_swap.tcl \
-  flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+  flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
+  flow/cts.tcl flow/grt.tcl flow/drt.tcl flow/finish.tcl
 STAGE_SCRIPTS_ptu_top = flow/ptu_top/floorplan.tcl flow/ptu_top/pdn.tcl flow/scan_swap.tcl \
   flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 
@@ -81,6 +82,14 @@ $(foreach level,ptu_part ptu_top,\
   $(eval $(call chain,$(level),4_gpl,5_spares))\
   $(eval $(call chain,$(level),5_spares,6_stitch))\
   $(eval $(call chain,$(level),6_stitch,7_place)))
+$(eval $(call chain,ptu_part,7_place,8_cts))
+$(eval $(call chain,ptu_part,8_cts,9_grt))
+$(eval $(call chain,ptu_part,9_grt,10_route))
+$(eval $(call chain,ptu_part,10_route,11_final))
+
+# the back-end stages share the loading of both corners and their own settings
+$(foreach stage,8_cts 9_grt 10_route 11_final,\
+  $(eval $(B)/ptu_part/$(stage).sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_part/backend.tcl))
 
 stage_script = $(word $(1),$(STAGE_SCRIPTS_$(2)))
 
@@ -88,19 +97,32 @@ $(B)/%.sig: FORCE
 	@mkdir -p $(@D)/logs
 	@STAMP_TEXT="$(KIT_TEXT) $(LAYOUT)" scripts/stamp.sh $@ $(filter %.sig,$^) \
 	  $(call stage_script,$(firstword $(subst _, ,$(notdir $*))),$(LEVEL)) \
-	  flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) $(EXTRA_LEFS) $(EXTRA_LIBS)
+	  flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) $(EXTRA_LEFS) $(EXTRA_LIBS) $(STAGE_EXTRA)
 
 $(B)/%.odb: $(B)/%.sig
 	$(call layout_script,$(call stage_script,$(firstword $(subst _, ,$(notdir $*))),$(LEVEL)),$(@D)/logs/$(notdir $*).log)
 
-# abstract and timing views of a placed level, for its parent, one corner a session
-$(B)/%/abstract.sig: $(B)/%/7_place.sig FORCE
+# the routed partition in GDS, each cell drawn from the kit's libraries; the
+# memories have no drawing and stay as their LEF pins
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(B)/ptu_part/gds.sig: $(B)/ptu_part/11_final.sig FORCE
+	@STAMP_TEXT="$(CELL_GDS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" scripts/stamp.sh $@ $< flow/merge_gds.py $(LAYER_MAP)
+
+$(B)/ptu_part/final.gds: $(B)/ptu_part/gds.sig | $(B)/ptu_part/11_final.odb
+	@echo "GDS -> $@"
+	@klayout -zz -r flow/merge_gds.py -rd def=$(B)/ptu_part/final.def -rd out=$@ -rd lyt=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd empty='fakeram.*' \
+	  > $(B)/ptu_part/logs/gds.log 2>&1 || { tail -20 $(B)/ptu_part/logs/gds.log; exit 1; }
+
+# abstract and timing views of the routed partition, for its parent, one corner a session
+$(B)/%/abstract.sig: $(B)/%/11_final.sig FORCE
 	@STAMP_TEXT="$(LAYOUT)" scripts/stamp.sh $@ $< flow/abstract.tcl flow/platform.mk
 
 $(B)/%/abstract/ptu_part.lef $(B)/%/abstract/ptu_part_slow.lib: export VIEW_CORNER = slow
 $(B)/%/abstract/ptu_part_typical.lib: export VIEW_CORNER = typical
 $(B)/%/abstract/ptu_part_fast.lib: export VIEW_CORNER = fast
-$(B)/%/abstract/ptu_part.lef $(B)/%/abstract/ptu_part_slow.lib &: $(B)/%/abstract.sig | $(B)/%/7_place.odb
+$(B)/%/abstract/ptu_part.lef $(B)/%/abstract/ptu_part_slow.lib &: $(B)/%/abstract.sig | $(B)/%/11_final.odb
 	@mkdir -p $(@D)
 	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract_slow.log)
 
@@ -116,6 +138,20 @@ $(B)/%/picture.sig: $(B)/%/7_place.sig FORCE
 $(B)/%/placed.png: $(B)/%/picture.sig | $(B)/%/7_place.odb
 	$(call picture,flow/picture.tcl,$(@D)/logs/picture.log)
 
+# pictures of the partition's global route and of its final layout
+$(B)/ptu_part/congestion.sig: $(B)/ptu_part/9_grt.sig FORCE
+	@STAMP_TEXT="$(VIEWER)" scripts/stamp.sh $@ $< flow/picture_congestion.tcl \
+	  flow/ptu_part/settings.tcl flow/ptu_part/backend.tcl
+
+$(B)/ptu_part/congestion.png: $(B)/ptu_part/congestion.sig | $(B)/ptu_part/9_grt.odb
+	$(call picture,flow/picture_congestion.tcl,$(@D)/logs/congestion.log)
+
+$(B)/ptu_part/routed.sig: $(B)/ptu_part/11_final.sig FORCE
+	@STAMP_TEXT="$(VIEWER)" scripts/stamp.sh $@ $< flow/picture_routed.tcl
+
+$(B)/ptu_part/routed.png: $(B)/ptu_part/routed.sig | $(B)/ptu_part/11_final.odb
+	$(call picture,flow/picture_routed.tcl,$(@D)/logs/routed_picture.log)
+
 part-synth: $(B)/ptu_part/synth.v
 part-floorplan: $(B)/ptu_part/1_floorplan.odb
 part-pdn: $(B)/ptu_part/2_pdn.odb
@@ -124,6 +160,11 @@ part-gpl: $(B)/ptu_part/4_gpl.odb
 part-spares: $(B)/ptu_part/5_spares.odb
 part-stitch: $(B)/ptu_part/6_stitch.odb
 part-place: $(B)/ptu_part/7_place.odb $(B)/ptu_part/placed.png
+part-cts: $(B)/ptu_part/8_cts.odb
+part-grt: $(B)/ptu_part/9_grt.odb $(B)/ptu_part/congestion.png
+part-route: $(B)/ptu_part/10_route.odb
+part-final: $(B)/ptu_part/11_final.odb $(B)/ptu_part/routed.png
+part-gds: $(B)/ptu_part/final.gds
 # the placed design against the floorplan and scan targets
 part-abstract: $(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB) \
   $(B)/ptu_part/abstract/ptu_part_typical.lib $(B)/ptu_part/abstract/ptu_part_fast.lib
@@ -154,12 +195,13 @@ part-run top-run:
 	@mkdir -p $(BUILD_DIR)/logs
 	$(call layout_session,$(SCRIPT))
 
-all: part-check part-place part-abstract top-check top-place
+all: part-check part-place part-grt part-final part-gds part-abstract top-check top-place
 
 # the continuous-integration path: the partition through placement, its target check and
 # its equivalence with the RTL
 ci-flow: part-check part-eqcheck
 
 .PHONY: all part-abstract part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
+.PHONY: part-cts part-grt part-route part-final part-gds
 .PHONY: top-synth top-floorplan top-place top-check ci-flow part-run top-run
 .PHONY: part-eqcheck

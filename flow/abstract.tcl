@@ -25,10 +25,11 @@ foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
 foreach lib [concat $::env([string toupper $corner]_LIB_FILES) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $build_dir/7_place.odb
+read_db $build_dir/11_final.odb
+set ::clock_tree_built 1
 read_checked_sdc $copies/[file tail $::env(SDC)]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef

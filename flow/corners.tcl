@@ -1,0 +1,110 @@
+source $::env(FLOW_DIR)/$::env(LEVEL)/backend.tcl
+
+# The back-end stages time the slow and the fast corner in one session. The
+# memories have one timing view, which serves both.
+proc load_corners {stage} {
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  read_db $::build_dir/$stage.odb
+  read_checked_sdc [flow_constraints]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::CLOCK_WIRE_LAYER
+}
+
+# The layout is repaired with the scan enable left free. Functional mode holds
+# it low, which would hide the shift paths from hold repair; with it free, the
+# hold checks of both modes are seen at once. The copies keep every other line.
+proc flow_constraints {} {
+  set copies $::build_dir/constraints
+  file mkdir $copies
+  foreach file $::env(SDC_FILES) {
+    set text [read [open $file]]
+    set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_case_analysis\s.*scan_en}]
+    set out [open $copies/[file tail $file] w]
+    puts $out [join $kept \n]
+    close $out
+  }
+  return $copies/[file tail $::env(SDC)]
+}
+
+proc report_corners {prefix} {
+  set reports $::build_dir/reports
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+      > $reports/${prefix}_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+      > $reports/${prefix}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${prefix}_electrical.rpt
+  report_clock_skew -digits 1 > $reports/${prefix}_skew.rpt
+}
+
+# The requantizer's rounding stage keeps a setup reserve at the slow corner
+# for the metal-only change of its rounding, so every stage reports it, and
+# setup repair sees the stage bounded at the period less the reserve. The
+# bound lives in the session alone and is taken back after the repair.
+proc repair_setup {} {
+  lassign $::ROUNDING_STAGE from to
+  set period [get_property [get_clocks $::ROUNDING_CLOCK] period]
+  set_max_delay [expr {$period - $::ROUNDING_RESERVE}] -from [get_cells $from] -to [get_cells $to]
+  repair_timing -setup -setup_margin $::SETUP_MARGIN
+  unset_path_exceptions -from [get_cells $from] -to [get_cells $to]
+}
+
+proc rounding_slack {} {
+  lassign $::ROUNDING_STAGE from to
+  set paths [find_timing_paths -from [get_cells $from] -to [get_cells $to] -path_delay max \
+    -corner slow -group_path_count 1]
+  if {![llength $paths]} {
+    flow_fail "no path from $from to $to"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# cell area with taps and without filler, and macro area
+proc cell_areas {} {
+  set cells 0
+  set macros 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+# the stage's figures, one per line
+proc write_summary {prefix args} {
+  set report [open $::build_dir/reports/${prefix}_summary.txt w]
+  puts $report [format "rounding_stage_setup_ps_slow %.1f" [rounding_slack]]
+  foreach corner {slow fast} {
+    puts $report [format "setup_wns_ps_$corner %.1f" [worst_slack -corner $corner -max]]
+    puts $report [format "hold_wns_ps_$corner %.1f" [worst_slack -corner $corner -min]]
+  }
+  puts $report [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+  puts $report [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+  lassign [cell_areas] cell_area macro_area
+  set core [[ord::get_db_block] getCoreArea]
+  set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+  puts $report [format "std_cell_area_um2 %.1f" $cell_area]
+  puts $report [format "utilization_pct %.1f" [expr {100 * $cell_area / $free_area}]]
+  puts $report "instances [llength [[ord::get_db_block] getInsts]]"
+  foreach {name value} $args {
+    puts $report "$name $value"
+  }
+  close $report
+  puts [read [open $::build_dir/reports/${prefix}_summary.txt]]
+}

@@ -1,0 +1,25 @@
+# clock tree; clock wires are estimated on the layer that carries the trunks
+set CLOCK_WIRE_LAYER M5
+set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set CTS_MAX_SKEW 30
+set SRAM_CLOCK_PIN clk
+set SRAM_CLOCK_BUFFER BUFx8_ASAP7_75t_R
+
+# timing repair after the tree, at both corners
+set SETUP_MARGIN 10
+set HOLD_MARGIN 10
+
+# global route: the share of each layer's tracks held back for the router
+set GRT_ADJUSTMENT {M2 0.5 M3 0.15 M4 0.15 M5 0.15 M6 0.15}
+
+# detailed route, always on four threads
+set ROUTE_THREADS 4
+
+# finishing
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# the requantizer's rounding stage, from its product register to the hidden
+# byte, and the setup slack that it keeps for the change of its rounding
+set ROUNDING_STAGE {u_requant/product* u_requant/hidden*}
+set ROUNDING_CLOCK core_clk
+set ROUNDING_RESERVE 300
