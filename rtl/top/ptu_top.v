@@ -393,8 +393,9 @@ module ptu_top (
     .row_sum        (row_sum[399:300])
   );
 
-  // Each partition chain passes a register beside the north edge on its way in and another on its way out,
-  // because the south rows lie up to 700 um from the scan ports. A partition chain is therefore two flops
+  // Each partition chain passes a register on its way in from its scan port and another on its way out,
+  // because the south rows lie up to 700 um from the scan ports on the north edge. Each register splits its
+  // wire so that the part next to the port fits the port budget. A partition chain is therefore two flops
   // longer at the ports than in the partition.
   reg  [31:0] scan_in_stage;
   reg  [31:0] scan_out_stage;
