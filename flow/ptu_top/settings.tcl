@@ -40,7 +40,7 @@ set PDN_M7_OFFSET 2.0
 set PDN_M6_M7_CUT_PITCH 0.078
 
 # scan; the reset synchronizers stay out of the chains, and so do the stages
-# that the partition chains pass beside the north edge, which belong to them
+# that the partition chains pass between their ports and the partitions
 set SCAN_GROUPS {core_clk {32 33 34 35} cfg_clk 36}
 set SCAN_ENABLE scan_en
 set SCAN_IN scan_in
