@@ -188,11 +188,12 @@ the output conversion and the normalizer's sequencer, and the sequencer's copies
 values change only when a layer is applied, and they are first read thousands of cycles later, so the extra
 register changes no result while it keeps the wire from the layer control out of the first datapath stage.
 
-Each partition chain passes a register beside the north edge between its ``scan_in`` port and the partition,
-and another between the partition and its ``scan_out`` port. The south rows lie up to 700 um from the scan
-ports, and without these stages their scan ports missed the functional port budget of 350 ps by up to 150 ps
-even after timing repair. A partition chain is therefore two flops longer at the top's ports than in the
-partition. The stages are plain flops on ``core_clk`` and belong to no chain of the top.
+Each partition chain passes a register between its ``scan_in`` port and the partition, and another between the
+partition and its ``scan_out`` port. The south rows lie up to 700 um from the scan ports on the north edge, and
+without these stages their scan ports missed the functional port budget of 350 ps by up to 182 ps even after
+timing repair. Each stage splits its wire, so the part next to the port fits the budget and the rest has a
+whole cycle. A partition chain is therefore two flops longer at the top's ports than in the partition. The
+stages are plain flops on ``core_clk`` and belong to no chain of the top.
 
 .. list-table::
    :header-rows: 1
