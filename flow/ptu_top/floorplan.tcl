@@ -49,10 +49,14 @@ tapcell -distance $TAP_DISTANCE \
   -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO
 
 # pins: the pair stream on the west edge at mid-height, where the normalizer
-# and the output path sit, and the rest on the north edge
+# and the output path sit, the weight stream on the north edge over the central
+# channel, which carries the trunk, and the rest on the north edge
 set middle [expr {($core_y0 + $core_y1) / 2.0}]
 set_io_pin_constraint -pin_names [get_ports $PIN_WEST] \
   -region [format "left:%.3f-%.3f" [expr {$middle - $PIN_WEST_SPAN / 2}] [expr {$middle + $PIN_WEST_SPAN / 2}]]
+set trunk [expr {($west_x + $part_width + $east_x) / 2.0}]
+set_io_pin_constraint -pin_names [get_ports $PIN_WEIGHT] \
+  -region [format "top:%.3f-%.3f" [expr {$trunk - $PIN_WEIGHT_SPAN / 2}] [expr {$trunk + $PIN_WEIGHT_SPAN / 2}]]
 set_io_pin_constraint -pin_names [get_ports $PIN_NORTH] -region top:*
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -exclude bottom:* -exclude right:*
 

@@ -16,12 +16,15 @@ set MACRO_Y_STEP 0.048
 set TAP_DISTANCE 25
 set BLOCK_QUERY {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
 
-# pins: the pair stream on the west edge around mid-height, the rest on the north edge
+# pins: the pair stream on the west edge around mid-height, the weight stream
+# over the central channel, the rest on the north edge
 set IO_PLACER_H M4
 set IO_PLACER_V M5
 set PIN_WEST {pair_*}
 set PIN_WEST_SPAN 120.0
-set PIN_NORTH {wt_* reg_* core_clk core_rst_n cfg_clk cfg_rst_n scan_*}
+set PIN_WEIGHT {wt_*}
+set PIN_WEIGHT_SPAN 80.0
+set PIN_NORTH {reg_* core_clk core_rst_n cfg_clk cfg_rst_n scan_*}
 
 # power grid
 set PDN_M5_WIDTH 0.12
