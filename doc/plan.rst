@@ -251,7 +251,9 @@ The top places the partitions in two columns of four with channels of 10 um betw
 west edge holds the normalizer, the output path, the token store, the residual and output store, the adder tree
 and the register block at mid-height, where the pair pins are concentrated. Each row's partition pins face the
 channel below the row, which carries that row's traffic and its partial-sum adder. The central channel carries
-the weight trunk. The top routes over the partitions on M7 only.
+the weight trunk, and the weight pins take an 80 um span of the north edge above it, next to the trunk's north
+register. The register port, clock, reset and scan pins are placed anywhere along the north edge. The top routes
+over the partitions on M7 only.
 
 The strip's width follows from the top's measured cell area. The first placement of the top gave 8,143 um2 of
 cells, of which 507 um2 were taps, so the logic took 7,636 um2 with its spare cells and repair buffers. The

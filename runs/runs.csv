@@ -4,3 +4,5 @@ top_place_1,4d2538e,ptu_top,detailed placement,-502.4,-90164.2,10.5,not routed,n
 top_place_2,62c79bb,ptu_top,detailed placement,-291.1,-68959.3,21.8,not routed,not routed,8059.8,250.560 x 779.220,Top: placed timing at the slow corner
 top_place_3,d0eade0,ptu_top,detailed placement,-36.2,-204.9,6.3,not routed,not routed,8227.2,250.560 x 779.220,Top: placed timing at the slow corner
 top_place_4,818da95,ptu_top,detailed placement,33.7,0.0,9.4,not routed,not routed,8024.6,280.584 x 779.220,Top: placed timing at the slow corner
+top_place_5,5107def,ptu_top,detailed placement,-29.2,-534.1,12.0,not routed,not routed,8130.2,280.584 x 779.220,Top: placed timing at the slow corner
+top_place_6,842885a,ptu_top,detailed placement,34.8,0.0,13.5,not routed,not routed,8022.2,280.584 x 779.220,Top: placed timing at the slow corner

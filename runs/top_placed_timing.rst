@@ -1,11 +1,11 @@
 Top: placed timing at the slow corner
 =====================================
 
-Runs ``top_place_2`` to ``top_place_4`` placed the top with ``make top-place top-check``, each from a clean
-export of its commit, on four threads, with the partition placed at the same commit and read from its abstract
+Runs ``top_place_2`` to ``top_place_6`` placed the top with ``make top-place top-check``, each from a clean
+export of its commit, on four threads, with the partition built at the same commit and read from its abstract
 and slow timing view. Timing is at SS with the 5% derates and the uncertainty of the constraints, estimated wires
 and ideal clocks. The first placement (``top_place_1``) had a worst setup slack of -502.4 ps. The last run meets
-every setup path with 33.7 ps to spare, and the target check met every target in all three runs.
+every setup path with 34.8 ps to spare, and the target check met every target in all five runs.
 
 Setup repair
 ------------
@@ -72,51 +72,95 @@ long wire and meets with 35.0 ps, so it was not pipelined again. The path from t
      - ``top_place_2``
      - ``top_place_3``
      - ``top_place_4``
+     - ``top_place_5``
+     - ``top_place_6``
    * - change
      - first placement
      - setup repair
      - local copies, trunk chain, scan stages
      - 50 um strip
+     - routed partition views
+     - weight pins over the trunk
    * - setup WNS
      - -502.4 ps
      - -291.1 ps
      - -36.2 ps
      - 33.7 ps
+     - -29.2 ps
+     - 34.8 ps
    * - setup TNS
      - -90,164 ps
      - -68,959 ps
      - -205 ps
+     - 0 ps
+     - -534 ps
      - 0 ps
    * - hold WNS
      - 10.5 ps
      - 21.8 ps
      - 6.3 ps
      - 9.4 ps
+     - 12.0 ps
+     - 13.5 ps
    * - cell area, taps included
      - 8,142.7 um2
      - 8,059.8 um2
      - 8,227.2 um2
      - 8,024.6 um2
+     - 8,130.2 um2
+     - 8,022.2 um2
    * - die
      - 250.6 x 779.2 um
      - 250.6 x 779.2 um
      - 250.6 x 779.2 um
      - 280.6 x 779.2 um
+     - 280.6 x 779.2 um
+     - 280.6 x 779.2 um
 
-``top_placed.png`` is the placement picture of ``top_place_4`` from ``make top-place``, scaled to 40% with
+Partition views from the routed design
+--------------------------------------
+
+From commit 9f237db the partition's views come from its routed design, and the top synthesizes and places
+against them. ``top_place_5`` (commit 5107def) then gave -29.2 ps, within the target but no longer met:
+
+.. code-block:: text
+
+   u_norm/u_sequencer/busy -> u_norm/u_mul/sum_1[29]                -29.2  (operand select, Booth select,
+                                                                             six levels of FAx1)
+   u_psum_tree/sum[35] -> u_out_arith/g_channel[1].u_channel/sum_1[9] -28.7
+   wt_valid -> u_wt_dist/offset[2]                                   -26.1  (260 ps of repeaters from the pin)
+
+The pin placer had spread the weight pins over the north edge without a plan, with ``wt_valid`` at x = 97 um,
+``wt_last`` at 45 um and the data between 159 and 256 um, so the trunk's counter lay about 300 um of wire from its
+valid. The weight pins now take an 80 um span above the central channel (x = 121 to 201 um), the trunk's logic sits
+beneath them, and ``top_place_6`` (commit 842885a) meets every path:
+
+.. code-block:: text
+
+   u_norm/u_sequencer/operand_a[15] -> u_norm/u_mul/sum_1[33]                         34.8
+   u_norm/u_stats/square_lane[3][23] -> u_norm/u_stats/u_square_sum/sticky_1          37.1
+   out_scale_copy[28] -> u_out_arith/g_channel[3].u_channel/sum_1[31]                 41.2
+   wt_valid -> u_wt_dist/ready                                                        67.9
+   scan_out_stage[26] -> scan_out[26]                                                186.3
+
+The two multipliers' first stages stay the tightest logic. Their slack moved by 60 to 70 ps between runs with
+nothing changed in them, so they are the first paths to watch after the clock tree and routing.
+
+``top_placed.png`` is the placement picture of ``top_place_6`` from ``make top-place``, scaled to 40% with
 ImageMagick (``convert -resize 40% -strip -colors 64``).
 
 Checks and what was not run
 ---------------------------
 
-After the RTL change ``make -C tests/arith test``, ``tests/top_smoke/run.sh`` and ``tests/latency/run.sh``
-passed (11 cycles). ``signoff run signoff/ptu_top.toml --only design,bench`` on a clean export of commit 9a17054,
-which holds this RTL and the bench's ten runs, passed 14 of 14 design items and 14 of 14 bench items. The
-partition's RTL was not changed, so its test was not run. An early sign-off run on the ``top_place_4`` DEF gave SIGNOFF PARTIAL with placement, exceptions, sdc and constrained passed. It found no
-partition Liberty at the path of the sign-off configuration, so paths through the partitions were not judged
-there, and the lock was not compared because the export had no lock folder beside it.
+After the RTL change ``make -C tests/arith test``, ``tests/top_smoke/run.sh`` and ``tests/latency/run.sh`` passed
+(11 cycles). ``signoff run signoff/ptu_top.toml --only design,bench`` on a clean export of commit 9a17054, which
+holds this RTL and the bench's ten runs, passed 14 of 14 design items and 14 of 14 bench items. The partition's RTL
+was not changed, so its test was not run. An early sign-off run on the ``top_place_4`` DEF gave SIGNOFF PARTIAL
+with placement, exceptions, sdc and constrained passed. It found no partition Liberty at the path of the sign-off
+configuration, so paths through the partitions were not judged there, and the lock was not compared because the
+export had no lock folder beside it.
 
-All figures are at placement. The top has no clock tree or routing yet, the partition views come from the placed
-partition rather than a routed one, and the SRAM models have a single timing view, so these figures are
-estimates. The scan stages have not been through a scan shift simulation, and the chain lengths at the top's
-ports are not stated in the interface specification.
+All figures are at placement. The top has no clock tree or routing yet, ``top_place_2`` to ``top_place_4`` read
+views of the placed partition, and the SRAM models have a single timing view, so these figures are estimates. The
+scan stages have not been through a scan shift simulation, and the chain lengths at the top's ports are not stated
+in the interface specification.
