@@ -34,12 +34,11 @@ registers, straight from the layer control. Each now has a copy beside its reade
 are sanitized. The weight trunk went from the north register to all four row registers in one cycle and now
 passes the rows in turn, with each partition's valid beside the data and LOADED three cycles later. Each
 partition chain passes a plain flop on its way in from its scan port and another on its way out. Without the
-stages, the scan output of ``u_part7`` needed 802 ps against 620 ps although repair had buffered its 700 um. In
-``top_place_4`` the placer put the stages between y = 371 and 776 um, on the way from the north edge to the
-partitions, and the four kinds of stage path (port to stage, stage to partition, partition to stage, stage to
-port) have 146 to 210 ps of slack.
+stages, the scan output of ``u_part7`` needed 802 ps against 620 ps although repair had buffered its 700 um.
 ``top_place_3`` (commit d0eade0) reached -36.2 ps with the 20 um strip, and the worst paths were now the output
-conversion's second stage and the normalizer's multiplier.
+conversion's second stage and the normalizer's multiplier. In ``top_place_4`` the placer put the stages between
+y = 371 and 776 um, on the way from the north edge to the partitions, and the four kinds of stage path (port to
+stage, stage to partition, partition to stage, stage to port) have 146 to 210 ps of slack.
 
 West strip
 ----------
