@@ -166,7 +166,9 @@ A valid/ready transfer happens on a rising edge at which both are high. Valid mu
 change, until the transfer. Ready may fall at any time without a transfer.
 
 Scan chains 4p to 4p+3 are the four chains of partition ``u_part<p>`` (p from 0 to 7). Chains 32 to 35 are the
-top's ``core_clk`` chains and chain 36 its ``cfg_clk`` chain. The reset synchronizers are in no chain.
+top's ``core_clk`` chains and chain 36 its ``cfg_clk`` chain. A partition chain passes one ``core_clk`` flop
+of the top between ``scan_in`` and the partition and one between the partition and ``scan_out``, so at the top's
+ports it is two bits longer than in the partition. The reset synchronizers are in no chain.
 
 Register port
 -------------
