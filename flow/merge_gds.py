@@ -67,6 +67,9 @@ for name in masters:
     if name in drawn and cell.is_empty():
         fail("cell %s came out empty" % name)
 
-layout.write(out)
+# no time stamps, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("GDS: %s, top cell %s, %d masters, %d of them without a drawing"
       % (out, layout.cell(tops[0]).name, len(masters), len(masters - drawn)))

@@ -19,7 +19,7 @@ gui::set_heatmap Routing ShowLegend 1
 
 set die [[ord::get_db_block] getDieArea]
 set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$longer / 700.0}] \
+save_image -resolution [expr {$longer / 450.0}] \
   -display_option {"Heat Maps/Routing Congestion" true} \
   -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false} \
   -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} \
