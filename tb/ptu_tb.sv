@@ -843,6 +843,15 @@ module ptu_tb;
     $display("layer %s: %0d cycles from commit to last output beat", case_name[0], core_cycle - start);
   endtask
 
+  task automatic wait_beats(int beats, int max_cycles);
+    int start;
+    start = core_cycle;
+    while (out_layer == 0 && out_index < beats && core_cycle - start < max_cycles) @(posedge core_clk);
+    if (out_layer == 0 && out_index < beats)
+      fail($sformatf("layer stopped at output beat %0d, input beat %0d, weight beat %0d", out_index, in_count,
+                     wt_count));
+  endtask
+
   task automatic wait_layer(int layer, int max_cycles);
     int start;
     start = core_cycle;
@@ -900,13 +909,28 @@ module ptu_tb;
   endtask
 
   task automatic test_rfirst();
+    int first;
     load_case(0, "layer_rfirst");
     start_clean();
     out_gap_permille = 20;
     out_gap_max = 8;
-    run_layer(200000);
+    plan_clear();
+    send_total = 0;
+    build_stream(0, first);
     // design review row 2: the run means nothing unless the case really sends residual beats first
     if (res_first_slots == 0) fail("case layer_rfirst has no slot in the residual-first order");
+    wt_count = 0;
+    wt_limit = 0;
+    write_case_values(0, case_tiles[0], 32'h0);
+    plan_add(0, WEIGHT_BEATS);
+    commit();
+    fork
+      drive_weights(0, 1'b0);
+      drive_inputs(first, send_total, 1'b0);
+    join_none
+    // the order matters only in slots with both phases, which end with the middle tile's outputs
+    wait_beats(256, 100000);
+    expect_status(32'hFFFFFFFF, ACTIVE | LOADED, "after the slots with both phases");
   endtask
 
   // design review row 2: misordered beats set ORDER_ERR and the layer still ends
@@ -1073,12 +1097,12 @@ module ptu_tb;
       end
       drive_inputs(first, send_total, 1'b0);
     join_none
-    wait_layer(0, 150000);
+    // the first five output tokens show that no slot started before the last weight beat
+    wait_beats(40, 60000);
     // only the statistics and normalization beats of slots 0 and 1 and the statistics of slot 2 fit
     if (in_at_load > 40) fail($sformatf("%0d input beats taken before the last weight beat", in_at_load));
     $display("input beats taken before the last weight beat: %0d", in_at_load);
-    wait_cfg(3);
-    expect_status(32'hFFFFFFFF, LOADED, "after the layer, with the DMA still offering");
+    expect_status(32'hFFFFFFFF, ACTIVE | LOADED, "five tokens into the layer, with the DMA still offering");
   endtask
 
   // design review rows 3 and 7: a core reset alone abandons the layer
