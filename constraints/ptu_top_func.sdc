@@ -76,10 +76,10 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # register block to core
-# The commit request enters core_clk through a two-flop synchronizer. The staged values settle at least one
-# cfg_clk period before the request rises and are captured only after it has passed the synchronizer, so a bound
-# of one core_clk period leaves them stable at the capture. Clock latency is ignored because the two clocks have
-# no phase relation.
+# The commit request enters core_clk through a two-flop synchronizer, and so does the asynchronous stage of the
+# register reset that withdraws it. The staged values settle at least one cfg_clk period before the request
+# rises and are captured only after it has passed the synchronizer, so a bound of one core_clk period leaves
+# them stable at the capture. Clock latency is ignored because the two clocks have no phase relation.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # A synchronizer or a qualified capture has no hold relation to the launching clock.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -77,8 +77,8 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # register block to core
-# The commit request and the staged values keep the 1 ns bound of the functional mode, and clock latency is
-# ignored because the two clocks have no phase relation.
+# The commit request, the reset stage that withdraws it and the staged values keep the 1 ns bound of the
+# functional mode, and clock latency is ignored because the two clocks have no phase relation.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # A synchronizer or a qualified capture has no hold relation to the launching clock.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -49,6 +49,11 @@ from = ["cfg_rst_n"]
 reason = "asynchronous reset pin, taken only by the set and clear pins of its two-stage synchronizer on cfg_clk"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset*u_second*"]
+reason = "asynchronous stage of the register reset, which withdraws the commit request at the input of the core's request synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs*request*"]
 reason = "commit request, a level held until the acknowledge returns and withdrawn by the register reset's asynchronous stage, into a two-flop synchronizer on core_clk"
