@@ -300,8 +300,8 @@ A beat whose pass or last flag disagrees with the expected position is taken as 
 data, and sets ORDER_ERR. The sequence therefore never stalls on a bad beat, and the results of that layer are
 undefined from that beat on.
 
-Statistics and normalization beats are taken by serial datapaths at one channel a cycle, so ``pair_in_ready``
-is low for at least 15 cycles after each of them. Residual beats are taken at one a cycle while the residual
+Statistics and normalization beats are taken by serial datapaths at one channel a cycle, so two of them are
+taken at least 16 cycles apart, and ``pair_in_ready`` is low in between unless a residual beat is due. Residual beats are taken at one a cycle while the residual
 and output store has a free entry. A normalization beat also waits until the half of the token store that it
 fills has been broadcast by the slot before last.
 
