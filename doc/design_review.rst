@@ -9,7 +9,6 @@ the plan and the requirements. The status column says what has been run so far.
 .. list-table::
    :header-rows: 1
    :widths: 4 8 34 28 18 8
-
    * - No.
      - Severity
      - Failing case
@@ -23,7 +22,7 @@ the plan and the requirements. The status column says what has been run so far.
      - A slot starts only when all eight residual beats of its down token are held. Residual and output beats
        share one eight-entry store and each entry becomes its output beat in place.
      - bench run ``gaps`` (random gaps on pair_in_valid and pair_out_ready, checked beat by beat)
-     - open
+     - passes (bench at ca3d150)
    * - 2
      - serious
      - Whole-tile passes deadlock the first tile, because token 0's statistics wait for normalization beats
@@ -32,22 +31,23 @@ the plan and the requirements. The status column says what has been run so far.
        normalization beats, is an obligation on the buffer. A misordered beat is taken as the expected one and
        sets ORDER_ERR, so the sequence cannot hang.
      - bench runs ``workload`` and ``rfirst`` (both orders), ``misorder`` (error flag, no hang)
-     - open
+     - passes (bench at ca3d150)
    * - 3
      - serious
      - With a purely synchronous reset path, the logic sees a falling reset three edges late, so a register write
        acknowledged in that window is lost and pair_out_valid can stay high with the reset pin low.
      - The synchronizer asserts at once and gates every ready, valid and acknowledge output, stays out of the
        scan chains, and has its release timed by recovery and removal checks.
-     - bench runs ``resets`` (random start, mid-transfer on each port, access in the first cycle after release)
-     - open
+     - bench runs ``resets_core``, ``resets_cfg`` and ``resets_both`` (random start, mid-transfer, access
+       offered from the release)
+     - passes (bench at ca3d150)
    * - 4
      - serious
      - Half-to-even rounding needs the product bits below the round bit, which have no load in the A stepping,
        so synthesis would remove them with the adder bits behind them.
      - The requantizer's 40-bit product register is kept whole through synthesis, with a written reason.
      - trial ECO of the rounding change on the first routed partition
-     - open
+     - kept in the placed and routed partition; trial ECO not run yet
    * - 5
      - serious
      - The sticky term of the B-stepping rounding is an OR tree of up to 16 bits built from spare gates, about
@@ -55,48 +55,48 @@ the plan and the requirements. The status column says what has been run so far.
      - The rounding stage keeps at least 300 ps of setup slack in the A stepping, the shift leaves 16 bits below
        the round bit, and x1 NAND2, NOR2, NAND4 and NOR4 spares sit beside the product register.
      - slack of the rounding stage in every placed and routed run, and the trial ECO
-     - open
+     - reserve held by the partition flow (run part_route_2); trial ECO not run yet
    * - 6
      - serious
      - The partition's central column of macros is 172.8 um tall, which left 2.2 um of a 175 um outline for
        four halos.
      - Partition about 106 by 182 um with 2 um halos round every macro, die about 250 by 780 um.
      - floorplan check script in CI
-     - open
+     - passes (target check in CI, run part_place_1 and later)
    * - 7
      - moderate
      - A reset of cfg_clk alone in mid-layer returned the tile count and scales to their reset values under a
        running layer.
      - The core works only from its own captured copies, so a register reset alone leaves a running layer intact
        and a core reset alone needs a new commit.
-     - bench run ``resets`` (cfg reset and core reset each alone in mid-layer)
-     - open
+     - bench runs ``resets_cfg`` and ``resets_core`` (each reset alone in mid-layer)
+     - passes (bench at ca3d150)
    * - 8
      - moderate
      - The latency count ended at an output register and left out the output queue, which gave exactly 12 cycles.
      - The beat is assembled in its store entry and the head entry drives pair_out, 11 cycles.
      - latency test from a partition's port register to pair_out_valid
-     - open
+     - passes, 11 cycles (latency test at 7ed7c11)
    * - 9
      - moderate
      - The 64x256 parameter memory has no write mask, so writing it as 128-bit halves corrupts every word.
      - A 128-bit staging register keeps the even beat and the word is written once per pair of beats.
      - bench run ``workload`` (every P word is used by the computation and checked through the outputs)
-     - open
+     - passes (bench at ca3d150)
    * - 10
      - moderate
      - The top's datapaths as planned come to about 26,000 cells against an estimate of 16,000.
      - The shared residual and output store saves about 2,500 cells, and the top's size is taken from its first
        synthesis with its function kept.
      - cell count of the first top synthesis in the run records
-     - open
+     - recorded: 38,866 cells of the top's own (first top synthesis)
    * - 11
      - moderate
      - From the north register to the farthest partition weight pin is about 850 um, about 580 ps at the slow
        corner, over the 550 ps budget.
      - The weight trunk is registered again at each row.
      - placed timing of the top
-     - open
+     - met at placement, +34.8 ps (run top_place_6); routing not yet
    * - 12
      - serious
      - Nothing tied the weight load to the first slot. A buffer and a DMA that start together would let slot 0
@@ -105,7 +105,7 @@ the plan and the requirements. The status column says what has been run so far.
      - The first slot starts only when all 13,312 beats are written (LOADED). wt_ready stays low from the last
        beat until a later layer is applied without REUSE. A core reset clears LOADED.
      - bench run ``interlock`` (weights and input started together, and a DMA that keeps sending after a load)
-     - open
+     - passes (bench at ca3d150)
    * - 13
      - serious
      - A commit issued with 20 tokens of a layer left changed the scales and tile count under the running layer,
@@ -114,7 +114,7 @@ the plan and the requirements. The status column says what has been run so far.
      - The core captures a commit and holds it until the running layer's last output beat has left, then applies
        all values together. Input beats are refused between layers.
      - bench run ``regs`` (commit during a layer with 20 tokens left, the next layer checked against the model)
-     - open
+     - passes (bench at ca3d150)
    * - 14
      - serious
      - An asynchronously asserted synchronizer output fed the synchronous resets directly, so a reset falling
@@ -123,8 +123,9 @@ the plan and the requirements. The status column says what has been run so far.
      - The synchronizer's output gates only the handshake outputs. Two plain flops resynchronize it, so both
        edges reach the logic on a clock edge, and the staged values are reset one cfg_clk cycle after the request
        logic.
-     - bench run ``resets`` (reset in each cycle of a commit handshake), and the crossing check of the sign-off
-     - open
+     - bench run ``resets_sweep`` (core reset in each cycle of a commit handshake), ``resets_cfg``, and the
+       crossing check of the sign-off
+     - passes (bench at ca3d150); crossings pass on the placed top
    * - 15
      - serious
      - The top's IR-drop check loads its M7 straps only with the top's own cells, although they feed eight
