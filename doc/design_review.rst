@@ -9,6 +9,7 @@ the plan and the requirements. The status column says what has been run so far.
 .. list-table::
    :header-rows: 1
    :widths: 4 8 34 28 18 8
+
    * - No.
      - Severity
      - Failing case
