@@ -133,8 +133,14 @@ tree adds 265 buffers, hold repair about 3,100 buffers and setup repair a net 13
 come to 312 um2. The floorplan's allowance for buffers, 3.5% of the logic area or about
 135 um2, covers less than half of that, and the placement's own repair draws on it too.
 
-Not run: DRC and LVS of ``final.gds``, antennas, the power grid, power and IR drop,
-gate-level simulation, and the top on these views. The GDS holds no drawing of the
-memories, since the kit has none, so they stay as empty cells named like their LEF
-macros. The DEF is read by the GDS merge with 1000 units a micron into KLayout's 0.25 nm
-grid, which it reports as a warning.
+A second sign-off run on ``part_route_2`` with the groups ``drc``, ``lvs``, ``macros``,
+``grid`` and ``antenna`` passed the first four, and antenna is not applicable in this
+kit. The DRC deck ran on 42 of the die's 209 windows of 10 um, and 15,666 markers in the
+11 rules that stock blocks break too were not judged. LVS traced the GDS's metal and
+vias to the cells' pins, with the memories as black boxes taken as their LEF pins,
+since the kit has no drawing of them. The GDS holds them as empty cells named like their
+LEF macros. The DEF is read by the GDS merge with 1000 units a micron into KLayout's
+0.25 nm grid, which it reports as a warning.
+
+Not run: power and IR drop, gate-level simulation, DRC on the other 167 windows, and
+the top on these views.

@@ -7,4 +7,4 @@ top_place_4,818da95,ptu_top,detailed placement,33.7,0.0,9.4,not routed,not route
 top_place_5,5107def,ptu_top,detailed placement,-29.2,-534.1,12.0,not routed,not routed,8130.2,280.584 x 779.220,Top: placed timing at the slow corner
 top_place_6,842885a,ptu_top,detailed placement,34.8,0.0,13.5,not routed,not routed,8022.2,280.584 x 779.220,Top: placed timing at the slow corner
 part_route_1,before 9f237db,ptu_part,sign-off on the routed DEF,41.7,0.0,11.9,not recorded,not run (router 0),4567.8,105.732 x 181.980,Partition: first route
-part_route_2,9f237db,ptu_part,sign-off on the routed DEF,41.5,0.0,9.7,0,not run (router 0),4531.6,105.732 x 181.980,Partition: first route
+part_route_2,9f237db,ptu_part,sign-off on the routed DEF,41.5,0.0,9.7,0,0 (42 of 209 windows),4531.6,105.732 x 181.980,Partition: first route
