@@ -22,12 +22,14 @@ TOP_RTL ?= $(call design_files,$(TOP_DESIGN))
 # the top reads the partition as a hardened block
 PART_ABSTRACT_LEF = $(B)/ptu_part/abstract/ptu_part.lef
 PART_ABSTRACT_LIB = $(B)/ptu_part/abstract/ptu_part_slow.lib
+PART_ABSTRACT_VIEWS = $(B)/ptu_part/abstract/ptu_part_typical.lib $(B)/ptu_part/abstract/ptu_part_fast.lib
 
 STAGE_SCRIPTS_ptu_part = flow/ptu_part/floorplan.tcl flow/ptu_part/pdn.tcl flow/scan_swap.tcl \
   flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
   flow/cts.tcl flow/grt.tcl flow/drt.tcl flow/finish.tcl
 STAGE_SCRIPTS_ptu_top = flow/ptu_top/floorplan.tcl flow/ptu_top/pdn.tcl flow/scan_swap.tcl \
-  flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+  flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
+  flow/ptu_top/cts.tcl flow/grt.tcl flow/drt.tcl flow/finish.tcl
 
 KIT_TEXT = $(PLATFORM_DIR) $(VT_LIST) $(DONT_USE_CELLS) $(THREADS)
 
@@ -45,6 +47,7 @@ top_vars = $(call level_vars,$(1),ptu_top,$$(TOP_RTL),$$(TOP_SDC),$$(TOP_SDC_FIL
 $(eval $(call part_vars,$(B)/ptu_part/%))
 $(eval $(call part_vars,part-run))
 $(eval $(call part_vars,part-check))
+$(eval $(call part_vars,$(B)/ptu_part/abstract_placed/%))
 $(eval $(call top_vars,$(B)/ptu_top/%))
 $(eval $(call top_vars,top-run))
 $(eval $(call top_vars,top-check))
@@ -86,10 +89,20 @@ $(eval $(call chain,ptu_part,7_place,8_cts))
 $(eval $(call chain,ptu_part,8_cts,9_grt))
 $(eval $(call chain,ptu_part,9_grt,10_route))
 $(eval $(call chain,ptu_part,10_route,11_final))
+$(eval $(call chain,ptu_top,7_place,8_cts))
+$(eval $(call chain,ptu_top,8_cts,9_grt))
+$(eval $(call chain,ptu_top,9_grt,10_route))
+$(eval $(call chain,ptu_top,10_route,11_final))
 
 # the back-end stages share the loading of both corners and their own settings
 $(foreach stage,8_cts 9_grt 10_route 11_final,\
   $(eval $(B)/ptu_part/$(stage).sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_part/backend.tcl))
+
+# the top's back-end stages also time the partitions by their fast view
+$(foreach stage,8_cts 9_grt 10_route 11_final,\
+  $(eval $(B)/ptu_top/$(stage).sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_top/backend.tcl \
+    $(B)/ptu_part/abstract/ptu_part_fast.lib))
+$(B)/ptu_top/8_cts.sig: $(PART_ABSTRACT_VIEWS)
 
 stage_script = $(word $(1),$(STAGE_SCRIPTS_$(2)))
 
@@ -190,6 +203,16 @@ top-check: $(B)/ptu_top/7_place.odb
 	$(call layout_script,scripts/check_targets.tcl,$(BUILD_DIR)/logs/targets.log)
 	@grep -E '^(MISS|targets)' $(BUILD_DIR)/logs/targets.log
 
+# early views of the placed partition, for the top's early check before the partition is routed
+PLACED_VIEWS = $(foreach corner,slow typical fast,$(B)/ptu_part/abstract_placed/ptu_part_$(corner).lib)
+$(foreach corner,slow typical fast,\
+  $(eval $(B)/ptu_part/abstract_placed/ptu_part_$(corner).lib: export VIEW_CORNER = $(corner)))
+$(PLACED_VIEWS): export VIEW_STAGE = placed
+$(PLACED_VIEWS): $(B)/ptu_part/7_place.odb
+	@mkdir -p $(@D)
+	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract_placed_$(VIEW_CORNER).log)
+part-views-placed: $(PLACED_VIEWS)
+
 # a script of one's own in a level's setting: make part-run SCRIPT=file.tcl
 part-run top-run:
 	@mkdir -p $(BUILD_DIR)/logs
@@ -203,5 +226,66 @@ ci-flow: part-check part-eqcheck
 
 .PHONY: all part-abstract part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
 .PHONY: part-cts part-grt part-route part-final part-gds
-.PHONY: top-synth top-floorplan top-place top-check ci-flow part-run top-run
+.PHONY: part-views-placed top-synth top-floorplan top-place top-check ci-flow part-run top-run
 .PHONY: part-eqcheck
+
+# the project's own checks of what the sign-off does not measure; each writes
+# its figure under its key in signoff/pending while it misses
+OWN = $(B)/own_checks
+OWN_TOP_FINAL = $(wildcard $(B)/ptu_top/final.odb)
+OWN_TOP_DB = $(if $(OWN_TOP_FINAL),$(B)/ptu_top/final.odb,$(B)/ptu_top/7_place.odb)
+OWN_TOP_NETLIST = $(if $(OWN_TOP_FINAL),$(B)/ptu_top/final.v,$(B)/ptu_top/7_place.v)
+MACRO_MODELS = $(wildcard models/*.v)
+
+# simulation models of every cell, from the slow Liberty of each threshold flavour
+$(OWN)/cells.sig: FORCE
+	@mkdir -p $(@D)
+	@STAMP_TEXT="$(SLOW_LIB_FILES) $(SC_LEF)" scripts/stamp.sh $@ scripts/cell_models.py
+
+$(OWN)/cells.v: $(OWN)/cells.sig
+	@python3 scripts/cell_models.py $@ --lib $(SLOW_LIB_FILES) --lef $(SC_LEF) > $(OWN)/cells.log 2>&1 \
+	  || { cat $(OWN)/cells.log; exit 1; }
+
+# parasitics of each routed level, for the flat timing
+$(OWN)/ptu_part.spef.sig: $(B)/ptu_part/11_final.odb
+$(OWN)/ptu_top.spef.sig: $(PART_ABSTRACT_LEF)
+$(OWN)/ptu_top.spef: export EXTRA_LEFS = $(PART_ABSTRACT_LEF)
+$(OWN)/%.spef.sig: FORCE
+	@mkdir -p $(@D)
+	@STAMP_TEXT="$(LAYOUT)" scripts/stamp.sh $@ $(B)/$*/final.odb scripts/extract_spef.tcl
+
+$(OWN)/%.spef: export EXTRACT_DB = $(B)/$*/final.odb
+$(OWN)/%.spef: export EXTRACT_SPEF = $@
+$(OWN)/%.spef: $(OWN)/%.spef.sig
+	$(call layout_script,scripts/extract_spef.tcl,$(OWN)/extract_$*.log)
+
+own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu_top.spef) $(B)/ptu_part/11_final.odb
+	@status=0; \
+	scripts/own_check.sh scan_ptu_part $(OWN) python3 scripts/scan_shift.py --level ptu_part \
+	  --netlist $(B)/ptu_part/final.v --chains 4 --testbench tests/scan/ptu_part_scan_tb.sv \
+	  --testbench-top ptu_part_scan_tb --cells $(OWN)/cells.v --models $(MACRO_MODELS) \
+	  --out $(OWN)/scan_ptu_part || status=1; \
+	scripts/own_check.sh scan_ptu_top $(OWN) python3 scripts/scan_shift.py --level ptu_top \
+	  --netlist $(OWN_TOP_NETLIST) --block $(B)/ptu_part/final.v --chains 37 \
+	  --block-prefix u_part --block-chains 4 --block-stages 2 --testbench tests/scan/ptu_top_scan_tb.sv \
+	  --testbench-top ptu_top_scan_tb --cells $(OWN)/cells.v --models $(MACRO_MODELS) \
+	  --out $(OWN)/scan_ptu_top || status=1; \
+	scripts/own_check.sh xprop $(OWN) python3 scripts/xprop.py --design $(TOP_DESIGN) \
+	  --testbench tests/xprop/ptu_top_xprop_tb.sv --extra $(MACRO_MODELS) $(OWN)/cells.v \
+	  --out $(OWN)/xprop || status=1; \
+	scripts/own_check.sh flat_timing $(OWN) python3 scripts/flat_timing.py \
+	  --layout "$(call layout_session,)" --out $(OWN)/flat \
+	  --top-netlist $(B)/ptu_top/final.v --top-spef $(OWN)/ptu_top.spef \
+	  --block-netlist $(B)/ptu_part/final.v --block-spef $(OWN)/ptu_part.spef || status=1; \
+	scripts/own_check.sh targets_ptu_part $(OWN) env LEVEL=ptu_part BUILD_DIR=$(B)/ptu_part \
+	  TARGETS_DB=$(B)/ptu_part/final.odb $(call layout_session,scripts/own_targets.tcl) || status=1; \
+	scripts/own_check.sh targets_ptu_top $(OWN) env LEVEL=ptu_top BUILD_DIR=$(B)/ptu_top \
+	  EXTRA_LEFS=$(PART_ABSTRACT_LEF) TARGETS_DB=$(OWN_TOP_DB) \
+	  $(call layout_session,scripts/own_targets.tcl) || status=1; \
+	scripts/own_check.sh ir_drop $(OWN) python3 scripts/ir_drop.py \
+	  --level ptu_part build/signoff/ptu_part/report.json signoff/ptu_part.limits.toml build/ptu_part/final.def \
+	  --level ptu_top build/signoff/ptu_top/report.json signoff/ptu_top.limits.toml build/ptu_top/final.def \
+	  || status=1; \
+	exit $$status
+
+.PHONY: own-checks

@@ -1,6 +1,10 @@
 include = "signoff/ptu_top.limits.toml"
 design = "designs/ptu_top.json"
 
+# the partition's views; an early check before the partition is routed points this at the placed views
+[vars]
+partviews = "build/ptu_part/abstract"
+
 [files]
 synth = "build/ptu_top/synth.v"
 def = "build/ptu_top/final.def"
@@ -16,9 +20,9 @@ sdc = ["constraints/ptu_top_shift.sdc"]
 
 [[macro]]
 name = "ptu_part"
-lef = "build/ptu_part/abstract/ptu_part.lef"
+lef = "$partviews/ptu_part.lef"
 gds = "build/ptu_part/final.gds"
-lib = { slow = "build/ptu_part/abstract/ptu_part_slow.lib", typical = "build/ptu_part/abstract/ptu_part_typical.lib", fast = "build/ptu_part/abstract/ptu_part_fast.lib" }
+lib = { slow = "$partviews/ptu_part_slow.lib", typical = "$partviews/ptu_part_typical.lib", fast = "$partviews/ptu_part_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
