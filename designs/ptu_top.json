@@ -20,6 +20,7 @@
       "+test=misorder",
       "+test=regs",
       "+test=interlock +seed=13",
+      "+test=specials",
       "+test=resets_core +seed=16 +verilator+rand+reset+2 +verilator+seed+16 +cfg_phase_ps=4711",
       "+test=resets_cfg +seed=17 +verilator+rand+reset+2 +verilator+seed+17 +cfg_phase_ps=1234",
       "+test=resets_both +seed=18 +verilator+rand+reset+2 +verilator+seed+18 +cfg_phase_ps=7777",

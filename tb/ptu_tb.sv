@@ -342,6 +342,7 @@ module ptu_tb;
   int wt_count = 0;
   int wt_limit = 0;
   int token_done [MAX_OUT / 8];
+  logic [256:0] got_mem [MAX_OUT];
   int first_bad_input = -1;
   int stream_epoch = 0;
 
@@ -493,6 +494,7 @@ module ptu_tb;
                            out_index / 8, out_index % 8, pair_out_last, pair_out_data, expected[256],
                            expected[255:0]));
           if (out_layer == 0 && out_index % 8 == 7) token_done[out_index / 8] = core_cycle;
+          got_mem[out_index] = {pair_out_last, pair_out_data};
           out_index++;
           if (out_index == plan_beats[out_layer]) begin
             out_layer++;
@@ -1075,6 +1077,93 @@ module ptu_tb;
   endtask
 
   // design review row 12: weight load interlocks
+  // Infinity, NaN and subnormal values where they enter: each even token carries them in its statistics,
+  // normalization and residual beats, and the odd token after it carries what they must read as, so the
+  // two tokens' outputs must be equal.
+  function automatic logic [15:0] special_value(int kind, bit replaced);
+    case (kind)
+      0: return replaced ? 16'h7F7F : 16'h7F80;
+      1: return replaced ? 16'hFF7F : 16'hFF80;
+      2: return replaced ? 16'h0000 : 16'h7FC3;
+      default: return replaced ? 16'h0000 : 16'h8005;
+    endcase
+  endfunction
+
+  task automatic test_specials();
+    int first;
+    int differ;
+    load_case(0, "tiny");
+    start_clean();
+    plan_clear();
+    send_total = 0;
+    build_stream(0, first);
+    for (int t = 0; t < 32; t++)
+      for (int b = 0; b < 8; b++) begin
+        int pair;
+        int stats;
+        int norm;
+        int residual;
+        pair = t / 2;
+        stats = slot_stats_at[t] + b;
+        norm = slot_stats_at[t] + 8 + b;
+        residual = slot_res_at[t + 32] + b;
+        if (t % 2 == 1) begin
+          send_mem[stats][255:0] = send_mem[slot_stats_at[t - 1] + b][255:0];
+          send_mem[norm][255:0] = send_mem[slot_stats_at[t - 1] + 8 + b][255:0];
+        end
+        send_mem[residual][255:0] = '0;
+        for (int kind = 0; kind < 4; kind++) begin
+          int channel;
+          channel = 16 * ((pair + b + 5 * kind) % 16);
+          send_mem[stats][channel +: 16] = special_value(kind, t % 2);
+          send_mem[norm][channel +: 16] = special_value(kind, t % 2);
+          send_mem[residual][channel +: 16] = special_value(3 - kind, t % 2);
+        end
+      end
+    wt_count = 0;
+    wt_limit = 0;
+    plan_add(0, WEIGHT_BEATS);
+    plan_check[0] = 0;
+    // IN_SCALE infinite and EPSILON NaN enter as the largest finite value and zero
+    write_values(32'h7F800000, 32'h3F800000, 32'hFFC00000, 32'h1, 32'h0);
+    commit();
+    wait_status(ACTIVE, ACTIVE, 40, "layer with special scales applied");
+    fork
+      drive_weights(0, 1'b0);
+      drive_inputs(first, send_total, 1'b0);
+    join_none
+    wait_layer(0, 150000);
+    wait_cfg(3);
+    expect_status(32'hFFFFFFFF, LOADED, "after the layer with special values");
+
+    differ = 0;
+    for (int t = 0; t < 32; t += 2) begin
+      bit same_as_first;
+      same_as_first = 1'b1;
+      for (int b = 0; b < 8; b++) begin
+        logic [256:0] even;
+        logic [256:0] odd;
+        even = got_mem[8 * t + b];
+        odd = got_mem[8 * t + 8 + b];
+        if (even[256] != (b == 7) || odd[256] != (b == 7))
+          fail($sformatf("tokens %0d and %0d beat %0d: last flags %b %b", t, t + 1, b, even[256], odd[256]));
+        if (even != odd)
+          fail($sformatf("tokens %0d and %0d beat %0d differ: %h and %h", t, t + 1, b, even[255:0], odd[255:0]));
+        // a residual at the largest finite value swamps any partial sum at OUT_SCALE = 1.0
+        for (int kind = 2; kind < 4; kind++) begin
+          int channel;
+          channel = 16 * ((t / 2 + b + 5 * kind) % 16);
+          if (odd[channel +: 16] != special_value(3 - kind, 1'b1))
+            fail($sformatf("token %0d beat %0d: infinite residual gives %h", t + 1, b, odd[channel +: 16]));
+        end
+        if (even[255:0] != got_mem[b][255:0]) same_as_first = 1'b0;
+      end
+      if (!same_as_first) differ++;
+    end
+    // equal pairs mean nothing if every token gives the same beats
+    if (differ < 8) fail($sformatf("only %0d token pairs differ from the first", differ));
+  endtask
+
   task automatic test_interlock();
     int first;
     load_case(0, "tiny");
@@ -1489,6 +1578,7 @@ module ptu_tb;
       "resets_cfg": test_resets_cfg();
       "resets_both": test_resets_both();
       "resets_sweep": test_resets_sweep();
+      "specials": test_specials();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_core(20);
