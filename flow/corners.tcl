@@ -4,14 +4,20 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/backend.tcl
 # memories have one timing view, which serves both.
 proc load_corners {stage} {
   define_corners slow fast
+  set block_lefs {}
+  set block_libs {slow {} fast {}}
+  if {[info exists ::BLOCK_LIBS]} {
+    set block_lefs $::env(EXTRA_LEFS)
+    set block_libs $::BLOCK_LIBS
+  }
   read_lef $::env(TECH_LEF)
-  foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
+  foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS) $block_lefs] {
     read_lef $lef
   }
-  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS) [dict get $block_libs slow]] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS) [dict get $block_libs fast]] {
     read_liberty -corner fast $lib
   }
   read_db $::build_dir/$stage.odb
@@ -53,6 +59,10 @@ proc report_corners {prefix} {
 # setup repair sees the stage bounded at the period less the reserve. The
 # bound lives in the session alone and is taken back after the repair.
 proc repair_setup {} {
+  if {![info exists ::ROUNDING_STAGE]} {
+    repair_timing -setup -setup_margin $::SETUP_MARGIN
+    return
+  }
   lassign $::ROUNDING_STAGE from to
   set period [get_property [get_clocks $::ROUNDING_CLOCK] period]
   set_max_delay [expr {$period - $::ROUNDING_RESERVE}] -from [get_cells $from] -to [get_cells $to]
@@ -89,7 +99,9 @@ proc cell_areas {} {
 # the stage's figures, one per line
 proc write_summary {prefix args} {
   set report [open $::build_dir/reports/${prefix}_summary.txt w]
-  puts $report [format "rounding_stage_setup_ps_slow %.1f" [rounding_slack]]
+  if {[info exists ::ROUNDING_STAGE]} {
+    puts $report [format "rounding_stage_setup_ps_slow %.1f" [rounding_slack]]
+  }
   foreach corner {slow fast} {
     puts $report [format "setup_wns_ps_$corner %.1f" [worst_slack -corner $corner -max]]
     puts $report [format "hold_wns_ps_$corner %.1f" [worst_slack -corner $corner -min]]

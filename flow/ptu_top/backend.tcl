@@ -1,0 +1,28 @@
+# the partitions' timing views at each corner, beside the slow one that the
+# make file names for synthesis and placement
+set BLOCK_LIBS {}
+foreach corner {slow fast} {
+  dict set BLOCK_LIBS $corner [string map [list _slow.lib _$corner.lib] $::env(EXTRA_LIBS)]
+}
+
+# clock tree; clock wires are estimated on the layer that carries the trunks
+set CLOCK_WIRE_LAYER M5
+set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# A skew limit of 80 ps and small clusters gave the best slack after repair
+# of the limits tried (30 to 150 ps, clusters of 16 to 64 sinks).
+set CTS_MAX_SKEW 80
+set CTS_CLUSTER_SIZE 24
+set CTS_CLUSTER_DIAMETER 40
+
+# timing repair after the tree, at both corners
+set SETUP_MARGIN 10
+set HOLD_MARGIN 10
+
+# global route: the share of each layer's tracks held back for the router
+set GRT_ADJUSTMENT {M2 0.5 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# detailed route, always on four threads
+set ROUTE_THREADS 4
+
+# finishing
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
