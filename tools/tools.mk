@@ -57,3 +57,6 @@ define equivalence
   || { echo "equivalence: no proof, see $(2)/run.log"; exit 1; }
 @touch $(2)/proof
 endef
+
+# four-state simulation of the project's own checks, called by their scripts
+export SIMULATOR = tools/simulate.sh
