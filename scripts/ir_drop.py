@@ -15,10 +15,12 @@ def finish(message, passed):
 
 
 def level_drop(name, report_path, limits_path, def_path):
+    if not Path(report_path).is_file():
+        return None, f"{name}: no sign-off report {report_path}"
     try:
         report = json.loads(Path(report_path).read_text())
     except (OSError, ValueError) as error:
-        return None, f"{name}: no sign-off report ({error})"
+        return None, f"{name}: unreadable sign-off report {report_path} ({error})"
     try:
         share = tomllib.loads(Path(limits_path).read_text())["limits"]["ir_drop_pct"]
     except (OSError, ValueError, KeyError) as error:
