@@ -1,4 +1,3 @@
-# parasitics of a level's routed database, for timing across the hierarchy
 foreach name {EXTRACT_DB EXTRACT_SPEF} {
   if {![info exists ::env($name)]} {
     puts "extract: no $name given"

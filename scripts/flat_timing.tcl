@@ -1,6 +1,3 @@
-# The top and every partition as one design, at one mode and corner: each
-# level's routed netlist, the top's parasitics, and the partition's
-# parasitics under each instance.
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set label "flat_timing $mode $corner"
@@ -90,9 +87,9 @@ report_checks -through $boundary -path_delay min -group_path_count 5 -fields {sl
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $paths
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
 
-# clock arrival at the registers on both sides of every partition port: each
-# must lie within the window that the port registers of one level are held
-# to, 5% of the period round their mean, since no level sees the other's
+# The clock at the registers on both sides of every partition port must lie
+# within 5% of the period of their mean, the window of one level's port
+# registers, because neither level sees the other's registers.
 set period [get_property [get_clocks core_clk] period]
 set window [expr {max(0.05 * $period, 30.0)}]
 set registers {}

@@ -1,5 +1,3 @@
-# Targets of the requirements that the sign-off does not measure, read from a
-# level's final database, or from its placed one while it has none.
 source $::env(FLOW_DIR)/common.tcl
 
 set key targets_$level
@@ -66,8 +64,8 @@ if {!$cells} {
 set core [$block getCoreArea]
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 
-# The die cost sets a floor on the density. Cells that the clock tree and
-# repair add after placement raise it, which the router judges.
+# the die cost sets a floor on the density, and the cells that the clock
+# tree and repair add after placement only raise it
 if {$level eq "ptu_part"} {
   set utilization [expr {100.0 * $cell_area / $free_area}]
   judge [expr {$utilization >= $utilization_target}] \
