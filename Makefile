@@ -289,3 +289,6 @@ own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu
 	exit $$status
 
 .PHONY: own-checks
+
+# the B-stepping trial of both metal-only changes
+include eco/eco.mk
