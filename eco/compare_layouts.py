@@ -1,7 +1,7 @@
 """Compares the cells of two DEF files of one design and fails on any cell that
 was added, removed, moved, turned or given another master, fill and taps
-included. The nets whose wiring differs are counted and named, and a new or
-rewired net without wiring fails too."""
+included. The nets whose wiring differs are counted and named, and where the
+start is routed, a new or rewired net without wiring fails too."""
 
 import argparse
 import re
@@ -76,8 +76,10 @@ def main():
     lost_nets = sorted(set(nets_before) - set(nets_after))
     rewired = sorted(name for name in set(nets_before) & set(nets_after)
                      if wiring(nets_before[name]) != wiring(nets_after[name]))
+    # a placed start has no wiring to keep, so only a routed one is held to it
+    routed = any(wiring(statement) for statement in nets_before.values())
     unrouted = sorted(name for name in new_nets + rewired
-                      if not wiring(nets_after[name]) and nets_after[name].count("(") > 1)
+                      if routed and not wiring(nets_after[name]) and nets_after[name].count("(") > 1)
     power = sorted(name for name in set(before["SPECIALNETS"]) | set(after["SPECIALNETS"])
                    if before["SPECIALNETS"].get(name) != after["SPECIALNETS"].get(name))
 
@@ -92,7 +94,10 @@ def main():
     print(f"nets_wiring_changed {len(rewired)} of {len(nets_before)}")
     for name in rewired[:40]:
         print(f"  net {name}")
-    print(f"nets_unrouted {len(unrouted)} {' '.join(unrouted[:20])}")
+    if routed:
+        print(f"nets_unrouted {len(unrouted)} {' '.join(unrouted[:20])}")
+    else:
+        print("nets_unrouted not judged, the start has no wiring")
     print(f"supply_nets_changed {len(power)} {' '.join(power)}")
 
     if added or removed or changed:
@@ -101,7 +106,8 @@ def main():
     if unrouted:
         print("compare: FAIL, changed nets without wiring")
         return 1
-    print("compare: PASS, same cells in the same places and orientations, changed nets routed")
+    print("compare: PASS, same cells in the same places and orientations"
+          + (", changed nets routed" if routed else ", start not routed"))
     return 0
 
 
