@@ -3,10 +3,12 @@ Own checks: scan shift, reset test, flat timing and targets
 
 ``make own-checks`` runs the project's checks of what the sign-off does not measure. Each check
 prints its figure in one line, exits non-zero on a miss or when it cannot run, and keeps its row
-in ``signoff/pending`` under its own key while it misses. The first full run was made at commit
-7dfd738 on the routed partition that ``build/ptu_part`` held (``final.odb`` written at 06:00) and on
-the top's placed database in ``build/ptu_top``, written at 04:46. The whole target took 23 seconds
-on four threads, with the partition's parasitics already extracted (3 s).
+in ``signoff/pending`` under its own key while it misses.
+
+Run ``own_checks_1`` built a clean export of commit 0f6ae6c in a folder of its own with ``make
+part-final part-abstract top-place`` on four threads (6 minutes), which routed the partition and
+placed the top, and then ran ``make own-checks`` there (32 s, 3 s of it the partition's
+extraction). Its rows were copied into ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -16,14 +18,15 @@ on four threads, with the partition's parasitics already extracted (3 s).
      - Figure
      - Outcome
    * - ``scan_ptu_part``
-     - ``build/ptu_part/final.v``
+     - routed partition netlist
      - 4 chains of 1,379 to 1,380 flops, 2 of them inverting, deliver the pattern after exactly
        their length
      - pass
    * - ``scan_ptu_top``
-     - ``build/ptu_top/7_place.v`` with the partition's ``final.v``
-     - chains 0 to 31 are as long as their partition chains, without the two stages
-     - miss, the netlist predates the stages
+     - placed top netlist with the routed partition netlist
+     - 37 chains of 173 to 2,326 flops, 17 of them inverting, deliver the pattern after exactly
+       their length
+     - pass
    * - ``xprop``
      - RTL of ``ptu_top``
      - control outputs known at every edge after both resets, 256 output beats and 2,084
@@ -34,16 +37,16 @@ on four threads, with the partition's parasitics already extracted (3 s).
      - no routed top
      - cannot run
    * - ``targets_ptu_part``
-     - ``build/ptu_part/final.odb``
+     - routed partition database
      - utilization 60.1%, SLVT 7.4% of 28,924 cells, spares 2.84% of 4,532 um2
      - miss on spares
    * - ``targets_ptu_top``
-     - ``build/ptu_top/7_place.odb``
-     - SLVT 10.3% of 50,687 cells, spares 2.87% of 8,143 um2, 10 channels, widest 10.00 um
+     - placed top database
+     - SLVT 7.0% of 48,350 cells, spares 2.89% of 8,022 um2, 10 channels, widest 10.00 um
      - miss on spares
    * - ``ir_drop``
-     - ``build/signoff/ptu_part/report.json``, ``build/signoff/ptu_top/report.json``
-     - no partition report, and the top's report has no ``ir`` check
+     - sign-off reports of both levels
+     - no report with an ``ir`` check
      - cannot run
 
 Scan shift
@@ -65,12 +68,10 @@ bit from the chain's length on must equal the bit applied that many edges earlie
 the chain inverts, for at least 65 bits. A chain one flop too short or too long shows the wrong
 bits, and an unknown bit never matches. The partition takes 3 s and the top 10 s.
 
-On the placed top of commit 842885a, built in a scratch folder that has since been removed, with
-the partition's routed netlist, all 37 chains passed: 32 chains of 1,381 or 1,382 flops through the partitions, four of 2,326 on
-``core_clk`` and one of 173 on ``cfg_clk``, 17 of them inverting. The top that ``build/ptu_top``
-holds now was placed before the chain stages of 407ea8d entered the RTL, so its partition chains
-are two flops short and the check fails as it should. The row stays until the top is placed or
-routed again.
+The 32 chains through the partitions have 1,381 or 1,382 flops, the top's four ``core_clk``
+chains 2,326 and its ``cfg_clk`` chain 173. An earlier run on the shared build folder read a top
+that had been placed before the chain stages of 407ea8d entered the RTL, and its partition chains
+were two flops short, so the check failed as it should.
 
 Reset test
 ----------
@@ -132,9 +133,9 @@ facing partitions forms a channel, ten in all, and none may be wider than 10 um.
 Both levels miss the spare share. In the partition the spares take 128.9 um2. Placement left
 4,220 um2 of cells (3.05%), and the clock tree and repair brought it to 4,532 um2 (2.84%), 7.4%
 more area where the spare step provides for 3.5%. Without the 78.9 um2 of taps the share would
-be 2.89%, so the miss holds on either reading. At the top the placed share is 2.87% of all cell
-area. The flow's target check at placement counts it against the area without taps (507 um2) and
-passes it at about 3.06%, so the two checks disagree on the definition. The plan's definition
+be 2.89%, so the miss holds on either reading. At the top the placed share is 2.89% of all cell
+area. The flow's target check at placement counts it against the area without taps (551
+um2) and passes it at 3.1%, so the two checks disagree on the definition. The plan's definition
 includes taps, and that is the one applied here.
 
 Static drop
