@@ -259,7 +259,8 @@ $(OWN)/%.spef: export EXTRACT_SPEF = $@
 $(OWN)/%.spef: $(OWN)/%.spef.sig
 	$(call layout_script,scripts/extract_spef.tcl,$(OWN)/extract_$*.log)
 
-own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu_top.spef) $(B)/ptu_part/11_final.odb
+own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu_top.spef) $(B)/ptu_part/11_final.odb \
+  $(B)/ptu_top/7_place.odb
 	@status=0; \
 	scripts/own_check.sh scan_ptu_part $(OWN) python3 scripts/scan_shift.py --level ptu_part \
 	  --netlist $(B)/ptu_part/final.v --chains 4 --testbench tests/scan/ptu_part_scan_tb.sv \
