@@ -60,3 +60,6 @@ endef
 
 # four-state simulation of the project's own checks, called by their scripts
 export SIMULATOR = tools/simulate.sh
+
+# settings of the layout tool's own, sourced by a level's first back-end stage
+export LAYOUT_HOOKS = tools/hooks
