@@ -70,6 +70,25 @@ proc repair_setup {} {
   unset_path_exceptions -from [get_cells $from] -to [get_cells $to]
 }
 
+# A level that names a shift margin is repaired for hold mode by mode: the
+# functional paths with the scan enable low at the full margin, then the shift
+# paths with it high at their own. Only ends that miss are repaired, and the
+# kit's hold cells, which the synthesis list keeps out, are let in for it.
+proc repair_hold {} {
+  if {![info exists ::SHIFT_HOLD_MARGIN]} {
+    repair_timing -hold -hold_margin $::HOLD_MARGIN
+    return
+  }
+  unset_dont_use $::HOLD_CELLS
+  set enable [get_ports $::SCAN_ENABLE]
+  set_case_analysis 0 $enable
+  repair_timing -hold -hold_margin $::HOLD_MARGIN -hold_missed_only
+  set_case_analysis 1 $enable
+  repair_timing -hold -hold_margin $::SHIFT_HOLD_MARGIN -hold_missed_only
+  unset_case_analysis $enable
+  set_dont_use $::HOLD_CELLS
+}
+
 proc rounding_slack {} {
   lassign $::ROUNDING_STAGE from to
   set paths [find_timing_paths -from [get_cells $from] -to [get_cells $to] -path_delay max \

@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 report_corners grt_before_repair
 repair_design
 repair_setup
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
