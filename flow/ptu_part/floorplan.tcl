@@ -19,8 +19,7 @@ foreach inst [$block getInsts] {
   }
 }
 set logic_area [expr {$cell_area + $scan_area}]
-set spare_area [expr {$SPARE_SHARE * $logic_area}]
-set buffer_area [expr {$BUFFER_SHARE * $logic_area}]
+set growth_area [expr {$LAYOUT_GROWTH * $logic_area}]
 
 # macro columns
 set macros {}
@@ -44,24 +43,23 @@ dict for {slot entry} $macros {
   set macro_area [expr {$macro_area + [lindex $entry 2] * [lindex $entry 3]}]
 }
 
-# utilization is cell area over core area less macro area; taps depend on the
-# width, so the width is solved twice
+# Utilization is cell area over core area less macro area. The centre column
+# spans the core, so every row is cut in two and gets four end taps; the few
+# taps inside the wide rows of the south strip are left out. Spares are a
+# share of the final cell area. The width is rounded down to whole sites, so
+# that the layout lands at or above the aim.
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
-set tap_area [expr {[um [$tap_master getWidth]] * $row_height}]
-set rows [expr {round($core_height / $row_height)}]
-set core_width 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set taps [expr {$rows * (2 + $core_width / $TAP_DISTANCE)}]
-  set planned_area [expr {$logic_area + $spare_area + $buffer_area + $taps * $tap_area}]
-  set free_area [expr {$planned_area * 100.0 / $CORE_UTILIZATION}]
-  set core_width [snap_up [expr {($free_area + $macro_area) / $core_height}] $site_width]
-}
+set tap_area [expr {4 * round($core_height / $row_height) * [um [$tap_master getWidth]] * $row_height}]
+set final_area [expr {($logic_area + $growth_area + $tap_area) / (1 - $SPARE_SHARE)}]
+set spare_area [expr {$SPARE_SHARE * $final_area}]
+set free_area [expr {$final_area * 100.0 / ($CORE_UTILIZATION + $UTILIZATION_RESERVE)}]
+set core_width [expr {floor(($free_area + $macro_area) / $core_height / $site_width + 1e-9) * $site_width}]
 set least_width [expr {2 * $column_width + 2 * $d_width + 4 * $gap}]
 if {$core_width < $least_width} {
   flow_fail "core width $core_width leaves no lanes between the macro columns"
 }
-puts [format "floorplan: cells %.1f um2, scan %.1f, spares %.1f, buffers %.1f, taps %.1f" \
-  $cell_area $scan_area $spare_area $buffer_area [expr {$taps * $tap_area}]]
+puts [format "floorplan: cells %.1f um2, scan %.1f, growth %.1f, taps %.1f, spares %.1f, final %.1f" \
+  $cell_area $scan_area $growth_area $tap_area $spare_area $final_area]
 puts [format "floorplan: core %.3f x %.3f um, macros %.1f um2" $core_width $core_height $macro_area]
 
 set core_x0 $CORE_MARGIN

@@ -8,8 +8,21 @@ set CORE_MARGIN 0.54
 set MACRO_PLACE_HALO 2.0
 # macro origins on the M4 track pitch, so that their M4 pins sit on tracks
 set MACRO_Y_STEP 0.048
-# repair buffers expected by the end of placement, as a share of the cell area
-set BUFFER_SHARE 0.035
+# Cell area that placement, the clock tree and repair add to the synthesized
+# cells with their scan flops, as a share of these. Measured on the routed
+# layouts part_close_3 and part_close_4: 160 to 163 um2 by the end of
+# placement, 68 to 71 um2 of tree buffers, 39 to 42 um2 of hold buffers and
+# about 5 um2 from setup repair, 276 to 279 um2 on 3852 um2.
+set LAYOUT_GROWTH 0.072
+# The back end adds 1.5% of utilization after placement. The reserve keeps the
+# routed layout above the specification's 56%, which the target check reads
+# as a floor, and the placed design within 1% of it, as that check asks.
+set UTILIZATION_RESERVE 0.6
+# Cell area added after global placement, as a share of the placed cells,
+# from which the spare step sizes its clusters. The step counts without taps
+# and the target with them, so the taps are in: 3974 um2 after global
+# placement and 4207 um2 in the routed part_close_4 without its spares.
+set BUFFER_SHARE 0.059
 # the kit allows 30 um from any cell to a tap
 set TAP_DISTANCE 25
 set MACRO_QUERY {
