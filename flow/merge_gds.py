@@ -41,11 +41,23 @@ config.paths_relative_to_cwd = True
 
 libraries = []
 drawn = set()
-for path in gds.split():
+if globals().get("one_library"):
+    # A hardened block's GDS holds its own copies of the kit's cells. Read into
+    # one library, a cell that is already there is kept, so the block refers
+    # to the same cells as the top and no renamed copy is written.
     library = db.Layout()
-    library.read(path)
+    shared = db.LoadLayoutOptions()
+    shared.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for path in gds.split():
+        library.read(path, shared)
     libraries.append(library)
     drawn.update(cell.name for cell in library.each_cell())
+else:
+    for path in gds.split():
+        library = db.Layout()
+        library.read(path)
+        libraries.append(library)
+        drawn.update(cell.name for cell in library.each_cell())
 config.macro_layouts = libraries
 
 masters = def_masters(globals()["def"])
