@@ -101,7 +101,7 @@ $(foreach stage,8_cts 9_grt 10_route 11_final,\
 # the top's back-end stages also time the partitions by their fast view
 $(foreach stage,8_cts 9_grt 10_route 11_final,\
   $(eval $(B)/ptu_top/$(stage).sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_top/backend.tcl \
-    $(B)/ptu_part/abstract/ptu_part_fast.lib))
+    tools/hooks/ptu_top.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib))
 $(B)/ptu_top/8_cts.sig: $(PART_ABSTRACT_VIEWS)
 
 stage_script = $(word $(1),$(STAGE_SCRIPTS_$(2)))
@@ -165,6 +165,40 @@ $(B)/ptu_part/routed.sig: $(B)/ptu_part/11_final.sig FORCE
 $(B)/ptu_part/routed.png: $(B)/ptu_part/routed.sig | $(B)/ptu_part/11_final.odb
 	$(call picture,flow/picture_routed.tcl,$(@D)/logs/routed_picture.log)
 
+# pictures of the top's global route and final layout, which read the partition's abstract
+$(B)/ptu_top/congestion.sig: $(B)/ptu_top/9_grt.sig FORCE
+	@STAMP_TEXT="$(VIEWER)" scripts/stamp.sh $@ $< flow/ptu_top/picture_congestion.tcl \
+	  flow/ptu_top/settings.tcl flow/ptu_top/backend.tcl
+
+$(B)/ptu_top/congestion.png: $(B)/ptu_top/congestion.sig | $(B)/ptu_top/9_grt.odb
+	$(call picture,flow/ptu_top/picture_congestion.tcl,$(@D)/logs/congestion.log)
+
+$(B)/ptu_top/routed.sig: $(B)/ptu_top/11_final.sig FORCE
+	@STAMP_TEXT="$(VIEWER)" scripts/stamp.sh $@ $< flow/ptu_top/picture_routed.tcl
+
+$(B)/ptu_top/routed.png: $(B)/ptu_top/routed.sig | $(B)/ptu_top/11_final.odb
+	$(call picture,flow/ptu_top/picture_routed.tcl,$(@D)/logs/routed_picture.log)
+
+# every M6 supply shape of the partitions reaches the top's M7 straps
+$(B)/ptu_top/supplies.sig: $(B)/ptu_top/11_final.sig FORCE
+	@STAMP_TEXT="$(LAYOUT)" scripts/stamp.sh $@ $< flow/ptu_top/partition_supplies.tcl
+
+$(B)/ptu_top/reports/partition_supplies.txt: export SUPPLY_STAGE = 11_final
+$(B)/ptu_top/reports/partition_supplies.txt: $(B)/ptu_top/supplies.sig | $(B)/ptu_top/11_final.odb
+	$(call layout_script,flow/ptu_top/partition_supplies.tcl,$(B)/ptu_top/logs/supplies.log)
+
+# the routed top in GDS, with the kit's cells and the routed partition's own GDS
+$(B)/ptu_top/gds.sig: $(B)/ptu_top/11_final.sig $(B)/ptu_part/final.gds FORCE
+	@STAMP_TEXT="$(CELL_GDS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" scripts/stamp.sh $@ $< \
+	  $(B)/ptu_part/final.gds $(PART_ABSTRACT_LEF) flow/merge_gds.py $(LAYER_MAP)
+
+$(B)/ptu_top/final.gds: $(B)/ptu_top/gds.sig | $(B)/ptu_top/11_final.odb
+	@echo "GDS -> $@"
+	@klayout -zz -r flow/merge_gds.py -rd def=$(B)/ptu_top/final.def -rd out=$@ -rd lyt=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(PART_ABSTRACT_LEF)" \
+	  -rd gds="$(CELL_GDS) $(B)/ptu_part/final.gds" -rd empty='fakeram.*' -rd one_library=1 \
+	  > $(B)/ptu_top/logs/gds.log 2>&1 || { tail -20 $(B)/ptu_top/logs/gds.log; exit 1; }
+
 part-synth: $(B)/ptu_part/synth.v
 part-floorplan: $(B)/ptu_part/1_floorplan.odb
 part-pdn: $(B)/ptu_part/2_pdn.odb
@@ -199,6 +233,11 @@ part-eqcheck: $(B)/ptu_part/equivalence/proof
 top-synth: $(B)/ptu_top/synth.v
 top-floorplan: $(B)/ptu_top/1_floorplan.odb
 top-place: $(B)/ptu_top/7_place.odb $(B)/ptu_top/placed.png
+top-cts: $(B)/ptu_top/8_cts.odb
+top-grt: $(B)/ptu_top/9_grt.odb $(B)/ptu_top/congestion.png
+top-route: $(B)/ptu_top/10_route.odb
+top-final: $(B)/ptu_top/11_final.odb $(B)/ptu_top/routed.png $(B)/ptu_top/reports/partition_supplies.txt
+top-gds: $(B)/ptu_top/final.gds
 top-check: $(B)/ptu_top/7_place.odb
 	$(call layout_script,scripts/check_targets.tcl,$(BUILD_DIR)/logs/targets.log)
 	@grep -E '^(MISS|targets)' $(BUILD_DIR)/logs/targets.log
@@ -218,7 +257,7 @@ part-run top-run:
 	@mkdir -p $(BUILD_DIR)/logs
 	$(call layout_session,$(SCRIPT))
 
-all: part-check part-place part-grt part-final part-gds part-abstract top-check top-place
+all: part-check part-place part-grt part-final part-gds part-abstract top-check top-place top-grt top-final top-gds
 
 # the continuous-integration path: the partition through placement, its target check and
 # its equivalence with the RTL
@@ -227,6 +266,7 @@ ci-flow: part-check part-eqcheck
 .PHONY: all part-abstract part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
 .PHONY: part-cts part-grt part-route part-final part-gds
 .PHONY: part-views-placed top-synth top-floorplan top-place top-check ci-flow part-run top-run
+.PHONY: top-cts top-grt top-route top-final top-gds
 .PHONY: part-eqcheck
 
 # the project's own checks of what the sign-off does not measure; each writes

@@ -17,6 +17,7 @@ set CTS_CLUSTER_DIAMETER 40
 # timing repair after the tree, at both corners
 set SETUP_MARGIN 10
 set HOLD_MARGIN 10
+set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global route: the share of each layer's tracks held back for the router
 set GRT_ADJUSTMENT {M2 0.5 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/corners.tcl
 
 load_corners 7_place
 set_layout_rules
+source $::env(LAYOUT_HOOKS)/ptu_top.tcl
 estimate_parasitics -placement
 
 # The partitions are sinks of core_clk whose views carry their internal clock
@@ -26,7 +27,8 @@ proc report_partitions {file} {
   foreach corner {slow fast} {
     foreach pin [get_pins u_part*/core_clk] {
       puts $out "clock arrival, $corner corner, at [get_full_name $pin]"
-      puts $out [with_output_to_variable text {report_arrival -scene $corner $pin}]
+      with_output_to_variable text {report_arrival -scene $corner $pin}
+      puts $out $text
     }
   }
   close $out
@@ -41,7 +43,11 @@ proc report_partitions {file} {
 }
 report_partitions $build_dir/reports/cts_partitions_before_repair.rpt
 
+# Hold repair may take the kit's delay cells, which the synthesis keeps out.
+# Most hold ends are scan inputs between registers on different leaves, and
+# delay cells mend them with about 40% fewer cells than buffers in the channels.
 repair_setup
+unset_dont_use $HOLD_CELLS
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
