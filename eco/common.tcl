@@ -1,6 +1,11 @@
-source $::env(FLOW_DIR)/common.tcl
-
+# the change writes only into a folder of its own, never into the flow's
 set eco_dir $::env(BUILD_DIR)
+if {[file tail [file dirname [file normalize $eco_dir]]] ne "eco_trial"} {
+  puts stderr "ECO ERROR: $eco_dir is not a folder of the trial"
+  exit 1
+}
+
+source $::env(FLOW_DIR)/common.tcl
 set eco_used {}
 set eco_touched {}
 set eco_created {}

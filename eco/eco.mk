@@ -24,10 +24,12 @@ ECO_EMPTY_ptu_part = fakeram.*
 ECO_EMPTY_ptu_top = fakeram.*|ptu_part
 ECO_LEFS_ptu_top = $(PART_ABSTRACT_LEF)
 
-# every file below a level's folder is redone when the content of its inputs changes
+# Every file below a level's folder is redone when the content of its inputs
+# changes. The levels' databases and the partition's views are inputs only, made
+# by the flow's own targets (make all part-abstract), so that a trial never
+# rebuilds or writes the flow's folders. The change runs with its own folder as
+# the build folder for the same reason.
 define eco_level
-$(ECO)/$(1)/%: BUILD_DIR = $(ECO)/$(1)
-$(ECO)/$(1)/eco.odb: export ECO_START = $(ECO)/$(1)/start.odb
 
 $(ECO)/$(1)/eco.sig: FORCE
 	@mkdir -p $$(@D)
@@ -38,7 +40,9 @@ $(ECO)/$(1)/eco.sig: FORCE
 $(ECO)/$(1)/eco.odb: $(ECO)/$(1)/eco.sig
 	@cp $$(ECO_START_$(1)).odb $$(@D)/start.odb
 	@cp $$(ECO_START_$(1)).def $$(@D)/start.def
-	$$(call layout_script,$$(ECO_SCRIPT_$(1)),$$(@D)/eco.log)
+	@echo "layout $$(notdir $$(ECO_SCRIPT_$(1))) -> $$(@D)/eco.log"
+	@BUILD_DIR=$$(@D) ECO_START=$$(@D)/start.odb $$(call layout_session,$$(ECO_SCRIPT_$(1))) > $$(@D)/eco.log 2>&1 \
+	  || { tail -30 $$(@D)/eco.log; exit 1; }
 
 $(ECO)/$(1)/compare.sig: $(ECO)/$(1)/eco.sig FORCE
 	@STAMP_TEXT="" scripts/stamp.sh $$@ $$< eco/compare_layouts.py

@@ -77,7 +77,7 @@ foreach name $eco_used {
 set markers [route_touched]
 check_placement -verbose
 
-save_stage eco
+write_db $eco_dir/eco.odb
 write_def $eco_dir/eco.def
 write_verilog -remove_cells [concat $FILL_CELLS $::env(TAP_CELL_NAME)] $eco_dir/eco.v
 

@@ -186,7 +186,7 @@ if {$routed} {
 }
 check_placement -verbose
 
-save_stage eco
+write_db $eco_dir/eco.odb
 write_def $eco_dir/eco.def
 set removed $::env(TAP_CELL_NAME)
 if {[info exists FILL_CELLS]} {
