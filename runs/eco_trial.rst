@@ -23,6 +23,9 @@ that they tap change. The runs were:
      - sticky saturation flag in the top
      - placed top from a clean export of 5a01575 (``make top-place``), whose routed
        partition came out byte for byte equal to that of ``part_route_2``
+   * - ``eco_trial_4``
+     - half-to-even rounding in the partition
+     - routed partition of 63daf21, with the floorplan sized from the routed layouts
 
 The top was not routed in time for the trial, so neither top run has wires or extracted
 parasitics. The scripts are ``eco/ptu_part_rounding.tcl`` and
@@ -110,6 +113,31 @@ gates, against the 195 to 290 ps that the design review estimated for the sticky
 The stage therefore keeps 420 ps after the change. With this tree a reserve of about
 200 ps in the A stepping would still cover it, and the 300 ps reserve covers it with
 about 145 ps to spare.
+
+The same script on the partition of 63daf21 (``eco_trial_4``), which has 80,843 cells
+and a wider outline, took the same six kinds of spare and gave the same picture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Start
+     - After the change
+   * - rounding stage setup slack, SS
+     - 412.2 ps
+     - 412.2 ps
+   * - worst setup and hold slack through the spares
+     - (none)
+     - 424.4 ps at SS, 69.2 ps at FF
+   * - setup WNS at SS, hold WNS at FF
+     - 46.5 ps, 7.83 ps
+     - 46.5 ps, 7.81 ps
+   * - router markers, cells changed, nets rewired, XOR differences
+     - (none)
+     - 0, 0, 24 of 30,451, 0
+
+Its proof against the patched RTL passed as well. The figures below are those of
+``eco_trial_1``.
 
 The changed DEF has the same 72,625 cells as the start, fill and taps included, in the
 same places and orientations. Only the 24 rewired nets differ in wiring, out of 32,888,
