@@ -79,10 +79,6 @@ proc inverted_output {register} {
   return $net
 }
 
-proc is_scan_input {iterm} {
-  return [expr {[[$iterm getMTerm] getName] eq "SI"}]
-}
-
 proc centre {insts} {
   set x 0
   set y 0
@@ -271,7 +267,6 @@ proc eco_paths {corner delay file} {
 
 # reconnected nets lose their wires and are routed again around the rest
 proc route_touched {} {
-  set block [ord::get_db_block]
   foreach net $::eco_touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -30,7 +30,7 @@ set round_net [inverted_output [find_register u_requant/product\[16\]]]
 set lsb_net [inverted_output [find_register u_requant/product\[17\]]]
 set round_loads {}
 foreach iterm [$round_net getITerms] {
-  if {[$iterm isInputSignal] && ![is_scan_input $iterm]} {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
     set master [[[$iterm getInst] getMaster] getName]
     if {[regexp {^(INV|BUF|HB)} $master]} {
       eco_fail "round bit drives a repeater $master, whose loads this change does not follow"
