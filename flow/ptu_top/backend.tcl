@@ -19,8 +19,11 @@ set SETUP_MARGIN 10
 set HOLD_MARGIN 10
 set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# global route: the share of each layer's tracks held back for the router
-set GRT_ADJUSTMENT {M2 0.5 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# global route: the share of each layer's tracks held back for the router.
+# The horizontal layers keep less back than in the partition, because the
+# weight and partial-sum buses turn out of the central channel into the 10 um
+# row channels, and the partition's shares left 12 to 15 edges over capacity there.
+set GRT_ADJUSTMENT {M2 0.3 M3 0.15 M4 0.1 M5 0.15 M6 0.1 M7 0.15}
 
 # detailed route, always on four threads
 set ROUTE_THREADS 4
