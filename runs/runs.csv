@@ -8,3 +8,8 @@ top_place_5,5107def,ptu_top,detailed placement,-29.2,-534.1,12.0,not routed,not 
 top_place_6,842885a,ptu_top,detailed placement,34.8,0.0,13.5,not routed,not routed,8022.2,280.584 x 779.220,Top: placed timing at the slow corner
 part_route_1,before 9f237db,ptu_part,sign-off on the routed DEF,41.7,0.0,11.9,not recorded,not run (router 0),4567.8,105.732 x 181.980,Partition: first route
 part_route_2,9f237db,ptu_part,sign-off on the routed DEF,41.5,0.0,9.7,0,0 (42 of 209 windows),4531.6,105.732 x 181.980,Partition: first route
+part_close_1,before 373bb18,ptu_part,routed (flow's extraction),41.6,0.0,8.4,0,router 0,4303.9,105.732 x 181.980,"Partition: hold buffers, 56% and the first whole sign-off"
+part_close_2,before 373bb18,ptu_part,sign-off slack on the routed DEF,71.9,0.0,-0.3,0,router 0,4324.1,106.272 x 181.980,"Partition: hold buffers, 56% and the first whole sign-off"
+part_close_3,before 373bb18,ptu_part,sign-off slack on the routed DEF,52.8,0.0,11.1,1,router 0,4340.3,106.272 x 181.980,"Partition: hold buffers, 56% and the first whole sign-off"
+part_close_4,63daf21,ptu_part,sign-off slack on the routed DEF,53.0,0.0,9.2,0,router 0,4338.1,106.380 x 181.980,"Partition: hold buffers, 56% and the first whole sign-off"
+part_signoff_1,63daf21,ptu_part,whole sign-off (gatesim and equiv fail),53.0,0.0,9.2,0,0 (42 of 209 windows),4338.1,106.380 x 181.980,"Partition: hold buffers, 56% and the first whole sign-off"
