@@ -96,7 +96,8 @@ $(eval $(call chain,ptu_top,10_route,11_final))
 
 # the back-end stages share the loading of both corners and their own settings
 $(foreach stage,8_cts 9_grt 10_route 11_final,\
-  $(eval $(B)/ptu_part/$(stage).sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_part/backend.tcl))
+  $(eval $(B)/ptu_part/$(stage).sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_part/backend.tcl \
+    tools/hooks/ptu_part.tcl))
 
 # the top's back-end stages also time the partitions by their fast view
 $(foreach stage,8_cts 9_grt 10_route 11_final,\

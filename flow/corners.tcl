@@ -72,8 +72,8 @@ proc repair_setup {} {
 
 # A level that names a shift margin is repaired for hold mode by mode: the
 # functional paths with the scan enable low at the full margin, then the shift
-# paths with it high at their own. Only ends that miss are repaired, and the
-# kit's hold cells, which the synthesis list keeps out, are let in for it.
+# paths with it high at their own. The kit's hold cells, which the synthesis
+# list keeps out, are let in for it.
 proc repair_hold {} {
   if {![info exists ::SHIFT_HOLD_MARGIN]} {
     repair_timing -hold -hold_margin $::HOLD_MARGIN
@@ -82,9 +82,9 @@ proc repair_hold {} {
   unset_dont_use $::HOLD_CELLS
   set enable [get_ports $::SCAN_ENABLE]
   set_case_analysis 0 $enable
-  repair_timing -hold -hold_margin $::HOLD_MARGIN -hold_missed_only
+  repair_timing -hold -hold_margin $::HOLD_MARGIN {*}$::HOLD_REPAIR_OPTIONS
   set_case_analysis 1 $enable
-  repair_timing -hold -hold_margin $::SHIFT_HOLD_MARGIN -hold_missed_only
+  repair_timing -hold -hold_margin $::SHIFT_HOLD_MARGIN {*}$::HOLD_REPAIR_OPTIONS
   unset_case_analysis $enable
   set_dont_use $::HOLD_CELLS
 }

@@ -14,6 +14,8 @@ set SETUP_MARGIN 10
 set HOLD_MARGIN 15
 set SHIFT_HOLD_MARGIN 5
 set HOLD_CELLS {HB*xp67_ASAP7_75t_*}
+# hold repair mends only the ends that miss, by the layout tool's own option
+source $::env(LAYOUT_HOOKS)/ptu_part.tcl
 
 # global route: the share of each layer's tracks held back for the router
 set GRT_ADJUSTMENT {M2 0.5 M3 0.15 M4 0.15 M5 0.15 M6 0.15}
