@@ -26,8 +26,8 @@ clock_tree_synthesis -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW
 # of its own beside the nearest such leaf buffer, and the leaf keeps its load
 # and its slew. The buffer is fed from a branch some levels above the leaf, so
 # that the memory is clocked ahead of the registers that write it and their
-# clock-to-output delay covers its 50 ps hold time; memory inputs keep about
-# 200 ps of setup slack at the slow corner to pay for it.
+# clock-to-output delay covers its 50 ps hold time; memory inputs keep more
+# than 150 ps of setup slack at the slow corner to pay for it.
 proc ungated {net} {
   for {set depth 0} {$depth < 30} {incr depth} {
     if {[llength [$net getBTerms]]} {

@@ -73,9 +73,10 @@ Changes
   in the order in which the chain first meets them; its two ends stay. Runs of one leaf
   went from 3,210 to 523 in ``part_close_4``, and the shift-mode repair found no end under
   its margin at the tree or at global routing.
-* Each memory's clock buffer is fed two levels above its leaf. Memory inputs keep about
-  200 ps of setup slack at the slow corner. In trials of the tree stage, hold buffers at
-  memory pins went from 919 to 19.
+* Each memory's clock buffer is fed two levels above its leaf. In ``part_close_4`` the
+  worst setup slack into a memory is 154 ps at the slow corner and the worst hold slack
+  at a memory pin 19 ps at the fast one (flow's extraction). In trials of the tree stage,
+  hold buffers at memory pins went from 919 to 19.
 * Hold is repaired mode by mode: functional paths with ``scan_en`` held low, at 15 ps,
   then shift paths with it high, at 5 ps, each only where an end misses, with the kit's
   hold cells let in for that step alone. The functional margin is 15 ps, not 10 ps, because
