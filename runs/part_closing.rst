@@ -13,8 +13,8 @@ Where the hold buffers went
 
 At the tree stage of 9f237db the hold repair put in 2,142 buffers, and global routing 944
 more. Tracing each new buffer forward to the pin that it protects, in a trial of the same
-stage that repairs only the ends that miss, gave 919 on memory inputs (most of them ahead
-of the address and enable logic), 562 on scan inputs, 395 behind input ports and 70 on
+stage that repairs only the ends that miss, gave 919 on memory inputs (at the pins or
+ahead of the address and enable logic), 562 on scan inputs, 395 behind input ports and 70 on
 other register inputs.
 
 Three causes account for them:
@@ -27,8 +27,8 @@ Three causes account for them:
 * The chains were stitched by location before the tree existed. Their 5,518 flops fell
   into 2,647 runs of one leaf, and the registers' clocks lie up to 66 ps apart.
 
-The memories were clocked about 44 ps after the registers that write them, so the
-registers' clock-to-output did not cover the memories' 50 ps hold time:
+Memory P, for one, was clocked 44 ps after the staging register that writes it, so the
+register's clock-to-output did not cover the memory's 50 ps hold time:
 
 .. code-block:: text
 
