@@ -110,7 +110,7 @@ proc spare_free {inst} {
 # nearest register's leaf, which can be a gated one.
 proc free_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]

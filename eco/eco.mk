@@ -33,7 +33,7 @@ define eco_level
 
 $(ECO)/$(1)/eco.sig: FORCE
 	@mkdir -p $$(@D)
-	@STAMP_TEXT="$$(KIT_TEXT) $$(LAYOUT) $$(ECO_START_$(1))" scripts/stamp.sh $$@ $$(ECO_START_$(1)).odb \
+	@STAMP_TEXT="$$(KIT_TEXT) $$(LAYOUT) $$(ECO_START_$(1)) $$(ECO_CLOCK_MOVE)" scripts/stamp.sh $$@ $$(ECO_START_$(1)).odb \
 	  $$(ECO_START_$(1)).def eco/common.tcl $$(ECO_SCRIPT_$(1)) flow/common.tcl flow/$(1)/settings.tcl \
 	  $$(SDC_FILES) $$(ECO_INPUTS_$(1))
 

@@ -90,6 +90,52 @@ proc repeat {net from to inverted name} {
   return $net
 }
 
+# A spare flop on a cfg_clk leaf within 50 um, or else, where ECO_CLOCK_MOVE is
+# 1, the nearest free spare flop moved onto the nearest cfg_clk leaf. The move
+# leaves that flop's scan chain with a change of clock and no lockup, so it
+# stays a trial setting.
+proc synchronizer_flop {point} {
+  lassign $point x y
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_[0-9]+_f[0-9]+$} [$inst getName]] && [$inst getName] ni $::eco_used
+        && [string match spare_*_low [[[$inst findITerm D] getNet] getName]] && [free_clock $inst] eq "cfg_clk"} {
+      lassign [$inst getLocation] inst_x inst_y
+      lappend candidates [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst]
+    }
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  if {[llength $candidates] && [lindex $candidates 0 0] <= [dbu 50.0]} {
+    set flop [lindex $candidates 0 1]
+    lappend ::eco_used [$flop getName]
+    return $flop
+  }
+  if {![info exists ::env(ECO_CLOCK_MOVE)] || $::env(ECO_CLOCK_MOVE) ne "1"} {
+    eco_fail "no spare flop on a cfg_clk leaf within 50 um of ([um $x], [um $y])"
+  }
+  set flop [take_spare SDFH $point]
+  set leaf NULL
+  set best_distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL" && [free_clock $inst] eq "cfg_clk"} {
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$distance < $best_distance} {
+        set leaf [[$inst findITerm CLK] getNet]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$leaf eq "NULL"} {
+    eco_fail "no cfg_clk leaf"
+  }
+  puts "ECO: [$flop getName] moved from clock net [[[$flop findITerm CLK] getNet] getName] to [$leaf getName]"
+  lappend ::eco_clock_moves [$flop getName]
+  connect $flop CLK $leaf
+  return $flop
+}
+set eco_clock_moves {}
+
 # Sticky flag on core_clk: set by a written beat whose channel saturated,
 # cleared by the core reset. Each pair of channels is ORed beside its
 # registers, and the flop sits between them and the beat's valid register.
@@ -130,10 +176,10 @@ connect $flag_flop D $flag_next
 # second stage gives the flag true
 set read_register [find_register u_regs/reg_rdata\[5\]]
 set read_point [centre [list $read_register]]
-set first_stage [take_spare SDFH $read_point cfg_clk]
+set first_stage [synchronizer_flop $read_point]
 set first_point [centre [list $first_stage]]
 connect $first_stage D [repeat $flag_low $flop_point $first_point 1 eco_saturation_flag]
-set second_stage [take_spare SDFH $first_point cfg_clk]
+set second_stage [synchronizer_flop $first_point]
 connect $second_stage D [inverted_output $first_stage]
 set flag_synchronized [inverted_output $second_stage]
 
@@ -213,8 +259,8 @@ foreach name $eco_used {
   }
 }
 set figures [list start [expr {$routed ? "routed" : "placed"}] parasitics $parasitics spare_gates $gates \
-  spare_flops $flops nets_rewired [llength $eco_touched] nets_created [llength $eco_created] \
-  router_markers $markers]
+  spare_flops $flops spare_flops_moved_to_cfg_clk [llength $eco_clock_moves] nets_rewired [llength $eco_touched] \
+  nets_created [llength $eco_created] router_markers $markers]
 foreach {name value} $before {
   lappend figures before_$name [format %.6g $value]
 }

@@ -26,9 +26,13 @@ that they tap change. The runs were:
    * - ``eco_trial_4``
      - half-to-even rounding in the partition
      - routed partition of 63daf21, with the floorplan sized from the routed layouts
+   * - ``eco_trial_5``
+     - sticky saturation flag in the top
+     - routed top from a clean export of f75937d (``make top-final``, 11 minutes on four
+       threads, setup +13.3 ps and hold +3.4 ps by the flow, no router marker)
 
-The top was not routed in time for the trial, so neither top run has wires or extracted
-parasitics. The scripts are ``eco/ptu_part_rounding.tcl`` and
+The top's own routed database did not appear during the trial, so the routed top of
+``eco_trial_5`` was built for it in the trial's folder. The scripts are ``eco/ptu_part_rounding.tcl`` and
 ``eco/ptu_top_saturation.tcl``, with their shared procedures in ``eco/common.tcl``. The
 RTL patches are ``eco/ptu_part_rounding.patch`` and ``eco/ptu_top_saturation.patch``.
 
@@ -177,7 +181,7 @@ The first trial on the older placement met three faults, each fixed in the scrip
 - The nearest spare flop on ``core_clk`` sat on a leaf behind a write clock gate of the
   output store, so the flag would have stopped with that gate. Spare flops are now taken
   only where the clock reaches the port through buffers alone. Of the spare flops, 74 of
-  236 in the older top placement, 40 of 234 in the current one and 34 of 130 in the
+  236 in the older top placement, 40 of 234 in that of 5a01575 and 34 of 130 in the
   partition are behind clock gates, because the spare step puts each cluster on the clock
   net of its nearest register.
 - The flag crosses about 300 um from the output path to the register block. A spare flop
@@ -229,6 +233,52 @@ The older placement's WNS of -502.4 ps is its own path from ``u_layer_ctl/out_sc
 the output channel, which the OUT_SCALE copy of the current RTL removed. The crossing
 into ``cfg_clk`` has no hold check, because the constraints declare none for it.
 
+No spare flop of the routed top of ``eco_trial_5`` sits on ``cfg_clk``: 190 are on
+free-running ``core_clk`` leaves and 42 behind clock gates, and the clusters beside the
+register block are on leaves of the layer control's capture gate. Its placement shows the
+same. The change as planned therefore does not fit this top, and the script stops with
+``no spare flop on a cfg_clk leaf within 50 um of (40.068, 540.0)``. The spare step puts
+each cluster's flops on the clock net of the nearest register, and near the register
+block that is now a ``core_clk`` register. The A stepping needs a change there, so that
+the clusters beside the register block take ``cfg_clk`` from its own registers and sit in
+the ``cfg_clk`` chain.
+
+With ``ECO_CLOCK_MOVE=1`` the script instead moves the two nearest free spare flops onto
+the nearest ``cfg_clk`` leaf (``clknet_leaf_10_cfg_clk``). That leaves both in their
+``core_clk`` scan chains with a change of clock and no lockup, and adds two sinks to the
+``cfg_clk`` tree, so it serves the trial only. The routed change then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``eco_trial_5``, extracted, propagated clocks)
+     - Start
+     - After the change
+   * - spare gates and flops
+     - (none)
+     - 11 gates (3 repeating inverters), 3 flops, 2 of them moved to ``cfg_clk``
+   * - worst setup slack through the spares, SS
+     - (none)
+     - 492.8 ps (into the flag flop)
+   * - worst hold slack through the spares, FF
+     - (none)
+     - 28.1 ps (between the synchronizer stages)
+   * - setup WNS at SS, hold WNS at FF
+     - 13.26 ps, 3.37 ps
+     - 13.27 ps, 3.37 ps
+   * - slew, load and fanout violations
+     - 0
+     - 0
+   * - router markers
+     - 0
+     - 0
+   * - cells, fill included, and nets rewired
+     - 1,637,099
+     - none changed, 24 of 56,501 nets rewired
+   * - XOR below M1, partitions as empty cells
+     - (none)
+     - 17 layers, 0 differences
+
 The patched top RTL was run in the bench against the half-to-even outputs.
 ``+test=workload`` passes. ``+test=regs`` fails on exactly two lines, both at the STATUS
 read after the ``corners`` layer, which saturates about a quarter of its outputs:
@@ -239,7 +289,14 @@ read after the ``corners`` layer, which saturates about a quarter of its outputs
    BENCH FAIL cycle 127843: TILES = 0 with REUSE after two layers: STATUS reads 00000022, expected 00000002 under mask ffffffff
 
 So the flag sets on saturated outputs and reads back in bit 5, and the bench as it
-stands requires that bit to read 0. The B stepping needs a bench that expects it, and
+stands requires that bit to read 0. The changed netlists of ``eco_trial_3`` (the top, with
+the changed partition netlist in all eight instances) were built into the bench with the
+simulator that the sign-off uses for benches, in two states (26 minutes to build).
+``+test=workload`` passes against the half-to-even outputs in 7 minutes, and
+``+test=regs`` fails on the same two lines, at the same cycle and with the same value, as
+the patched RTL. A four-state run of the same netlists cannot judge them, because the bench's
+register-port monitor (``reg_rdata changed between acknowledges``) fails on the unchanged
+placed top netlist there as well. The B stepping needs a bench that expects it, and
 the interface specification still gives the rounding as half up and bit 5 as reserved.
 
 Checks seen to fail
@@ -273,15 +330,13 @@ apart only by finding no proof.
 Not checked
 -----------
 
-- The top changes were neither routed nor extracted, and their slack rests on
-  placement estimates with ideal clocks. Hold between the synchronizer stages keeps 28
-  to 29 ps before the clock tree. A metal-only change cannot repair a hold miss there
-  except with spare gates as delay.
-- The changed top netlist was neither proved nor simulated. The equivalence recipe of
-  ``tools/`` handles one clock, and the bench fails its register-port monitor
-  (``reg_rdata changed between acknowledges``) on the unchanged placed top netlist in a
-  four-state gate-level run as well, so a gate-level run of the top cannot judge the
-  change.
+- Only ``eco_trial_5`` was routed and extracted, and only with the clock move. The
+  figures of ``eco_trial_2`` and ``eco_trial_3`` rest on placement estimates with ideal
+  clocks. Hold between the synchronizer stages keeps 28 ps in all three. A metal-only
+  change cannot repair a hold miss there except with spare gates as delay.
+- The changed top netlists were not proved, because the equivalence recipe of ``tools/``
+  handles one clock. Only the netlists of ``eco_trial_3`` were simulated, and only with
+  ``+test=workload`` and ``+test=regs``.
 - The sign-off was not run on either changed database. No B-stepping configuration with
   a ``[frozen]`` table exists yet. Its ``logic`` item compares the logic with the start,
   which the rewired spares change by design.
