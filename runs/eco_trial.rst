@@ -68,7 +68,8 @@ takes the round bit's place at the AO21. Each spare is the nearest free one of i
      - (25.8, 15.4)
      - inverted round decision into the AO21
 
-Six spare gates were used, and no flop. The wires of the 24 nets whose pins changed (the
+The kit has no x1 NAND4 or NOR4, so the clusters hold the xp75 sizes. Six spare gates
+were used, and no flop. The wires of the 24 nets whose pins changed (the
 16 sticky bits, bits 16 and 17, and the tie nets of the six clusters) were destroyed,
 and these nets and the six new ones were routed by an incremental global route and a
 detailed route. The router left no marker after three passes. Timing comes from the
