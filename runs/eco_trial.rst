@@ -14,7 +14,7 @@ that they tap change. The runs were:
      - Start
    * - ``eco_trial_1``
      - half-to-even rounding in the partition
-     - routed partition of ``part_route_2`` (``build/ptu_part/final.odb``)
+     - routed partition of ``part_route_2``, then in ``build/ptu_part/final.odb``
    * - ``eco_trial_2``
      - sticky saturation flag in the top
      - placed top in ``build/ptu_top/7_place.odb``, built before the top RTL took its
@@ -32,9 +32,10 @@ that they tap change. The runs were:
        threads, setup +13.3 ps and hold +3.4 ps by the flow, no router marker)
 
 The top's own routed database did not appear during the trial, so the routed top of
-``eco_trial_5`` was built for it in the trial's folder. The scripts are ``eco/ptu_part_rounding.tcl`` and
-``eco/ptu_top_saturation.tcl``, with their shared procedures in ``eco/common.tcl``. The
-RTL patches are ``eco/ptu_part_rounding.patch`` and ``eco/ptu_top_saturation.patch``.
+``eco_trial_5`` was built for it in the trial's folder. The scripts are
+``eco/ptu_part_rounding.tcl`` and ``eco/ptu_top_saturation.tcl``, with their shared
+procedures in ``eco/common.tcl``. The RTL patches are ``eco/ptu_part_rounding.patch`` and
+``eco/ptu_top_saturation.patch``.
 
 Rounding in the partition
 -------------------------
@@ -69,10 +70,9 @@ takes the round bit's place at the AO21. Each spare is the nearest free one of i
      - inverted round decision into the AO21
 
 The kit has no x1 NAND4 or NOR4, so the clusters hold the xp75 sizes. Six spare gates
-were used, and no flop. The wires of the 24 nets whose pins changed (the
-16 sticky bits, bits 16 and 17, and the tie nets of the six clusters) were destroyed,
-and these nets and the six new ones were routed by an incremental global route and a
-detailed route. The router left no marker after three passes. Timing comes from the
+were used, and no flop. The wires of the 24 nets whose pins changed (the 16 sticky bits,
+bits 16 and 17, and the tie nets of the six clusters) were destroyed, and these nets and
+the six new ones were routed by an incremental global route and a detailed route. The router left no marker after three passes. Timing comes from the
 layout tool's extraction of the changed database, with both corners in one session:
 
 .. list-table::
@@ -120,7 +120,7 @@ The stage therefore keeps 420 ps after the change. With this tree a reserve of a
 about 145 ps to spare.
 
 The same script on the partition of 63daf21 (``eco_trial_4``), which has 80,843 cells
-and a wider outline, took the same six kinds of spare and gave the same picture:
+and a wider outline, used six spares of the same kinds and gave the same picture:
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +280,9 @@ the nearest ``cfg_clk`` leaf (``clknet_leaf_10_cfg_clk``). That leaves both in t
      - (none)
      - 17 layers, 0 differences
 
+Functional checks
+~~~~~~~~~~~~~~~~~
+
 The patched top RTL was run in the bench against the half-to-even outputs.
 ``+test=workload`` passes. ``+test=regs`` fails on exactly two lines, both at the STATUS
 read after the ``corners`` layer, which saturates about a quarter of its outputs:
@@ -297,8 +300,10 @@ simulator that the sign-off uses for benches, in two states (26 minutes to build
 ``+test=regs`` fails on the same two lines, at the same cycle and with the same value, as
 the patched RTL. A four-state run of the same netlists cannot judge them, because the bench's
 register-port monitor (``reg_rdata changed between acknowledges``) fails on the unchanged
-placed top netlist there as well. The B stepping needs a bench that expects it, and
-the interface specification still gives the rounding as half up and bit 5 as reserved.
+placed top netlist there as well.
+
+The B stepping needs a bench that expects bit 5 to set, and the interface specification
+still gives the rounding as half up and bit 5 as reserved.
 
 Checks seen to fail
 -------------------
