@@ -758,10 +758,22 @@ module ptu_tb;
     cfg_rst_n = 1'b1;
   endtask
 
+  // both resets fall together and overlap, as at power-up, so that a commit left raised by a random start
+  // is withdrawn before the core leaves reset
   task automatic start_clean();
+    @(posedge core_clk);
+    #(0.37 * core_period);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
     fork
-      core_reset(5);
-      cfg_reset(3);
+      begin
+        #(5 * core_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(3 * cfg_period);
+        cfg_rst_n = 1'b1;
+      end
     join
     wait_cfg(6);
   endtask
