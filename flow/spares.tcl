@@ -90,12 +90,29 @@ for {set i 0} {$i < $spread} {incr i} {
 # each cluster: a tie cell whose output holds every gate input low, the gates
 # in a line, and scan flops on the clock leaf of the nearest register
 set scan_enable [port_net $SCAN_ENABLE]
+
+# spare flops take only clocks that no gate stops, since a flop behind a closed
+# gate keeps its state and a later change could not rely on it
+proc gated_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set registers {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![gated_clock [$clock getNet]]} {
     lappend registers [list {*}[$inst getLocation] [$clock getNet]]
   }
+}
+if {[llength $registers] == 0} {
+  flow_fail "no register on a clock without a gate for the spare flops"
 }
 proc nearest_clock {x y} {
   set best {}
