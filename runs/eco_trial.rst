@@ -115,7 +115,8 @@ gates, against the 195 to 290 ps that the design review estimated for the sticky
      2    1.2   24.4   32.1  616.5 ^ _38764_/Y (AO21x1_ASAP7_75t_R)
                              420.5   slack (MET)
 
-The stage therefore keeps 420 ps after the change. With this tree a reserve of about
+These are the trial figures that the design review asks for in its rows on the kept
+product bits and on the rounding stage's reserve. The stage keeps 420 ps after the change. With this tree a reserve of about
 200 ps in the A stepping would still cover it, and the 300 ps reserve covers it with
 about 145 ps to spare.
 
@@ -329,6 +330,9 @@ Each check that the trial adds was run once on a bad input:
      - fails from token 0, beat 0 on
    * - patched RTL against the committed half-up outputs
      - fails from token 0, beat 0 on
+   * - unchanged top and partition netlists of 5a01575 in the two-state bench
+     - ``+test=workload`` fails from token 0, beat 0 on against the half-to-even
+       outputs, and ``+test=regs`` passes with the committed cases, bit 5 staying 0
 
 The equivalence job never gave a counterexample for the A and B netlists. It tells them
 apart only by finding no proof.
