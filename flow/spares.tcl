@@ -36,6 +36,17 @@ set logic_area [expr {[std_cell_area] - $tap_area}]
 set final_area [expr {$logic_area * (1 + $BUFFER_SHARE) / (1 - $SPARE_SHARE)}]
 set clusters [expr {int(ceil($SPARE_SHARE * $final_area / $cluster_area))}]
 
+# spare flops take only clocks that no gate stops, since a flop behind a closed
+# gate keeps its state and a later change could not rely on it
+proc gated_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # sites for the clusters: first beside the named registers, then a lattice
 # over the rows, thinned evenly to the count that is left
 set sites {}
@@ -44,19 +55,35 @@ foreach {pattern count} $SPARE_HOT_SPOTS {
   set x 0
   set y 0
   set found 0
+  array unset clock_votes
   foreach inst [$block getInsts] {
     if {[string match $pattern [plain_name $inst]] && [[$inst getMaster] isSequential]} {
       lassign [$inst getLocation] inst_x inst_y
       set x [expr {$x + $inst_x}]
       set y [expr {$y + $inst_y}]
       incr found
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL" && ![gated_clock [$clock getNet]]} {
+        incr clock_votes([[$clock getNet] getName])
+      }
     }
   }
   if {!$found} {
     flow_fail "no register matches $pattern for spare cells"
   }
+
+  # the clusters beside a register group take that group's own free clock, so that
+  # spare flops beside the register block sit on cfg_clk
+  set hot_clock {}
+  set votes 0
+  foreach {name count_of} [array get clock_votes] {
+    if {$count_of > $votes} {
+      set votes $count_of
+      set hot_clock [$block findNet $name]
+    }
+  }
   for {set i 0} {$i < $count} {incr i} {
-    lappend sites [list [expr {$x / $found}] [expr {$y / $found + ($i - $count / 2) * 2 * $row_height}]]
+    lappend sites [list [expr {$x / $found}] [expr {$y / $found + ($i - $count / 2) * 2 * $row_height}] $hot_clock]
   }
   puts "spares: $count clusters beside $found registers of $pattern"
 }
@@ -91,16 +118,6 @@ for {set i 0} {$i < $spread} {incr i} {
 # in a line, and scan flops on the clock leaf of the nearest register
 set scan_enable [port_net $SCAN_ENABLE]
 
-# spare flops take only clocks that no gate stops, since a flop behind a closed
-# gate keeps its state and a later change could not rely on it
-proc gated_clock {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
 set registers {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
@@ -132,7 +149,7 @@ set gates 0
 set flops 0
 set index 0
 foreach site $sites {
-  lassign $site x y
+  lassign $site x y hot_clock
   set prefix spare_$index
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   set low [odb::dbNet_create $block ${prefix}_low]
@@ -152,6 +169,9 @@ foreach site $sites {
     incr gates
   }
   set clock [nearest_clock $x $y]
+  if {$hot_clock ne ""} {
+    set clock $hot_clock
+  }
   for {set i 0} {$i < $SPARE_FLOPS} {incr i} {
     set flop [odb::dbInst_create $block $flop_master ${prefix}_f$i]
     [$flop findITerm D] connect $low
