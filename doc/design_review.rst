@@ -48,7 +48,8 @@ the plan and the requirements. The status column says what has been run so far.
        so synthesis would remove them with the adder bits behind them.
      - The requantizer's 40-bit product register is kept whole through synthesis, with a written reason.
      - trial ECO of the rounding change on the first routed partition
-     - kept in the placed and routed partition; trial ECO not run yet
+     - passes: the trial ECO rounds half to even from the kept bits with 6 spare gates, base layers unchanged
+       (runs eco_trial_1 and eco_trial_4)
    * - 5
      - serious
      - The sticky term of the B-stepping rounding is an OR tree of up to 16 bits built from spare gates, about
@@ -56,7 +57,7 @@ the plan and the requirements. The status column says what has been run so far.
      - The rounding stage keeps at least 300 ps of setup slack in the A stepping, the shift leaves 16 bits below
        the round bit, and x1 NAND2, NOR2, NAND4 and NOR4 spares sit beside the product register.
      - slack of the rounding stage in every placed and routed run, and the trial ECO
-     - reserve held by the partition flow (run part_route_2); trial ECO not run yet
+     - passes: 431.8 ps before and 420.5 ps after the trial ECO, whose sticky tree takes 155 ps (eco_trial_1)
    * - 6
      - serious
      - The partition's central column of macros is 172.8 um tall, which left 2.2 um of a 175 um outline for
@@ -97,7 +98,8 @@ the plan and the requirements. The status column says what has been run so far.
        corner, over the 550 ps budget.
      - The weight trunk is registered again at each row.
      - placed timing of the top
-     - met at placement, +34.8 ps (run top_place_6); routing not yet
+     - met at placement, +34.8 ps (top_place_6), and routed, +28.4 ps by the flow's extraction (2e34d13);
+       the top's sign-off timing not yet run
    * - 12
      - serious
      - Nothing tied the weight load to the first slot. A buffer and a DMA that start together would let slot 0
