@@ -19,33 +19,43 @@ a record of each run that decided something under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, partition placed | 1.0 ns, within 50 ps | setup WNS +36.2 ps | partition of run top_place_2, 62c79bb |
+| core_clk at SS, 0.63 V, 100 C, partition placed | 1.0 ns, within 50 ps | setup WNS +36.2 ps | partition of top_place_2, 62c79bb |
 | core_clk, top placed | 1.0 ns, within 50 ps | setup WNS +34.8 ps, hold +13.5 ps | top_place_6, 842885a |
-| core_clk, partition routed, sign-off timing | slack >= 0 | setup +41.5 ps, hold +9.7 ps | part_route_2, 9f237db |
-| Clock slew at TT, partition routed | 60 ps | 30.6 ps | part_route_2, 9f237db |
-| Throughput | 768 cycles per token | 768 | bench `workload`, ca3d150 |
+| core_clk, partition routed, whole sign-off | slack >= 0 | setup +53.0 ps (SS), hold +9.2 ps (FF) | part_signoff_1, 63daf21 |
+| core_clk, top routed, flow's extraction | slack >= 0 | setup +28.4 ps (SS), hold +8.3 ps (FF) | top route, 2e34d13 |
+| Throughput | 768 cycles per token | 768 | bench `workload`, part_signoff_1 |
 | Partial sum to pair_out_valid | 12 cycles | 11 | tests/latency, 7ed7c11 |
-| Partition utilization, placed | 56% | 55.8% | part_place_1, 1f84f29 |
-| Partition utilization, routed | 56% | 60.1% (open) | part_route_2, 9f237db |
+| Partition utilization, routed | 56% | 56.6% (placed 55.1%); 56.3% with the spare fix | part_close_4, 63daf21; own checks at 0400a32 |
+| Spare cells, routed | 3% of cell area | partition 3.03%, top placed 2.87% (open) | own checks at 0400a32 |
+| Static IR drop, partition | 2.0% | 0.52% (VDD), 0.50% (VSS) | part_signoff_1, 63daf21 |
+| Power, partition workload | none | 66.1 mW | part_signoff_1, 63daf21 |
 | Partition cells, first synthesis | plan 28,000 | 22,782 | runs/synthesis.rst, 1f84f29 |
 | Top cells of its own, first synthesis | plan 16,000, sign-off bar 48,000 | 38,866 | runs/synthesis.rst, 4d2538e |
-| SLVT share, partition routed | 35% | 7.4% | part_route_2, 9f237db |
-| Spare cells, partition placed | 3% of cell area | 3.12% | part_place_1, 1f84f29 |
-| Rounding stage reserve for the B stepping | 300 ps setup slack | 431.8 ps | part_route_2, 9f237db |
-| Equivalence, placed and routed partition netlist to RTL | proof | proved | runs/part_eqcheck.rst, 9c8a012; part_route_2 |
+| SLVT share | 35% of cells | 4.6% partition routed, 7.4% top placed | own checks at 0400a32 |
+| Mutants caught (bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 17, partition 30 and 18 | tb/README.rst, 1615978 |
+| Coverage, lines and branches | 90% | 100% at both levels | tb/README.rst, 1615978 |
+| Rounding stage reserve for the B stepping | 300 ps setup slack | 431.8 ps; 420.5 ps after the trial ECO | runs/eco_trial.rst, part_route_2 |
+| Half-to-even rounding as a metal-only change | 30 spare gates | 6 gates, base layers unchanged | eco_trial_1 and eco_trial_4 |
+| Saturation flag as a metal-only change | 30 spare gates | 11 gates and 3 flops; the routed top had no cfg_clk spare flop (spare step since fixed) | eco_trial_3, eco_trial_5 |
+| Scan shift through every chain | all chains | 4 partition and 37 top chains pass | runs/own_checks.rst, 5a01575 |
+| Equivalence, placed and routed partition netlist to RTL | proof | proved | runs/part_eqcheck.rst, part_close_4 |
 
 ## What is closed and what is open
 
 Closed: the specification, the review table, the bit-exact reference model and its cases, the full RTL at 32
-lanes, the top-level testbench (ten runs, all passing at both levels), the partition's unit test, the top's smoke
-test, the latency test, constraints in both modes at both levels, the flow through placement at both levels within
-the timing target, the partition routed to GDS with the sign-off's slack, electrical, clocks, placement, routing,
-DRC, LVS, macro and grid checks passing, and CI.
+lanes, the top-level testbench (eleven runs, all passing at both levels, with mutants and coverage over their
+bars), the partition's unit test, the top's smoke test, the latency test, constraints in both modes at both
+levels, both levels placed within the timing target, the partition routed to GDS at 56.6% with its first whole
+sign-off run (25 groups pass), the top routed to GDS with the flow's timing met, both B-stepping changes tried as
+metal-only scripts, the scan shift and four-state simulations, and CI.
 
-Open: the partition's utilization after routing (60.1% against 56%), the top's clock tree, routing and GDS, the
-whole sign-off runs of both levels, the flat timing across the hierarchy, the scan shift and four-state
-simulations, power and IR drop, the B-stepping trial ECOs and the RTL freeze. `signoff/pending` lists every miss
-that the sign-off or the project's own scripts have measured.
+Open, each with its figure in `signoff/pending` where it has been measured: the partition's equivalence check
+(29 spare flops sat behind clock gates in part_signoff_1; the spare step now takes ungated clocks and puts
+cfg_clk flops beside the register block, and neither level has been signed off again since), the top's whole
+sign-off run and its sign-off timing, the flat timing across the hierarchy and the IR-drop sum of the two
+levels, the top rebuilt on the partition's wider outline, the top's spare share (2.87%), the saturation flag's
+trial on a routed top with cfg_clk spare flops, and the RTL freeze with the outline of each level. The design is
+not signed off.
 
 ## Building and testing
 
