@@ -9,6 +9,14 @@ planned size is 28,000 cells per partition and 16,000 in the top, about 240,000 
 arithmetic are specified in the interface specification. This document gives the structure, the schedule, the
 floorplan and the budgets, with their derivations.
 
+The first synthesis of each level decided its size (run record First synthesis). The partition came out at
+22,782 cells with 32 lanes, the largest count that the specification accepts, so ``LANES`` stays at 32 and the
+partition's planned size is corrected to about 23,000 cells before scan, spare and layout cells. The top came out
+at 38,866 cells of its own against the planned 16,000. The cause is its floating-point datapath: the output path
+with four FP32 multiply and add channels is about 12,900 cells and the statistics and normalizer about 8,200, with
+the token store, the residual and output store and the partial-sum adders making up most of the rest. Its
+planned size is corrected to about 39,000 cells, within the sign-off's bar of 48,000, and no function is cut.
+
 Compute is the bound. A partition performs 128 x 64 multiply-accumulates for the gate, the same for the value and
 64 x 128 for the down projection, 24,576 in all for a token. At 32 lanes that is 768 cycles, so the unit finishes
 a token every 768 cycles and a tile of 32 tokens every 24,576 cycles in steady state.
