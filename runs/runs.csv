@@ -13,3 +13,4 @@ part_close_2,before 373bb18,ptu_part,sign-off slack on the routed DEF,71.9,0.0,-
 part_close_3,before 373bb18,ptu_part,sign-off slack on the routed DEF,52.8,0.0,11.1,1,router 0,4340.3,106.272 x 181.980,"Partition: hold buffers, 56% and the first whole sign-off"
 part_close_4,63daf21,ptu_part,sign-off slack on the routed DEF,53.0,0.0,9.2,0,router 0,4338.1,106.380 x 181.980,"Partition: hold buffers, 56% and the first whole sign-off"
 part_signoff_1,63daf21,ptu_part,whole sign-off (gatesim and equiv fail),53.0,0.0,9.2,0,0 (42 of 209 windows),4338.1,106.380 x 181.980,"Partition: hold buffers, 56% and the first whole sign-off"
+top_route_1,2e34d13,ptu_top,sign-off on the routed DEF,26.2,0.0,8.6,0,0 (router markers; decks not run),7952.5,281.880 x 779.220,"Top: clock tree, route and first sign-off run"
