@@ -22,7 +22,7 @@ a record of each run that decided something under `runs/`.
 | core_clk at SS, 0.63 V, 100 C, partition placed | 1.0 ns, within 50 ps | setup WNS +36.2 ps | partition of top_place_2, 62c79bb |
 | core_clk, top placed | 1.0 ns, within 50 ps | setup WNS +34.8 ps, hold +13.5 ps | top_place_6, 842885a |
 | core_clk, partition routed, whole sign-off | slack >= 0 | setup +53.0 ps (SS), hold +9.2 ps (FF) | part_signoff_1, 63daf21 |
-| core_clk, top routed, flow's extraction | slack >= 0 | setup +28.4 ps (SS), hold +8.3 ps (FF) | top route, 2e34d13 |
+| core_clk, top routed, sign-off slack | slack >= 0 | setup +26.2 ps (SS), hold +8.6 ps (FF) | top_route_1, 2e34d13 |
 | Throughput | 768 cycles per token | 768 | bench `workload`, part_signoff_1 |
 | Partial sum to pair_out_valid | 12 cycles | 11 | tests/latency, 7ed7c11 |
 | Partition utilization, routed | 56% | 56.6% (placed 55.1%); 56.3% with the spare fix | part_close_4, 63daf21; own checks at 0400a32 |
@@ -46,13 +46,13 @@ Closed: the specification, the review table, the bit-exact reference model and i
 lanes, the top-level testbench (eleven runs, all passing at both levels, with mutants and coverage over their
 bars), the partition's unit test, the top's smoke test, the latency test, constraints in both modes at both
 levels, both levels placed within the timing target, the partition routed to GDS at 56.6% with its first whole
-sign-off run (25 groups pass), the top routed to GDS with the flow's timing met, both B-stepping changes tried as
+sign-off run (25 groups pass), the top routed to GDS with the sign-off's slack met, both B-stepping changes tried as
 metal-only scripts, the scan shift and four-state simulations, and CI.
 
 Open, each with its figure in `signoff/pending` where it has been measured: the partition's equivalence check
 (29 spare flops sat behind clock gates in part_signoff_1; the spare step now takes ungated clocks and puts
 cfg_clk flops beside the register block, and neither level has been signed off again since), the top's whole
-sign-off run and its sign-off timing, the flat timing across the hierarchy and the IR-drop sum of the two
+sign-off run (its slack, electrical and placement groups pass), the flat timing across the hierarchy and the IR-drop sum of the two
 levels, the top rebuilt on the partition's wider outline, the top's spare share (2.87%), the saturation flag's
 trial on a routed top with cfg_clk spare flops, and the RTL freeze with the outline of each level. The design is
 not signed off.
