@@ -207,9 +207,11 @@ Open points
 -----------
 
 The tree is deep (9 to 17 levels on core_clk) and most hold cells mend scan inputs between leaves, so a tree
-with a longer common trunk would give back both setup slack and about 4,800 hold cells. Each ``make`` call
-writes the partition's three views again, because make takes the grouped rule of the LEF and slow view as out of
-date for no stated reason; their content is the same each time, so the top's stages are not redone by it. The
+with a longer common trunk may give back setup slack and part of the 4,817 hold cells. That was not tried.
+Each ``make`` call writes the partition's three views again, because make takes the grouped rule of the LEF and
+slow view as out of date for no stated reason (``update target ... due to: unknown reasons``). Their content is the
+same each time, so the top's stages normally stay as they are, but one call also redid the top's detailed route
+without a change of content that could be found. The
 final database holds 1.57 million filler cells over the top's sparse rows (13.4% of the free core area is
 cells), which makes the DEF 200 MB and the GDS 221 MB.
 
