@@ -133,18 +133,17 @@ $(B)/ptu_part/final.gds: $(B)/ptu_part/gds.sig | $(B)/ptu_part/11_final.odb
 $(B)/%/abstract.sig: $(B)/%/11_final.sig FORCE
 	@STAMP_TEXT="$(LAYOUT)" scripts/stamp.sh $@ $< flow/abstract.tcl flow/platform.mk
 
-$(B)/%/abstract/ptu_part.lef $(B)/%/abstract/ptu_part_slow.lib: export VIEW_CORNER = slow
-$(B)/%/abstract/ptu_part_typical.lib: export VIEW_CORNER = typical
-$(B)/%/abstract/ptu_part_fast.lib: export VIEW_CORNER = fast
-$(B)/%/abstract/ptu_part.lef $(B)/%/abstract/ptu_part_slow.lib &: $(B)/%/abstract.sig | $(B)/%/11_final.odb
+# The three sessions run from one rule, whose own file marks them done; a grouped
+# pattern rule with an order-only prerequisite was remade on every call.
+$(B)/%/abstract/views.done: $(B)/%/abstract.sig | $(B)/%/11_final.odb
 	@mkdir -p $(@D)
-	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract_slow.log)
-
-$(B)/%/abstract/ptu_part_typical.lib: $(B)/%/abstract.sig | $(B)/%/abstract/ptu_part.lef
-	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract_typical.log)
-
-$(B)/%/abstract/ptu_part_fast.lib: $(B)/%/abstract.sig | $(B)/%/abstract/ptu_part.lef
-	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract_fast.log)
+	@for corner in slow typical fast; do \
+	  log=$(BUILD_DIR)/logs/abstract_$$corner.log; \
+	  echo "layout abstract.tcl -> $$log"; \
+	  VIEW_CORNER=$$corner $(call layout_session,flow/abstract.tcl) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	done
+	@touch $@
+$(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB) $(PART_ABSTRACT_VIEWS): $(B)/ptu_part/abstract/views.done ;
 
 $(B)/%/picture.sig: $(B)/%/7_place.sig FORCE
 	@STAMP_TEXT="$(VIEWER)" scripts/stamp.sh $@ $< flow/picture.tcl
