@@ -63,7 +63,14 @@ foreach line [lrange [split $text \n] 1 end] {
   if {![llength $driver]} {
     cannot_run "unannotated driver $name is neither pin nor port"
   }
-  if {[llength [get_fanout -from $driver -pin_levels 1]] > 1} {
+  # the fanout of a pin that no net joins can be its own cell's next output
+  # (a full adder's carry feeds its sum), so loads are counted on the net
+  set net [get_nets -quiet -of_objects $driver]
+  if {![llength $net]} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
     incr unannotated
   }
 }
