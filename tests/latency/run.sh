@@ -15,9 +15,12 @@ files="tb/cells.v $(ls $sources) models/*.v tb/ptu_tb.sv tests/latency/ptu_laten
 digest=$(cat $files tests/latency/run.sh | sha256sum | cut -d' ' -f1)
 if [ ! -x "$out/obj/ptu_latency_tb" ] || [ "$(cat "$out/digest" 2>/dev/null)" != "$digest" ]; then
   rm -f "$out/digest"
+  # The bench's main process becomes one C++ function of about 200,000 lines, and gcc takes
+  # minutes to optimise it. Unoptimised, the build is several times faster and the workload
+  # runs in about 25 s instead of 4.
   # shellcheck disable=SC2086
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ptu_latency_tb \
-    -Mdir "$out/obj" -o ptu_latency_tb $files > "$out/build.log" 2>&1 || {
+  verilator --binary --timing -j 4 -MAKEFLAGS OPT_FAST=-O0 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module ptu_latency_tb -Mdir "$out/obj" -o ptu_latency_tb $files > "$out/build.log" 2>&1 || {
     tail -n 30 "$out/build.log"
     echo "latency: 0 passed, 1 failed"
     exit 1
