@@ -30,24 +30,30 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     script = Path(__file__).resolve().parent / "flat_timing.tcl"
+
+    def session(mode, corner, step):
+        log = out / f"{mode}_{corner}_{step}.log"
+        environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_STEP=step, FLAT_OUT=str(out),
+                           FLAT_SDC=str(out / f"constraints_{mode}_{corner}.sdc"),
+                           FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=args.top_spef,
+                           FLAT_BLOCK_NETLIST=args.block_netlist, FLAT_BLOCK_SPEF=args.block_spef)
+        with log.open("w") as handle:
+            status = subprocess.run([*shlex.split(args.layout), str(script)], env=environment,
+                                    stdout=handle, stderr=subprocess.STDOUT).returncode
+        lines = [line.split(": ", 1)[1] for line in log.read_text(errors="replace").splitlines()
+                 if line.startswith(f"flat_timing {mode} {corner}: ")]
+        if not lines:
+            return status, f"FAIL, cannot run ({step} session exit {status}, see {log})"
+        return status, lines[-1]
+
     results = []
     passed = True
     for mode in args.modes:
         for corner in args.corners:
-            log = out / f"{mode}_{corner}.log"
-            environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(out),
-                               FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=args.top_spef,
-                               FLAT_BLOCK_NETLIST=args.block_netlist, FLAT_BLOCK_SPEF=args.block_spef)
-            with log.open("w") as handle:
-                status = subprocess.run([*shlex.split(args.layout), str(script)], env=environment,
-                                        stdout=handle, stderr=subprocess.STDOUT).returncode
-            lines = [line for line in log.read_text(errors="replace").splitlines()
-                     if line.startswith(f"flat_timing {mode} {corner}: ")]
-            if not lines:
-                results.append(f"{mode} {corner} FAIL, cannot run (exit {status}, see {log})")
-                passed = False
-                continue
-            verdict = lines[-1].split(": ", 1)[1]
+            # the first session writes the constraints with the top's own reference pins
+            status, verdict = session(mode, corner, "reference")
+            if status == 0 and " ports against " in verdict:
+                status, verdict = session(mode, corner, "check")
             results.append(f"{mode} {corner} {verdict}")
             if status != 0 or not verdict.startswith("met"):
                 passed = False

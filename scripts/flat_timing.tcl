@@ -7,6 +7,11 @@ proc cannot_run {message} {
   exit 1
 }
 
+set step [expr {[info exists ::env(FLAT_STEP)] ? $::env(FLAT_STEP) : ""}]
+if {$step ni {reference check}} {
+  cannot_run "FLAT_STEP is '$step', not reference or check"
+}
+
 if {![info exists ::env(FLAT_OUT)] || ![file isdirectory $::env(FLAT_OUT)]} {
   cannot_run "no folder FLAT_OUT for the reports"
 }
@@ -14,6 +19,9 @@ foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_BLOCK_NETLIST FLAT_BLOCK_SPEF}
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     cannot_run "no file for $name ([expr {[info exists ::env($name)] ? $::env($name) : {unset}}])"
   }
+}
+if {![info exists ::env(FLAT_SDC)]} {
+  cannot_run "no path FLAT_SDC for the constraints with the top's own reference pins"
 }
 set sdc constraints/ptu_top_$mode.sdc
 if {![file isfile $sdc]} {
@@ -32,15 +40,114 @@ set blocks [get_cells -filter "ref_name == ptu_part" *]
 if {[llength $blocks] != 8} {
   cannot_run "[llength $blocks] partition instances in the top's netlist, the plan has 8"
 }
+set partitions [lmap block $blocks {get_full_name $block}]
+
+proc partition_of {name} {
+  set head [lindex [split $name /] 0]
+  expr {$head in $::partitions ? $head : ""}
+}
+
+# The top's sign-off sees the partitions as macros, so its ports count from the
+# register nearest the mean clock arrival of the top's own registers. In the flat
+# design the SDC's mean would take in the partitions' registers as well, so the
+# reference is chosen again here over the registers outside the partitions.
+proc top_reference {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[partition_of [get_full_name $pin]] ne ""} {
+      continue
+    }
+    dict set arrivals $pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  if {![dict size $arrivals]} {
+    cannot_run "no register of $clock outside the partitions"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set ranked [lmap {pin arrival} $arrivals {list [expr {abs($arrival - $mean)}] [get_full_name $pin]}]
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  return [list $nearest $mean [dict size $arrivals]]
+}
 
 # parasitics, before the constraints, which measure the clock tree
 read_spef $::env(FLAT_TOP_SPEF)
 foreach block $blocks {
   read_spef -path [get_full_name $block] $::env(FLAT_BLOCK_SPEF)
 }
-set ::clock_tree_built 1
-read_sdc $sdc
+
+# first session: the constraints as read, with each reference pin moved to the
+# top's own register
+set reference_pattern {-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]}
+if {$step eq "reference"} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  set as_read [file rootname $::env(FLAT_SDC)]_as_read.sdc
+  write_sdc -digits 4 $as_read
+  set file [open $as_read]
+  set lines [split [read $file] \n]
+  close $file
+
+  set chosen {}
+  set moved {}
+  foreach line $lines {
+    if {[regexp -- $reference_pattern $line -> clock pin]} {
+      if {![dict exists $chosen $clock]} {
+        dict set chosen $clock [top_reference $clock]
+      }
+      set nearest [lindex [dict get $chosen $clock] 0]
+      set line [string map [list "-reference_pin \[get_pins \{$pin\}\]" "-reference_pin \[get_pins \{$nearest\}\]"] $line]
+    }
+    lappend moved $line
+  }
+  if {![dict exists $chosen core_clk]} {
+    cannot_run "$sdc gives no core_clk port a reference pin, so no budget counts from a mean clock arrival"
+  }
+  set file [open $::env(FLAT_SDC) w]
+  puts -nonewline $file [join $moved \n]
+  close $file
+  dict for {clock reference} $chosen {
+    lassign $reference nearest mean count
+    puts [format "%s: %s ports against %s, nearest the mean %.1f ps of %d top registers" $label $clock $nearest $mean $count]
+  }
+  exit 0
+}
+
+# second session: every reference pin must be the one that the top's own
+# registers give in this session
+if {![file isfile $::env(FLAT_SDC)]} {
+  cannot_run "no constraints $::env(FLAT_SDC) from the first session"
+}
+if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
+  cannot_run "$::env(FLAT_SDC) not read: $message"
+}
 set_propagated_clock [all_clocks]
+set file [open $::env(FLAT_SDC)]
+set referenced {}
+foreach line [split [read $file] \n] {
+  if {[regexp -- $reference_pattern $line -> clock pin]} {
+    dict set referenced $clock $pin 1
+  }
+}
+close $file
+if {![dict exists $referenced core_clk]} {
+  cannot_run "$::env(FLAT_SDC) gives no core_clk port a reference pin"
+}
+set references {}
+dict for {clock pins} $referenced {
+  lassign [top_reference $clock] nearest mean count
+  foreach pin [dict keys $pins] {
+    set found [get_pins -quiet $pin]
+    if {[llength $found] != 1} {
+      cannot_run "reference pin $pin of $clock not found in the design"
+    }
+    if {[get_full_name $found] ne $nearest} {
+      cannot_run "reference pin $pin of $clock is not $nearest, the top register nearest the mean of the top's own"
+    }
+  }
+  set pin [get_pins $nearest]
+  lappend references [format "%s ports against %s (mean of %d top registers %.1f ps, pin %.1f to %.1f ps)" \
+    $clock $nearest $count $mean [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
 
 # every driver needs parasitics, or its net is timed as an ideal wire
 set annotation $::env(FLAT_OUT)/annotation_${mode}_$corner.txt
@@ -122,16 +229,33 @@ if {![dict size $registers]} {
   cannot_run "no register found at the partition ports"
 }
 set arrivals {}
+set own {}
 dict for {name clock_pin} $registers {
-  lappend arrivals [get_property $clock_pin arrival_max]
+  set arrival [get_property $clock_pin arrival_max]
+  lappend arrivals $arrival
+  set partition [partition_of $name]
+  if {$partition ne ""} {
+    dict lappend own $partition $arrival
+  }
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set earliest [tcl::mathfunc::min {*}$arrivals]
 set latest [tcl::mathfunc::max {*}$arrivals]
 set spread [expr {max($latest - $mean, $mean - $earliest)}]
 
-set figure [format "%d loaded drivers without parasitics; setup %.1f ps, hold %.1f ps; across partition ports setup %.1f ps, hold %.1f ps; clock at %d port registers %.1f to %.1f ps, %.1f ps from their mean (window %.0f ps)" \
-  $unannotated $setup $hold $crossing_setup $crossing_hold [dict size $registers] $earliest $latest $spread $window]
+# each partition's side alone, for information
+if {[dict size $own] != [llength $blocks]} {
+  cannot_run "port registers found in [dict size $own] of [llength $blocks] partitions"
+}
+set own_spreads {}
+dict for {partition values} $own {
+  set own_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lappend own_spreads [expr {max([tcl::mathfunc::max {*}$values] - $own_mean, $own_mean - [tcl::mathfunc::min {*}$values])}]
+}
+
+set figure [format "%d loaded drivers without parasitics; %s; setup %.1f ps, hold %.1f ps; across partition ports setup %.1f ps, hold %.1f ps; clock at %d port registers %.1f to %.1f ps, %.1f ps from their mean (window %.0f ps), each partition's side alone %.1f to %.1f ps from its own mean" \
+  $unannotated [join $references {, }] $setup $hold $crossing_setup $crossing_hold [dict size $registers] $earliest $latest $spread $window \
+  [tcl::mathfunc::min {*}$own_spreads] [tcl::mathfunc::max {*}$own_spreads]]
 if {$unannotated || $setup < 0 || $hold < 0 || $spread > $window} {
   puts "$label: MISS $figure"
   exit 1
