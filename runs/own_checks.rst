@@ -90,33 +90,143 @@ ends the run after 300 us. It takes 5 s.
 Flat timing
 -----------
 
-``scripts/flat_timing.py`` runs ``scripts/flat_timing.tcl`` once for each mode and corner (func and
-shift, slow and fast). A session reads the corner's Liberty, both routed netlists and the top's
-parasitics, puts the partition's parasitics under each of the eight instances with ``read_spef
--path``, reads the top's constraints with the clock tree built and propagates the clocks. It
-fails on a loaded driver without parasitics, on negative setup or hold slack anywhere, and when
-the clock reaches a register on either side of a partition port more than 5% of the period from
-the mean of all of them. The sign-off holds the port registers of one level to that window (30 ps
-or 5% of the period at ASAP7, whichever is larger, read here as 50 ps in func and 500 ps in shift)
-but sees neither level's registers from the other, and no document gives a limit across the
-levels. The parasitics come from ``scripts/extract_spef.tcl`` on each level's ``final.odb``.
+``scripts/flat_timing.py`` runs ``scripts/flat_timing.tcl`` in two sessions for each mode and corner
+(func and shift, slow and fast). Both read the corner's Liberty, both routed netlists and the top's
+parasitics, and put the partition's parasitics under each of the eight instances with ``read_spef
+-path``. The parasitics come from ``scripts/extract_spef.tcl`` on each level's ``final.odb``.
 
-No routed top exists yet, so the check cannot run, and the partition port budgets of 550 ps and
-600 ps stay unconfirmed across the hierarchy. The script was run through to its verdict on the
-top's placed netlist in ``build/ptu_top`` with parasitics estimated from the placement, which has
-no clock tree. All four sessions missed, as they must, with clock arrivals spread over 25 ns on
-the unbuffered clock net:
+The first session reads the top's constraints with the clock tree built and writes them back with
+``write_sdc``, with every reference pin of the port delays moved to the top's register nearest the
+mean clock arrival of the top's own registers. The constraints take their reference from
+``at_mean_arrival``, which averages over every register of the clock except macros. The top's
+sign-off sees the partitions as macros, so its mean covers the top's 9,408 ``core_clk`` registers
+only, while the flat design would add the 44,232 registers of the partitions. A register's arrival is
+the midpoint of its early and late arrival on the rising edge, as the constraints take it. Only the
+``core_clk`` reference moves, because the partitions have no ``cfg_clk`` register.
+
+The second session reads the rewritten constraints. It cannot run when a reference pin is missing
+or is not the register that the top's own registers give in that session. It fails on a loaded
+driver without parasitics, on negative setup or hold slack anywhere, and when the clock reaches a
+register on either side of a partition port more than 5% of the period from the mean of all of
+them. The sign-off holds the port registers of one level to that window (30 ps or 5% of the period
+at ASAP7, whichever is larger, read here as 50 ps in func and 500 ps in shift) but sees neither
+level's registers from the other, and no document gives a limit across the levels. The line also
+names each clock's reference and gives, for information, the spread of each partition's side alone
+from its own mean. Within the partitions, every driver without parasitics drives nothing (spare
+gates, unused full-adder carry outputs and memory outputs), and those are not counted.
+
+Run ``flat_2`` ran the eight sessions at commit 0863343 on four threads (2 min 14 s), on the routed
+top and partition in the shared build folder and the parasitics that ``make own-checks`` extracted
+from them. Func slow misses and the other three sessions are met:
 
 .. code-block:: text
 
-   func slow MISS 120 loaded drivers without parasitics; setup -24764.2 ps, hold -30954.0 ps;
-   across partition ports setup -16993.1 ps, hold -21662.0 ps; clock at 3338 port registers
-   12190.6 to 37194.6 ps, 14428.0 ps from their mean (window 50 ps)
+   func slow MISS 0 loaded drivers without parasitics; core_clk ports against
+     u_tok_store/half[1].bytes[39]$_DFF_P_/CLK (mean of 9408 top registers 792.5 ps, pin 737.5 to
+     847.4 ps), cfg_clk ports against spare_6_f0/CLK (mean of 182 top registers 193.8 ps, pin 178.2
+     to 209.4 ps); setup -2.8 ps, hold 13.3 ps; across partition ports setup 198.8 ps, hold 98.8 ps;
+     clock at 3394 port registers 1329.3 to 1440.0 ps, 67.0 ps from their mean (window 50 ps), each
+     partition's side alone 23.3 to 23.3 ps from its own mean
+   func fast met ... core_clk ports against u_res_store/entry[1].quarter[2].word[35]$_DFF_P_/CLK
+     (mean of 9408 top registers 461.9 ps, pin 429.9 to 494.0 ps) ... setup 181.3 ps, hold 1.6 ps
+     ... 35.0 ps from their mean (window 50 ps), each partition's side alone 11.6 to 11.6 ps
 
-The 120 drivers are all on the top's side, its tie cells and input ports among them, which the
-estimate leaves out. Within the
-partitions, every driver without parasitics drives nothing (spare gates, unused full-adder carry
-outputs and memory outputs), and those are not counted. The four sessions took 93 s.
+Before the change the reference of the top's ports was a partition register, ``u_part4/v1_word[14]``
+at the slow corner (760.5 to 875.4 ps) and ``u_part7/g_group[2].u_group/g_lane[1].u_lane/hold[12]``
+at the fast one (441.4 to 507.2 ps). Every input of the top was therefore timed against a clock 28.0
+ps later at slow than the top's own reference, and the worst setup path, ``wt_data[117]`` to
+``u_wt_dist/north_data[117]``, showed -30.8 ps. The inputs now lose 23.0 ps of hold margin at slow
+(the worst is ``wt_data[48]`` at 14.8 ps), which the old reference had hidden. The paths across the
+partition ports are unchanged, and their five worst setup and hold paths are the same to 0.1 ps. The
+constraints as written back, read with their references unchanged, gave the same figures and the
+same path report at func slow as the committed ones, so ``write_sdc`` loses nothing that is timed
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func slow, before
+     - func slow, after
+     - func fast, before
+     - func fast, after
+   * - late arrival at the ``core_clk`` reference
+     - 875.4 ps
+     - 847.4 ps
+     - 507.2 ps
+     - 494.0 ps
+   * - setup
+     - -30.8 ps
+     - -2.8 ps
+     - 168.2 ps
+     - 181.3 ps
+   * - hold
+     - 13.3 ps
+     - 13.3 ps
+     - 1.6 ps
+     - 1.6 ps
+   * - across partition ports, setup and hold
+     - 198.8, 98.8 ps
+     - 198.8, 98.8 ps
+     - 540.7, 41.6 ps
+     - 540.7, 41.6 ps
+   * - clock window at 3,394 port registers
+     - 67.0 ps
+     - 67.0 ps
+     - 35.0 ps
+     - 35.0 ps
+   * - outcome
+     - miss
+     - miss
+     - met
+     - met
+
+The before figures are those of commit c63027d, whose own line at func fast was already met (the
+earlier line of ``signoff/pending`` counted 194 loaded drivers). The shift sessions keep setup 624.7
+ps and 811.1 ps and hold 13.3 ps and 1.6 ps, since their worst paths do not start at a port. The
+paths across the partition ports keep at least 198.8 ps of setup and 41.6 ps of hold slack in every
+session, so the partition's port budgets of 550 ps and 600 ps hold across the hierarchy.
+
+The remaining -2.8 ps is the top's own. The top timed alone in the layout tool, with the
+partition's slow Liberty view and the same parasitics, chooses the same reference and gives -2.8 ps
+on the same path. The top's sign-off on the same routed top (``build/signoff/ptu_top``, func at SS)
+misses on the same ports, with -3.8 ps from ``wt_data[110]`` to ``u_wt_dist/north_data[110]``,
+against ``u_tok_store/half[1].bytes[140]`` and a mean of 840.6 ps. Its extraction sets via
+resistances and this check's sets none, so the clock arrives about 48 ps earlier here. With the
+sign-off's slow parasitics, the top alone gives a mean of 840.9 ps and -3.3 ps on ``wt_data[117]``.
+The 50 ps window misses at slow by 17.0 ps. On its own, the top's side spreads 55.1 ps
+from its mean and each partition's side 23.3 ps.
+
+Which registers enter the window was checked on the func slow session. Of the 3,394 registers, 1,417
+are on the top's side (1329.3 to 1421.1 ps) and 1,977 on the partitions' side (1380.4 to 1440.0
+ps), and the earliest is on the top's side. The script counts both sides as it intends, and that
+part is unchanged.
+
+The check was seen to fail on three bad inputs in ``build/flat_work/bad``, run on func slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Outcome
+   * - rewritten constraints with the reference of ``wt_data[117]`` renamed to a pin that does not
+       exist
+     - cannot run: the constraints are not read (``-reference_pin names nothing``)
+   * - the constraints as written back before the move, with the partition register as reference
+     - cannot run: the reference pin is not the top's own
+   * - top parasitics without the net of ``input9909/Y``
+     - miss: 1 loaded driver without parasitics
+
+Note that the window reads the later of the two clock arrivals at each register. For these
+rising-edge registers that is the falling edge, 500 ps after the rising one in func. On the rising
+edge the same registers spread 53.2 ps at slow, so the verdict would be the same. The criterion was
+left as it stands.
+
+Before the top was routed, the script was run through to its verdict on the top's placed netlist
+with parasitics estimated from the placement, which has no clock tree. All four sessions missed, as
+they must, with clock arrivals spread over 25 ns on the unbuffered clock net and 120 loaded drivers
+without parasitics on the top's side (its tie cells and input ports among them, which the estimate
+leaves out).
 
 Targets
 -------
