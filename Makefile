@@ -331,5 +331,23 @@ own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu
 
 .PHONY: own-checks
 
+# Both levels from their sources to GDS, the whole sign-off of each (the partition
+# first, since the top's check of its levels reads the partition's run), then the
+# own checks. Every step runs even when an earlier one fails, so that one call
+# shows every miss.
+SIGNOFF_JOBS ?= 8
+signoff: all
+	@status=0; \
+	for level in ptu_part ptu_top; do \
+	  echo "signoff $$level -> $(B)/signoff/$$level.log"; \
+	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) --out $(B)/signoff/$$level \
+	    > $(B)/signoff/$$level.log 2>&1 || status=1; \
+	  tail -n 1 $(B)/signoff/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff
+
 # the B-stepping trial of both metal-only changes
 include eco/eco.mk
