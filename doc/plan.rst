@@ -248,7 +248,7 @@ macros, and with 2 um halos round every macro it needs about 182 um. The west co
 so that their pins face east, and the east column stacks V0 and V1 with their pins facing west. With the two
 lane regions between the columns, the partition is about 106 by 182 um. That core of 19,292 um2 leaves
 7,905 um2 for standard cells, and 56% of it is 4,427 um2 of cell area. The outline is fixed at RTL freeze from the
-first placements, at the size that gives 56% for the measured cell area.
+routed layouts, at the size that gives 56% for the measured cell area (see Outline at RTL freeze).
 
 Lanes 0 to 15 sit between the west and central columns, next to G0, G1 and D0. Lanes 16 to 31 sit between the
 central and east columns, next to V0, V1 and D1. The shared requantization pipeline sits near P and the hidden
@@ -269,8 +269,49 @@ modules that belong in the strip make up 92% of the top's synthesized area (5,13
 registers, row adders and weight trunk make up the rest, which lies in the channels. The strip therefore holds
 about 7,020 um2 of cells, which need 11,700 um2 of rows at the placement density of 60%. Kept within the middle
 third of the die height (260 um), around the pair pins, that is a strip 45 um wide. The strip is 50 um wide, which
-leaves about a tenth of it for taps and for the cells that timing repair adds. The die grows in x alone and is
-280.6 by 779.2 um, fixed at RTL freeze.
+leaves about a tenth of it for taps and for the cells that timing repair adds. The die grows in x alone, and its
+size at RTL freeze follows below.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outlines below are proposed with the RTL freeze. Both come from the routed layouts of the frozen RTL (the
+partition's whole sign-off run part_signoff_3 and the top of top_route_2). The core of each level sits 0.54 um
+inside its die on the west and east, and the partition's core starts one row above its die's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core origin (um)
+     - Standard-cell area, routed
+   * - ``ptu_part``
+     - 106.380 x 181.980
+     - 105.300 x 180.900
+     - (0.540, 0.810)
+     - 4,316.9 um2, 56.3% of the core less macros
+   * - ``ptu_top``
+     - 281.880 x 779.220
+     - 280.800 x 778.140
+     - (0.540, 0.540)
+     - 8,753.3 um2 in the strip and channels
+
+The partition's height is set by its central macro column. D0 and D1 side by side, P, and H0 and H1 side by side
+stack to 172.8 um, the halos add 8 um, and the rows round it up to 670 rows of 0.27 um, 180.9 um. Its width then
+follows from the cell area. Synthesis with scan flops gives 3,852 um2, and the layout adds 7.2% of that (placement
+buffers, the clock tree, hold and setup repair, measured on the routed layouts part_close_3 and part_close_4), the
+row-end taps add 78 um2 and the spares take 3% of the total, which comes to 4,338 um2. At 56.6% (the 56% of the
+specification with a reserve of 0.6 points for the area added after placement) this needs 7,663 um2 of rows
+besides the 11,387.5 um2 of macros, so the core is 19,051 um2 and, divided by its height and rounded down to whole
+sites, 105.3 um wide. The routed partition has 4,316.9 um2 of cells in 7,661 um2 of rows, 56.3%.
+
+The top's outline follows from the partitions and the channels. Its core is 50 um of west strip, two partition
+widths, one 10 um central channel and an 8 um east strip wide (280.76 um, rounded up to 280.8 um on the site
+grid), and four partition heights with a 10 um channel under each, plus a 10 um north strip, high (777.92 um,
+rounded up to whole rows, 778.14 um). A change to the partition's width moves the top's width by twice as much,
+and its height by four times the partition's height change.
 
 Power grid
 ----------
