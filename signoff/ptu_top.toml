@@ -42,6 +42,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers, and the interface specification has bits 1 and 0 ignored"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
