@@ -88,19 +88,21 @@ $(foreach level,ptu_part ptu_top,\
 $(eval $(call chain,ptu_part,7_place,8_cts))
 $(eval $(call chain,ptu_part,8_cts,9_grt))
 $(eval $(call chain,ptu_part,9_grt,10_route))
-$(eval $(call chain,ptu_part,10_route,11_final))
+$(eval $(call chain,ptu_part,10_route,10_eco))
+$(eval $(call chain,ptu_part,10_eco,11_final))
 $(eval $(call chain,ptu_top,7_place,8_cts))
 $(eval $(call chain,ptu_top,8_cts,9_grt))
 $(eval $(call chain,ptu_top,9_grt,10_route))
-$(eval $(call chain,ptu_top,10_route,11_final))
+$(eval $(call chain,ptu_top,10_route,10_eco))
+$(eval $(call chain,ptu_top,10_eco,11_final))
 
 # the back-end stages share the loading of both corners and their own settings
-$(foreach stage,8_cts 9_grt 10_route 11_final,\
+$(foreach stage,8_cts 9_grt 10_route 10_eco 11_final,\
   $(eval $(B)/ptu_part/$(stage).sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_part/backend.tcl \
     tools/hooks/ptu_part.tcl))
 
 # the top's back-end stages also time the partitions by their fast view
-$(foreach stage,8_cts 9_grt 10_route 11_final,\
+$(foreach stage,8_cts 9_grt 10_route 10_eco 11_final,\
   $(eval $(B)/ptu_top/$(stage).sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_top/backend.tcl \
     tools/hooks/ptu_top.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib))
 $(B)/ptu_top/8_cts.sig: $(PART_ABSTRACT_VIEWS)
@@ -115,6 +117,21 @@ $(B)/%.sig: FORCE
 
 $(B)/%.odb: $(B)/%.sig
 	$(call layout_script,$(call stage_script,$(firstword $(subst _, ,$(notdir $*))),$(LEVEL)),$(@D)/logs/$(notdir $*).log)
+
+# timing ECO between detailed route and finish: one session chooses hold cell
+# swaps on extracted parasitics, a second applies them to the routed database
+ECO_STAGES = $(B)/ptu_part/10_eco $(B)/ptu_top/10_eco
+$(ECO_STAGES:=.sig): $(B)/%/10_eco.sig: $(B)/%/10_route.sig FORCE
+	@mkdir -p $(@D)/logs
+	@STAMP_TEXT="$(KIT_TEXT) $(LAYOUT)" scripts/stamp.sh $@ $(filter %.sig,$^) flow/timing_eco.tcl \
+	  flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) $(EXTRA_LEFS) $(EXTRA_LIBS) $(STAGE_EXTRA)
+
+$(ECO_STAGES:=.odb): $(B)/%/10_eco.odb: $(B)/%/10_eco.sig | $(B)/%/10_route.odb
+	@echo "layout timing_eco.tcl -> $(@D)/logs/10_eco_choose.log $(@D)/logs/10_eco.log"
+	@ECO_STEP=choose $(call layout_session,flow/timing_eco.tcl) > $(@D)/logs/10_eco_choose.log 2>&1 \
+	  || { tail -30 $(@D)/logs/10_eco_choose.log; exit 1; }
+	@ECO_STEP=apply $(call layout_session,flow/timing_eco.tcl) > $(@D)/logs/10_eco.log 2>&1 \
+	  || { tail -30 $(@D)/logs/10_eco.log; exit 1; }
 
 # the routed partition in GDS, each cell drawn from the kit's libraries; the
 # memories have no drawing and stay as their LEF pins

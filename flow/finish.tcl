@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
 set ::clock_tree_built 1
-load_corners 10_route
+load_corners 10_eco
 set_propagated_clock [all_clocks]
 
 filler_placement $FILL_CELLS
