@@ -306,6 +306,56 @@ placed top netlist there as well.
 The B stepping needs a bench that expects bit 5 to set, and the interface specification
 still gives the rounding as half up and bit 5 as reserved.
 
+Trials on the rebuilt levels
+----------------------------
+
+Both changes were run again with ``make eco-trial`` on the levels rebuilt with the spare
+step that takes ungated clocks and puts the clusters beside the register block on
+``cfg_clk``: the routed partition of the whole sign-off run ``part_signoff_3`` and the
+routed top of ``top_route_2`` (commit 9a7d72e for both layouts, the top taken from its
+final database before the timing ECO stage was added). The runs are ``eco_trial_6``
+(rounding) and ``eco_trial_7`` (saturation flag). The flag's script found spare flops on
+``cfg_clk`` leaves beside the register block, so nothing was moved between clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (extracted, propagated clocks)
+     - ``eco_trial_6``, partition
+     - ``eco_trial_7``, top
+   * - spare gates and flops
+     - 6 gates
+     - 11 gates, 3 flops (none moved to another clock)
+   * - slack of the changed paths, SS
+     - 415.5 ps on the rounding stage (444.5 ps before)
+     - 420.3 ps
+   * - hold slack of the changed paths, FF
+     - 65.1 ps
+     - 18.9 ps
+   * - setup WNS at SS, hold WNS at FF, before and after
+     - 36.76 and 10.86 ps, unchanged
+     - 8.27 and 1.57 ps, 8.27 and 1.57 ps
+   * - router markers
+     - 0
+     - 0
+   * - cells compared with the start, fill included
+     - 81,435, none added, removed or changed
+     - 1,631,118, none added, removed or changed
+   * - nets created, nets rewired
+     - 6, 24 of 30,298
+     - 11, 24 of 57,728
+   * - XOR below M1
+     - 17 layers, 0 differences
+     - 17 layers, 0 differences (partitions as empty cells)
+   * - proof against the patched RTL
+     - equivalent
+     - not run (the top's trial has no proof target)
+
+The bench's ``+test=workload`` passes on the RTL with both patches and on that RTL with
+the changed partition netlist in all eight instances (``eco_trial_6``), with 768 cycles a
+token. Both changes fit the specification's 30 spare gates with room, and the A stepping
+needs no further change for them.
+
 Checks seen to fail
 -------------------
 
