@@ -64,10 +64,13 @@ The flow and the tests use the installed tools: the sign-off command `signoff` (
 [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator and Python 3 with the standard library. The
 ASAP7 kit is read from the installed flow (`$FLOW_HOME/platforms/asap7`).
 
-The test command is `.ci/run`. It runs the model's self-test, checks that the generated cases and tables are up
-to date, runs the unit tests, the top's smoke test, the latency test and the sign-off's lock, design and bench
-checks at both levels, takes the partition through placement with the flow's own checks and the equivalence
-proof, and runs the early sign-off of both levels.
+The test command is `.ci/run`. It first runs the model's self-test and checks that the generated cases and
+tables are up to date. The other steps then run side by side in lanes, each sign-off run with its own number of
+cores, chosen for the machine's 15. They are the unit tests, the top's smoke test and the
+latency test, the sign-off's lock, design, bench, coverage and mutant checks at both levels, and the flow, which
+takes the partition through placement with its own checks and the equivalence proof, synthesizes the top and
+then runs the early sign-off of both levels. Each step leaves its log in `build/ci/`, and a failure in any lane
+fails the run.
 
 `make` builds both levels through placement, the partition through routing and GDS with its views, and the
 target checks. `make part-gds`, `make top-place` and the other stage targets build one step, and each stage is
