@@ -53,16 +53,21 @@ proc cell_nets {inst} {
 }
 
 # A narrower cell keeps the origin and orientation, so it must lie inside the
-# old cell's box and needs no legalisation.
+# old cell's box and needs no legalisation. A mirrored cell can come out
+# shifted, and is then put back and left alone.
 proc swap_cell {inst master} {
+  set old_master [[$inst getMaster] getName]
   set old_box [$inst getBBox]
   set old_box [list [$old_box xMin] [$old_box yMin] [$old_box xMax] [$old_box yMax]]
   replace_cell [$inst getName] $master
   set box [$inst getBBox]
   lassign $old_box llx lly urx ury
   if {[$box xMin] < $llx || [$box yMin] < $lly || [$box xMax] > $urx || [$box yMax] > $ury} {
-    flow_fail "[$inst getName] as $master leaves its old box"
+    replace_cell [$inst getName] $old_master
+    puts "timing ECO: [$inst getName] as $master would leave its old box, kept as $old_master"
+    return 0
   }
+  return 1
 }
 
 if {$step eq "choose"} {
@@ -137,7 +142,9 @@ if {$step eq "choose"} {
         set output [get_pins $name/Y]
         set setup_before [worst_through $output max slow]
         set end_before [worst_through $endpoint max slow]
-        swap_cell $inst $smaller
+        if {![swap_cell $inst $smaller]} {
+          continue
+        }
         set setup_after [worst_through $output max slow]
         set end_after [worst_through $endpoint max slow]
         set hold_fast [worst_through $output min fast]
@@ -225,7 +232,9 @@ if {![llength $swaps]} {
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
       flow_fail "swap $name: no cell $old of that name"
     }
-    swap_cell $inst $new
+    if {![swap_cell $inst $new]} {
+      flow_fail "swap $name: $new does not fit in place"
+    }
     foreach net [cell_nets $inst] {
       if {$net ni $touched} {
         lappend touched $net
