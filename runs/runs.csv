@@ -14,3 +14,10 @@ part_close_3,before 373bb18,ptu_part,sign-off slack on the routed DEF,52.8,0.0,1
 part_close_4,63daf21,ptu_part,sign-off slack on the routed DEF,53.0,0.0,9.2,0,router 0,4338.1,106.380 x 181.980,"Partition: hold buffers, 56% and the first whole sign-off"
 part_signoff_1,63daf21,ptu_part,whole sign-off (gatesim and equiv fail),53.0,0.0,9.2,0,0 (42 of 209 windows),4338.1,106.380 x 181.980,"Partition: hold buffers, 56% and the first whole sign-off"
 top_route_1,2e34d13,ptu_top,sign-off on the routed DEF,26.2,0.0,8.6,0,0 (router markers; decks not run),7952.5,281.880 x 779.220,"Top: clock tree, route and first sign-off run"
+part_signoff_2,9a7d72e,ptu_part,whole sign-off (equiv fails on a stale pending row),41.2,0.0,6.4,0,0 (42 of 209 windows),4238.0,106.380 x 181.980,Whole sign-off of both levels
+part_signoff_3,9a7d72e,ptu_part,whole sign-off (SIGNOFF PASS),41.2,0.0,6.4,0,0 (42 of 209 windows),4238.0,106.380 x 181.980,Whole sign-off of both levels
+top_route_2,9a7d72e,ptu_top,routed (flow's extraction),8.3,0.0,1.6,0,router 0,8753.3,281.880 x 779.220,Whole sign-off of both levels
+top_signoff_1,9a7d72e,ptu_top,"whole sign-off (structure, slack and ir fail)",-3.8,-36.1,7.2,0,0 (453 of 2262 windows),8201.8,281.880 x 779.220,Whole sign-off of both levels
+top_timing_eco_1,795a454,ptu_top,timing ECO on a copy of the routed top (flow's extraction),27.1,0.0,1.6,0,router 0,8752.7,281.880 x 779.220,Top: timing ECO on the weight inputs
+top_route_3,7122de1,ptu_top,routed with the timing ECO stage (flow's extraction),27.1,0.0,1.6,0,router 0,8752.7,281.880 x 779.220,Whole sign-off of both levels
+top_route_4,7122de1 with an M7 pitch of 10.576 um (not committed),ptu_top,detailed route (flow's extraction),-43.0,-6119.5,-38.7,2,router 0,not recorded,281.880 x 779.220,Whole sign-off of both levels

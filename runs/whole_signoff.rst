@@ -1,0 +1,128 @@
+Whole sign-off of both levels
+=============================
+
+Both levels were rebuilt from their sources with the spare step that takes ungated clocks
+(commit 9a7d72e, ``make top-gds part-abstract``) and signed off whole, the partition first,
+since the top's check of its levels reads the partition's run. Each run was
+``signoff run signoff/LEVEL.toml --record -j 8 --out build/signoff/LEVEL``, in both modes
+and at the SS, TT and FF corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Failed checks
+     - Time
+   * - ``part_signoff_2``
+     - ``ptu_part``
+     - FAIL, 26 checks pass
+     - equiv, only because the pending list still held the row of ``part_signoff_1``'s 29
+       spare flops, under which nothing failed any more
+     - 15 minutes
+   * - ``part_signoff_3``
+     - ``ptu_part``
+     - PASS, 27 checks pass
+     - none
+     - 15 minutes
+   * - ``top_signoff_1``
+     - ``ptu_top``
+     - FAIL, 26 checks pass
+     - structure, slack, ir
+     - 2 hours 38 minutes
+
+The partition
+-------------
+
+``part_signoff_3`` is the partition's first SIGNOFF PASS. Its figures:
+
+.. code-block:: text
+
+   setup_slack_ns=0.041216 hold_slack_ns=0.00639 power_mw=65.96 cell_area_um2=4238
+   bench_token_cycles=768 timed_endpoints=24536 exceptions=2
+   SIGNOFF PASS ptu_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup fell from +53.0 ps in ``part_signoff_1`` to +41.2 ps and hold from +9.2 to +6.4 ps,
+with the hold repair that mends only the ends under their margin (3f371a7) and the spare
+flops moved off gated leaves. The DRC deck ran on 42 of 209 windows, as in every run here.
+
+The top
+-------
+
+``top_signoff_1`` passed the logic, function, mutant, coverage, crossing, placement,
+power, LVS, electrical, corner, clock, constraint, grid, routing, DRC (453 of 2,262 windows)
+and level checks, and the partition's run was accepted by the level check. Three checks
+failed:
+
+.. code-block:: text
+
+   FAIL  structure  fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], reg_addr[1]
+   FAIL  ir         fail drop/VDD: 1.1653 % (at most 1), 8.16 mV at u_part0 (103.734, 677.225)
+                    fail drop/VSS: 1.3757 % (at most 1), 9.63 mV at u_part0 (103.734, 676.841)
+   FAIL  slack      fail setup/func/SS: -0.003838 ns (at least 0), wt_data[110] to u_wt_dist/north_data[110]$_DFF_P_/D;
+                    23 of 20058 endpoints miss, by 0.03612 ns in all
+
+Structure
+~~~~~~~~~
+
+The register port takes byte addresses of 32-bit registers, and the interface
+specification ignores address bits 1 and 0, so synthesis leaves them unread. They are
+now listed under ``[[allow]]`` in the top's configuration with that reason (d9507a9).
+
+Setup on the weight inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 23 misses run from ``wt_data`` into ``u_wt_dist/north_data``, whose clock arrives
+about 130 ps before the mean, through two hold cells (HB4xp67, about 110 ps each at SS)
+that the hold repair put there. The flow's own extraction read these paths 11 to 25 ps
+better than the sign-off (+8.3 ps), mostly because its session, with both corners loaded,
+chose another reference register for the input delays. A timing ECO stage between detailed
+route and finish now steps hold cells on every path under a 26 ps margin to the next
+narrower cell in place (run record Top: timing ECO on the weight inputs). On the rebuilt top it made 36 swaps with
+no router marker, and the flow's setup WNS at the slow corner went from +8.3 to +27.1 ps.
+
+IR drop
+~~~~~~~
+
+The sign-off loads each partition instance with the 65.96 mW of the partition's own run, as
+one current at the partition's centre. The drop is 8.16 mV on VDD and 9.63 mV on VSS at the
+centres of the four west partitions, and 2.1 mV at those of the east partitions, which lie
+under a pair of M7 straps. The core's M7 straps repeat every 10.8 um, and the two columns of
+partitions stand 116.35 um apart, which is not a whole number of strap pitches, so the
+middle of the west partitions falls 2.5 um from the nearest strap. The drop is local to the
+joint between the strap grid and the partition's M6 pins there. Two changes were tried:
+
+* A pair of M7 straps over the middle of every partition, drawn in the partitions' macro
+  grid. The grid builder then cut the core straps over the partitions and left their
+  supply pins unconnected (``PSM-0069``), so the change was taken back at once.
+* A strap pitch of 10.576 um with an offset of 7.438 um, so that eleven pitches span the
+  distance between the two columns and a VSS and VDD pair lies over the middle of every
+  partition (``top_route_4``, settings not committed). The grid came out as planned, but
+  the rebuilt top missed timing after detailed route by far more than before:
+
+  .. code-block:: text
+
+     setup_wns_ps_slow -43.0  hold_wns_ps_slow -38.7  hold_wns_ps_fast -16.8  (flow's extraction, 10_route)
+     pair_out_data[24]: output external delay against spare_16_f0/CLK at 721.4 ps, the register mean is about 825 ps
+     timing ECO: 275 endpoints under the margin, 251 left after 465 swaps
+
+  The stage read the constraints again after routing, and the port delays then counted
+  from a spare flop whose clock arrives about 100 ps before the mean, so every port path
+  moved. The choice of that register in the flow's two-corner session, against the one
+  the sign-off makes at one corner, is the same cause as the weight-input misses above.
+  The pitch was taken back, and the rebuilt top of ``top_route_3`` came out as before.
+
+The IR miss therefore stands in the pending list. The next changes are the reference
+register of the flow's port delays, chosen the way the sign-off chooses it, and then the
+strap pitch again.
+
+After the timing ECO
+--------------------
+
+``top_signoff_2`` reran the checks that the timing ECO can change on the rebuilt top
+(structure, equivalence, RTL, placement, power, LVS, electrical, parasitics, slack,
+corners, clocks, constraints, exceptions, grid, IR, routing, macros and levels) with
+``--only`` into ``build/signoff/ptu_top_eco``. The bench, coverage, mutants and gate-level
+simulation were not rerun, since the RTL did not change and the equivalence check covers
+the netlist, and neither was the DRC deck.
