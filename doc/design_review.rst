@@ -98,8 +98,9 @@ the plan and the requirements. The status column says what has been run so far.
        corner, over the 550 ps budget.
      - The weight trunk is registered again at each row.
      - placed timing of the top
-     - met at placement, +34.8 ps (top_place_6), and routed, +28.4 ps by the flow's extraction (2e34d13);
-       the top's sign-off timing not yet run
+     - met at placement, +34.8 ps (top_place_6); the whole sign-off top_signoff_1 misses 23 of the weight
+       trunk's input ends by up to 3.8 ps at SS, mended by the timing ECO stage (runs top_route_3 and
+       top_signoff_2)
    * - 12
      - serious
      - Nothing tied the weight load to the first slot. A buffer and a DMA that start together would let slot 0
@@ -137,4 +138,5 @@ the plan and the requirements. The status column says what has been run so far.
        (its workload, SRAMs included), which the sign-off applies to a hardened block unless told otherwise. The
        M7 straps and their joins to the partitions' M6 pins are sized for that load.
      - IR drop of the top with the partitions' power, in the top's sign-off run
-     - not built yet
+     - run: each partition counts with its own run's 65.96 mW; the top reads 1.17% (VDD) and 1.38% (VSS)
+       against its 1.0% share in top_signoff_1, at the middle of the west partitions (open)
