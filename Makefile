@@ -293,6 +293,9 @@ OWN_TOP_FINAL = $(wildcard $(B)/ptu_top/final.odb)
 OWN_TOP_DB = $(if $(OWN_TOP_FINAL),$(B)/ptu_top/final.odb,$(B)/ptu_top/7_place.odb)
 OWN_TOP_NETLIST = $(if $(OWN_TOP_FINAL),$(B)/ptu_top/final.v,$(B)/ptu_top/7_place.v)
 MACRO_MODELS = $(wildcard models/*.v)
+# the sign-off reports that the IR sum reads, by default those of the whole runs
+IR_REPORT_ptu_part ?= $(B)/signoff/ptu_part/report.json
+IR_REPORT_ptu_top ?= $(B)/signoff/ptu_top/report.json
 
 # simulation models of every cell, from the slow Liberty of each threshold flavour
 $(OWN)/cells.sig: FORCE
@@ -341,8 +344,8 @@ own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu
 	  EXTRA_LEFS=$(PART_ABSTRACT_LEF) TARGETS_DB=$(OWN_TOP_DB) \
 	  $(call layout_session,scripts/own_targets.tcl) || status=1; \
 	scripts/own_check.sh ir_drop $(OWN) python3 scripts/ir_drop.py \
-	  --level ptu_part build/signoff/ptu_part/report.json signoff/ptu_part.limits.toml build/ptu_part/final.def \
-	  --level ptu_top build/signoff/ptu_top/report.json signoff/ptu_top.limits.toml build/ptu_top/final.def \
+	  --level ptu_part $(IR_REPORT_ptu_part) signoff/ptu_part.limits.toml $(B)/ptu_part/final.def \
+	  --level ptu_top $(IR_REPORT_ptu_top) signoff/ptu_top.limits.toml $(B)/ptu_top/final.def \
 	  || status=1; \
 	exit $$status
 
