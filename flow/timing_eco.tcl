@@ -220,7 +220,9 @@ if {[info exists ::env(ECO_OUT)]} {
 set markers 0
 set touched {}
 if {![llength $swaps]} {
+  # the copy takes the time of writing, so that make sees the stage as done
   file copy -force $start $out
+  file mtime $out [clock seconds]
 } else {
   foreach {layer share} $GRT_ADJUSTMENT {
     set_global_routing_layer_adjustment $layer $share
