@@ -258,6 +258,30 @@ share in its locked limits (2.0% and 1.0%) and both together within the 3% of th
 since the drops add. No whole sign-off run with ``ir`` exists at either level, so the check
 cannot run.
 
+Runs on the routed levels
+-------------------------
+
+Run ``own_checks_4`` ran ``make own-checks`` at commit 3c260dc on the routed partition of
+``part_signoff_3`` and the routed top of ``top_route_3``, which has the timing ECO stage:
+
+.. code-block:: text
+
+   scan_ptu_part: 4 chains of 1380 to 1380 flops (0 inverting) deliver 65 or more pattern bits after exactly their length
+   scan_ptu_top: 37 chains of 177 to 2335 flops (5 inverting) deliver 65 or more pattern bits after exactly their length
+   xprop: control outputs known at every edge after both resets, 256 output beats and 2084 acknowledges with known data
+   flat_timing: 3 of 4 mode-corner sessions met; func slow MISS ... setup 16.0 ps, hold 13.3 ps; across partition
+     ports setup 198.8 ps, hold 98.8 ps; clock at 3394 port registers 1329.3 to 1440.0 ps, 67.0 ps from their mean (window 50 ps)
+   targets_ptu_part: met utilization 56.3% (at least 56%), SLVT 4.6% of 26352 cells, spares 3.03% of 4317 um2 of cells
+   targets_ptu_top: met SLVT 19.9% of 55360 cells, spares 3.10% of 8753 um2 of cells, 10 channels, widest 9.97 um
+   ir_drop: FAIL, cannot run: ptu_top: the report judged another layout than build/ptu_top/final.def
+
+Both levels now meet the spare share, the top with spares sized for the growth measured on
+its routed layout. The flat timing meets setup and hold in every session after the timing ECO
+(func slow setup was -2.8 ps in ``flat_2``), and misses only the port-register window at the
+slow corner. The IR sum refuses the whole top run's report, which judged the top before its
+timing ECO, as it must. With that run's figures the partition reads 0.59% and 0.57% and the top
+1.17% and 1.38%, so the top misses its share and the two levels together stay within 3%.
+
 Checks seen to fail
 -------------------
 
@@ -299,8 +323,7 @@ wrote a log of 107 GB before the disk filled. The testbench now has its watchdog
 Open items and weaknesses
 -------------------------
 
-- Flat timing, the clock window across partition ports and the drop sum wait for the routed top
-  and for whole sign-off runs with ``ir``. The scan shift of the routed top waits for its netlist.
+- The drop sum waits for a top run with ``ir`` on the current layout.
 - The clock window across the levels is the sign-off's per-level window, which no document states
   for the hierarchy. The reading of "30 ps or 5%" as the larger of the two is this script's.
 - The reset test runs the RTL, whose ``if`` and ``case`` take an unknown condition as false, so it
