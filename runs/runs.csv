@@ -21,3 +21,4 @@ top_signoff_1,9a7d72e,ptu_top,"whole sign-off (structure, slack and ir fail)",-3
 top_timing_eco_1,795a454,ptu_top,timing ECO on a copy of the routed top (flow's extraction),27.1,0.0,1.6,0,router 0,8752.7,281.880 x 779.220,Top: timing ECO on the weight inputs
 top_route_3,7122de1,ptu_top,routed with the timing ECO stage (flow's extraction),27.1,0.0,1.6,0,router 0,8752.7,281.880 x 779.220,Whole sign-off of both levels
 top_route_4,7122de1 with an M7 pitch of 10.576 um (not committed),ptu_top,detailed route (flow's extraction),-43.0,-6119.5,-38.7,2,router 0,not recorded,281.880 x 779.220,Whole sign-off of both levels
+top_signoff_2,3c260dc,ptu_top,"sign-off --only on the timing-ECO top (ir, clocks, sdc, routing not reported)",7.5,0.0,7.2,0,0 (sampled windows),8752.7,281.880 x 779.220,Whole sign-off of both levels

@@ -126,3 +126,17 @@ corners, clocks, constraints, exceptions, grid, IR, routing, macros and levels) 
 ``--only`` into ``build/signoff/ptu_top_eco``. The bench, coverage, mutants and gate-level
 simulation were not rerun, since the RTL did not change and the equivalence check covers
 the netlist, and neither was the DRC deck.
+
+Results of ``top_signoff_2`` (started with ``-j 14``, stopped after 1 hour 25 minutes):
+
+.. code-block:: text
+
+   PASS  structure 7 of 7    PASS  equiv 6 of 6        PASS  placement 4 of 4   PASS  rtl 6 of 6
+   PASS  grid 7 of 7         PASS  lvs 7 of 7          PASS  macros 7 of 7      PASS  drc 3 of 3
+   PASS  electrical 13 of 13 PASS  parasitics 3 of 3   PASS  slack 42 of 42     PASS  corners 11 of 11
+   PASS  power 4 of 4
+
+Setup at SS is now +7.5 ps and hold at FF +7.2 ps (worst of the reports in both modes), so the
+ECO mends all 23 misses, and the allowed address bits pass the structure check. The run was
+stopped before the IR, clock, constraint, exception, routing and level checks reported. The IR
+drop cannot have changed, since the ECO touches no supply shape, but that was not measured.
