@@ -42,6 +42,12 @@ if {$stage eq "placed"} {
   estimate_parasitics -placement
 } else {
   read_db $build_dir/11_final.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # the port budgets' reference register is picked on the extracted wires
+  read_checked_sdc $copies/[file tail $::env(SDC)]
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
   set ::clock_tree_built 1
   read_checked_sdc $copies/[file tail $::env(SDC)]
   set_propagated_clock [all_clocks]

@@ -1,8 +1,10 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/backend.tcl
 
 # The back-end stages time the slow and the fast corner in one session. The
-# memories have one timing view, which serves both.
-proc load_corners {stage} {
+# memories have one timing view, which serves both. The constraints are read
+# here with their port budgets counting from the clocks alone; read_budgets
+# gives them their reference registers once the wires are in place.
+proc load_corners {stage {parasitics none}} {
   define_corners slow fast
   set block_lefs {}
   set block_libs {slow {} fast {}}
@@ -21,9 +23,72 @@ proc load_corners {stage} {
     read_liberty -corner fast $lib
   }
   read_db $::build_dir/$stage.odb
-  read_checked_sdc [flow_constraints]
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::CLOCK_WIRE_LAYER
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set ::clock_tree_built 0
+  read_checked_sdc [flow_constraints]
+  set ::clock_tree_built $built
+  if {$parasitics ne "none"} {
+    read_budgets $parasitics
+  }
+}
+
+proc make_parasitics {kind} {
+  switch -- $kind {
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    extracted { extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing }
+    default { flow_fail "no parasitics of kind $kind" }
+  }
+}
+
+# The port budgets count from the register nearest the tree's mean arrival,
+# which the constraints pick while they are read, as the sign-off does on its
+# extraction. Read without the tree's wires, the mean came out 370 ps early and
+# the pick fell on a register far from the routed mean. The parasitics are made
+# again after the reading, so that the ports' loads count. A session reads the
+# budgets once, because a reference pin cannot be replaced.
+proc read_budgets {parasitics} {
+  if {[info exists ::budget_references]} {
+    flow_fail "the port budgets were read once in this session already"
+  }
+  set_propagated_clock [all_clocks]
+  make_parasitics $parasitics
+  set ::clock_tree_built 1
+  read_checked_sdc [flow_constraints]
+  set_propagated_clock [all_clocks]
+  make_parasitics $parasitics
+  set ::budget_references {}
+  foreach clock [all_clocks] {
+    set words [at_mean_arrival [get_name $clock]]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at >= 0} {
+      dict set ::budget_references [get_name $clock] [get_full_name [lindex $words $at+1]]
+    }
+  }
+}
+
+# each reference register's clock arrival against the mean of its clock's
+# registers, at each corner, for the stage summary
+proc reference_offsets {} {
+  set figures {}
+  if {![info exists ::budget_references]} {
+    return $figures
+  }
+  dict for {clock pin_name} $::budget_references {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set mean [::clock_arrival::mean $pins]
+      set offset nan
+      dict for {pin time} $pins {
+        if {[get_full_name $pin] eq $pin_name} {
+          set offset [expr {$time - $mean}]
+        }
+      }
+      lappend figures reference_offset_ps_${clock}_$corner [format %.1f $offset]
+    }
+  }
+  return $figures
 }
 
 # The layout is repaired with the scan enable left free. Functional mode holds
@@ -133,7 +198,7 @@ proc write_summary {prefix args} {
   puts $report [format "std_cell_area_um2 %.1f" $cell_area]
   puts $report [format "utilization_pct %.1f" [expr {100 * $cell_area / $free_area}]]
   puts $report "instances [llength [[ord::get_db_block] getInsts]]"
-  foreach {name value} $args {
+  foreach {name value} [concat [reference_offsets] $args] {
     puts $report "$name $value"
   }
   close $report

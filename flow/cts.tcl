@@ -232,10 +232,7 @@ puts "scan order: $flop_count flops, $runs_before runs of one leaf before and $r
 detailed_placement
 
 # port budgets now count from the tree's mean arrival
-set ::clock_tree_built 1
-read_checked_sdc [flow_constraints]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_budgets placement
 report_corners cts_before_repair
 
 repair_setup

@@ -1,9 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-set ::clock_tree_built 1
 load_corners 9_grt
-set_propagated_clock [all_clocks]
 set_layout_rules
 set_thread_count $ROUTE_THREADS
 
@@ -18,6 +16,6 @@ check_supplies
 # The database is saved before extraction, which drops the router's patches.
 save_stage 10_route
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_budgets extracted
 report_corners route
 write_summary route router_markers $markers

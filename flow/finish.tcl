@@ -1,9 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-set ::clock_tree_built 1
 load_corners 10_eco
-set_propagated_clock [all_clocks]
 
 filler_placement $FILL_CELLS
 check_placement -verbose
@@ -17,7 +15,7 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $FILL_CELLS $::env(TAP_CELL_NAME)] $build_dir/final.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_budgets extracted
 report_corners final
 
 # threshold flavours: the specification caps the share of SLVT cells

@@ -1,9 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-set ::clock_tree_built 1
-load_corners 8_cts
-set_propagated_clock [all_clocks]
+load_corners 8_cts placement
 set_layout_rules
 
 foreach {layer share} $GRT_ADJUSTMENT {

@@ -22,9 +22,7 @@ if {[file normalize [file dirname $start]] ne [file normalize $build_dir]} {
 set reports $build_dir/reports
 set swap_file $reports/timing_eco_swaps.txt
 
-set ::clock_tree_built 1
 load_corners [file rootname [file tail $start]]
-set_propagated_clock [all_clocks]
 set_layout_rules
 set block [ord::get_db_block]
 
@@ -71,7 +69,7 @@ proc swap_cell {inst master} {
 }
 
 if {$step eq "choose"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  read_budgets extracted
   set before [list setup_wns_ps_slow [worst_slack -corner slow -max] hold_wns_ps_fast [worst_slack -corner fast -min] \
     hold_wns_ps_slow [worst_slack -corner slow -min]]
 
@@ -264,7 +262,7 @@ if {![llength $swaps]} {
   write_db $out
 }
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_budgets extracted
 report_corners timing_eco
 set report [open $reports/timing_eco_paths.txt w]
 puts $report [format "%-12s %-22s %8s %8s %8s" instance cell setup_slow hold_fast hold_slow]

@@ -15,10 +15,7 @@ clock_tree_synthesis -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW \
 detailed_placement
 
 # port budgets now count from the tree's mean arrival
-set ::clock_tree_built 1
-read_checked_sdc [flow_constraints]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_budgets placement
 report_corners cts_before_repair
 
 # clock arrival at each partition and the worst paths across its edges
