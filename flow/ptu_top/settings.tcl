@@ -37,8 +37,8 @@ set PDN_M6_PITCH 5.4
 set PDN_M6_OFFSET 0.513
 set PDN_M7_WIDTH 0.544
 set PDN_M7_SPACING 0.6
-set PDN_M7_PITCH 10.8
-set PDN_M7_OFFSET 2.0
+# the M7 pitch and offset follow from the partitions' places, at most this pitch
+set PDN_M7_MAX_PITCH 10.8
 # V6 cuts further apart than the grid builder's default, for the cut spacing rule
 set PDN_M6_M7_CUT_PITCH 0.078
 
