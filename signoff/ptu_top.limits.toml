@@ -65,3 +65,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_token_cycles"
 max = 768
+
+[[goal]]
+figure = "die_area_um2"
+max = 219650
