@@ -3,6 +3,7 @@ SYNTH = gatesyn
 LAYOUT = laypnr
 SIMULATE = poppy
 EQUIVALENCE = eqcheck
+EQUIVALENCE_JOB = tools/equivalence.yaml
 VIEWER = openroad
 
 THREADS ?= 4
@@ -49,7 +50,7 @@ define equivalence
 @{ printf "verilog_design1_top: '%s'\nverilog_design2_top: '%s'\n" $(1) $(1); \
   printf "clock: ['%s']\nconstants: {%s: 0}\nthreads: %s\nliberty_files:\n" $(6) $(7) $(THREADS); \
   printf "  - '%s'\n" $(equivalence_libs); \
-  cat tools/eqcheck.yaml; } > $(2)/job.yaml
+  cat $(EQUIVALENCE_JOB); } > $(2)/job.yaml
 
 @cd $$(realpath $(2)) && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
   grep -E 'Verdict|diagnosis' run.log; \
