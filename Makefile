@@ -240,12 +240,12 @@ part-check: $(B)/ptu_part/7_place.odb
 PART_EQUIVALENCE_NETLIST ?= $(B)/ptu_part/7_place.v
 $(B)/ptu_part/equivalence.sig: FORCE | $(B)/ptu_part/7_place.odb
 	@STAMP_TEXT="$(KIT_TEXT) $(EQUIVALENCE)" scripts/stamp.sh $@ $(PART_EQUIVALENCE_NETLIST) $(PART_RTL) \
-	  tools/eqcheck.yaml tools/tools.mk
+	  $(EQUIVALENCE_JOB) tools/tools.mk
 
 $(B)/ptu_part/equivalence/proof: $(B)/ptu_part/equivalence.sig
 	$(call equivalence,ptu_part,$(@D),$(PART_EQUIVALENCE_NETLIST),$(PART_RTL),$(B)/ptu_part/stages,core_clk,scan_en,scan_out)
 
-part-eqcheck: $(B)/ptu_part/equivalence/proof
+part-equivalence: $(B)/ptu_part/equivalence/proof
 
 top-synth: $(B)/ptu_top/synth.v
 top-floorplan: $(B)/ptu_top/1_floorplan.odb
@@ -278,13 +278,13 @@ all: part-check part-place part-grt part-final part-gds part-abstract top-check 
 
 # the continuous-integration path: the partition through placement, its target check and
 # its equivalence with the RTL
-ci-flow: part-check part-eqcheck
+ci-flow: part-check part-equivalence
 
 .PHONY: all part-abstract part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
 .PHONY: part-cts part-grt part-route part-final part-gds
 .PHONY: part-views-placed top-synth top-floorplan top-place top-check ci-flow part-run top-run
 .PHONY: top-cts top-grt top-route top-final top-gds
-.PHONY: part-eqcheck
+.PHONY: part-equivalence
 
 # the project's own checks of what the sign-off does not measure; each writes
 # its figure under its key in signoff/pending while it misses

@@ -38,7 +38,7 @@ through again on a scratch copy it stopped with
 ``FLOW ERROR: memory u_d0/u_ram is clocked behind a clock gate``.
 
 The routed netlist of ``part_route_2`` was proved equal to the RTL by the flow's
-equivalence job (``make part-eqcheck`` with ``PART_EQUIVALENCE_NETLIST`` set to
+equivalence job (``make part-equivalence`` with ``PART_EQUIVALENCE_NETLIST`` set to
 ``final.v``, scan enable held low, memories compared at their pins).
 
 Repair and the rounding stage

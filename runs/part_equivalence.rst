@@ -1,10 +1,10 @@
 Partition: equivalence of the placed netlist
 ============================================
 
-Run ``part_eqcheck_1`` built the partition from a clean export of commit 9c8a012 with
+Run ``part_equivalence_1`` built the partition from a clean export of commit 9c8a012 with
 ``make ci-flow``, which took it through synthesis, floorplan, scan swap, global
 placement, spare cells, scan stitching, detailed placement and the target check, and
-then ran ``make part-eqcheck``. The whole call took 62 seconds on four threads. The
+then ran ``make part-equivalence``. The whole call took 62 seconds on four threads. The
 comparison proved ``build/ptu_part/7_place.v`` equal to the partition's RTL in 16
 seconds, with a peak of 0.8 GB.
 
