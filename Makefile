@@ -106,6 +106,7 @@ $(foreach stage,8_cts 9_grt 10_route 10_eco 11_final,\
   $(eval $(B)/ptu_top/$(stage).sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_top/backend.tcl \
     tools/hooks/ptu_top.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib))
 $(B)/ptu_top/8_cts.sig: $(PART_ABSTRACT_VIEWS)
+$(B)/ptu_top/7_place.sig: private STAGE_EXTRA = tools/hooks/ptu_top_place.tcl
 
 stage_script = $(word $(1),$(STAGE_SCRIPTS_$(2)))
 

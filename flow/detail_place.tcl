@@ -2,6 +2,10 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage 6_stitch
 set_layout_rules
+set hooks $::env(LAYOUT_HOOKS)/${level}_place.tcl
+if {[file exists $hooks]} {
+  source $hooks
+}
 estimate_parasitics -placement
 
 # a buffer at every port, then slew, load and fanout repair; the scan enable
