@@ -36,6 +36,11 @@ set_input_delay {*}$core_outside -max 550 $weight_inputs
 set_input_delay {*}$core_outside -min 0 $weight_inputs
 set_output_delay {*}$core_outside -max 550 $weight_outputs
 set_output_delay {*}$core_outside -min 0 $weight_outputs
+# wt_ready is low while the core reset's timed stage holds, which releases two edges after the asynchronous
+# stage, so a release of the asynchronous stage cannot change wt_ready before the second edge after it (proved
+# in tests/formal). Its path to the pin takes two cycles, and hold stays on the launching edge.
+set_multicycle_path 2 -setup -from [get_cells u_core_reset/u_second] -to $weight_outputs
+set_multicycle_path 1 -hold -from [get_cells u_core_reset/u_second] -to $weight_outputs
 
 # register port on cfg_clk
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
