@@ -372,3 +372,6 @@ signoff: all
 
 # the B-stepping trial of both metal-only changes
 include eco/eco.mk
+
+# views for the chip team, one folder per stepping and level
+include flow/handoff.mk
