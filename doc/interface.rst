@@ -249,6 +249,8 @@ reads 1 are acknowledged and ignored, so the values that the core captures canno
      - ``wt_last`` disagreed with the beat count since the last commit was applied
    * - bit 5
      - reserved for a saturation flag, reads 0
+   * - bit 5, B stepping
+     - SATURATED: an output channel saturated since the last commit was applied (see B stepping)
    * - bits 31 to 6
      - reserved, read 0
 
@@ -510,3 +512,89 @@ after ``ctl_first`` and counts slots modulo 32. Weight beats come only while no 
 
 Round r of the down phase drains its 32 sums, for output channels 32r to 32r+31, in eight consecutive cycles
 of ``psum_valid``, channels 32r+4m to 32r+4m+3 in drain cycle m.
+
+B stepping
+----------
+
+The B stepping is the A stepping with two changes, both made in metal from spare cells. The partition's hidden
+requantization rounds half to even, and STATUS bit 5 holds a sticky saturation flag, SATURATED. Everything else
+in this document holds for both steppings.
+
+Requantization
+~~~~~~~~~~~~~~
+
+In the B stepping the last line of the partition's up phase is:
+
+.. code-block:: text
+
+   r     = bit 16 of prod AND (bit 17 of prod OR any of bits 15 to 0 of prod)
+   h(j)  = sat8((prod >> 17) + r)                      rounds half to even
+
+The steppings differ only where prod is an exact tie (bit 16 set and bits 15 to 0 clear) and bit 17 is clear,
+that is where prod >> 17 is even. The A stepping then rounds up and the B stepping keeps the even value, for
+either sign of prod.
+
+.. list-table::
+   :header-rows: 1
+
+   * - prod
+     - Value
+     - h(j), A stepping
+     - h(j), B stepping
+   * - 5 x 2^16
+     - 2.5
+     - 3
+     - 2
+   * - 7 x 2^16
+     - 3.5
+     - 4
+     - 4
+   * - -5 x 2^16
+     - -2.5
+     - -2
+     - -2
+   * - -7 x 2^16
+     - -3.5
+     - -3
+     - -4
+   * - 5 x 2^16 + 1
+     - just above 2.5
+     - 3
+     - 3
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+SATURATED sets when a result channel saturates, that is when its magnitude rounds above the largest finite
+BF16 value (see Arithmetic), and it then stays set until a commit is applied or the core is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - SATURATED
+   * - a result channel saturates
+     - sets on the ``core_clk`` edge that writes the channel into its output beat
+   * - a commit is applied
+     - clears, together with ORDER_ERR and WT_ERR
+   * - ``core_rst_n``
+     - clears, and stays clear while the core is in reset
+   * - ``cfg_rst_n`` alone
+     - unchanged, and read again like the other STATUS bits three ``cfg_clk`` cycles after the reset ends
+   * - a read of STATUS
+     - unchanged
+   * - a write to STATUS
+     - unchanged, because STATUS ignores writes in both steppings
+
+The edge that sets the flag comes before the first edge that samples ``pair_out_valid`` high for the beat that
+carries the channel, by one to four edges when no earlier beat waits for ``pair_out_ready``. A commit is applied
+only after the running layer's last output beat has left, so a set and a commit's clear never fall on one edge,
+and the flag read after a layer has ended and before the next commit is applied tells whether any result of
+that layer saturated. A core reset abandons the layer and clears the flag, whatever the results written in its
+cycles.
+
+The flag lives in the core and crosses to ``cfg_clk`` through a two-flop synchronizer of the register block, like
+the other STATUS levels. A change is therefore seen in a read issued three ``cfg_clk`` cycles later, and a read
+issued earlier may return either value. The flag is cleared through a commit rather than from the register
+port, because the commit already crosses into ``core_clk`` with its own handshake, and a clear written to STATUS
+would need another.

@@ -57,7 +57,7 @@
  
    // weight distribution
    wire         slot_idle;
-@@ -607,15 +608,25 @@
+@@ -607,15 +608,27 @@
      out_scale_copy <= out_scale;
    end
  
@@ -73,9 +73,11 @@
 +    .out_sat   (out_sat)
    );
  
-+  // sticky saturation flag, set by a result beat written with a saturated channel
++  // sticky saturation flag, set by a result beat written with a saturated channel and cleared as a layer starts
 +  always @(posedge core_clk) begin
 +    if (!core_rst)
++      saturated <= 1'b0;
++    else if (layer_start)
 +      saturated <= 1'b0;
 +    else if (result_valid && out_sat != 4'd0)
 +      saturated <= 1'b1;

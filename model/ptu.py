@@ -44,6 +44,9 @@ REGISTER_MASK = {
 }
 REUSE = 1 << 8
 
+STEPPINGS = ("A", "B")
+STATUS_SATURATED = 1 << 5
+
 
 # SiLU table
 
@@ -122,10 +125,10 @@ class Weights:
     spare: np.ndarray = None  # P word bits 255 to 112 as Python ints, carried but not used
 
 
-def requantize(product, half_even=False):
-    """Round a 40-bit product at bit 16 and clamp to INT8; half up, or half to even for the B stepping."""
+def requantize(product, stepping="A"):
+    """Round a 40-bit product at bit 16 and clamp to INT8, half up (A stepping) or half to even (B stepping)."""
     round_bit = (product >> 16) & 1
-    if half_even:
+    if stepping == "B":
         sticky = int(product & 0xFFFF != 0)
         round_bit &= sticky | ((product >> 17) & 1)
     return fp.sat((product >> 17) + round_bit, 8)
@@ -138,13 +141,14 @@ class UpResult:
     g: list
     v: list
     hidden: list
+    products: list
 
 
-def up_phase(weights, partition, y, half_even=False):
+def up_phase(weights, partition, y, stepping="A"):
     tokens = np.array(y, dtype=np.int64)
     gate_sums = (weights.gate[partition].astype(np.int64) @ tokens).tolist()
     value_sums = (weights.value[partition].astype(np.int64) @ tokens).tolist()
-    result = UpResult(gate_sums, value_sums, [], [], [])
+    result = UpResult(gate_sums, value_sums, [], [], [], [])
     for j in range(UNITS):
         gate_scale = int(weights.gate_scale[partition, j])
         gate_bias = int(weights.gate_bias[partition, j])
@@ -155,7 +159,8 @@ def up_phase(weights, partition, y, half_even=False):
         product = SILU[g] * v * int(weights.multiplier[partition, j])
         result.g.append(g)
         result.v.append(v)
-        result.hidden.append(requantize(product, half_even))
+        result.products.append(product)
+        result.hidden.append(requantize(product, stepping))
     return result
 
 
@@ -316,11 +321,14 @@ class Unit:
     """The unit at transaction level: registers, commit, weight load, input order, slots and output beats.
 
     Cycle timing is not modelled. A commit is captured at once when the core holds none, input beats are taken
-    only once the weights are loaded, and an output beat leaves as soon as it is produced.
+    only once the weights are loaded, and an output beat leaves as soon as it is produced. The B stepping rounds
+    the requantization half to even and reports a sticky saturation flag in STATUS bit 5.
     """
 
-    def __init__(self, half_even=False):
-        self.half_even = half_even
+    def __init__(self, stepping="A"):
+        if stepping not in STEPPINGS:
+            raise ValueError(f"unknown stepping {stepping}")
+        self.stepping = stepping
         self.weight_beats = [0] * LOAD_BEATS
         self.registers = dict(REGISTER_RESET)
         self.request = None
@@ -336,6 +344,7 @@ class Unit:
         self.captured = None
         self.order_error = False
         self.weight_error = False
+        self.saturated = False
         self.layer = None
         if self.request is not None:
             self.capture()
@@ -365,6 +374,8 @@ class Unit:
 
     def status(self):
         bits = [self.active, self.loaded, self.captured is not None, self.order_error, self.weight_error]
+        if self.stepping == "B":
+            bits.append(self.saturated)
         return sum(int(bit) << i for i, bit in enumerate(bits))
 
     def capture(self):
@@ -380,6 +391,7 @@ class Unit:
         self.active = True
         self.order_error = False
         self.weight_error = False
+        self.saturated = False
         self.config = {name: fp.entry_fp32(values[address]) for name, address in
                        (("in_scale", ADDRESS_IN_SCALE), ("out_scale", ADDRESS_OUT_SCALE),
                         ("epsilon", ADDRESS_EPSILON))}
@@ -468,7 +480,7 @@ class Unit:
     def run_up(self, token, statistics_channels, normalization_channels):
         statistics = normalize(statistics_channels, self.config["in_scale"], self.config["epsilon"],
                                normalization_channels)
-        up = [up_phase(self.layer, p, statistics.y, self.half_even) for p in range(PARTITIONS)]
+        up = [up_phase(self.layer, p, statistics.y, self.stepping) for p in range(PARTITIONS)]
         self.hidden[(token // TILE_TOKENS) % 2][token % TILE_TOKENS] = [result.hidden for result in up]
         self.trace.statistics.append(statistics)
         self.trace.up.append(up)
@@ -483,3 +495,5 @@ class Unit:
         self.trace.partial_sums.append(partial_sums)
         self.trace.outputs.append([bits for bits, _ in results])
         self.trace.saturated.append([o for o, (_, saturated) in enumerate(results) if saturated])
+        if self.trace.saturated[-1]:
+            self.saturated = True

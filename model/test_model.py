@@ -167,7 +167,7 @@ def test_requantizer_rounding():
              (-half - 1, -1, -1), (300 << 17, 127, 127), (-300 << 17, -128, -128), (5 * half, 3, 2)]
     for product, up, even in cases:
         assert ptu.requantize(product) == up, product
-        assert ptu.requantize(product, half_even=True) == even, product
+        assert ptu.requantize(product, stepping="B") == even, product
 
 
 def random_weights(rng):
@@ -323,9 +323,55 @@ def test_registers_and_reuse():
     assert unit.read(ptu.ADDRESS_TILES) == 1
 
 
+def test_saturation_flag():
+    """STATUS bit 5 in the B stepping: set by a saturated result, kept over a cfg reset and a write to STATUS,
+    cleared by the next commit applied and by a core reset; never set in the A stepping."""
+    layer = small_layer()
+    registers = {**layer["registers"], ptu.ADDRESS_OUT_SCALE: power(110)}
+    half_up = run_unit(layer["weights"], layer["tokens"], 1, False, registers)
+    assert any(half_up.trace.saturated) and half_up.status() == 0b00010
+    unit = run_unit(layer["weights"], layer["tokens"], 1, False, registers, ptu.Unit("B"))
+    assert unit.status() == 0b100010
+    unit.write(ptu.ADDRESS_STATUS, 0xFFFFFFFF)
+    unit.reset_cfg()
+    assert unit.read(ptu.ADDRESS_STATUS) == 0b100010
+    unit.write(ptu.ADDRESS_TILES, 0)
+    unit.write(ptu.ADDRESS_LAYER, ptu.REUSE)
+    unit.write(ptu.ADDRESS_CTRL, 1)
+    assert unit.status() == 0b00010
+    unit = run_unit(layer["weights"], layer["tokens"], 1, False, registers, ptu.Unit("B"))
+    unit.reset_core()
+    assert unit.status() == 0
+    quiet = run_unit(layer["weights"], layer["tokens"], 1, False, layer["registers"], ptu.Unit("B"))
+    assert not any(quiet.trace.saturated) and quiet.status() == 0b00010
+
+
+def test_steppings_differ_only_in_rounding():
+    layer = small_layer()
+    # a multiplier of 2^12 leaves the bits below the round bit zero but for four, so ties are common
+    weights = ptu.Weights(**{**vars(layer["weights"]), "multiplier": np.full((ptu.PARTITIONS, ptu.UNITS), 1 << 12)})
+    half_up = run_unit(weights, layer["tokens"], 1, False, layer["registers"])
+    unit = run_unit(weights, layer["tokens"], 1, False, layer["registers"], ptu.Unit("B"))
+    changed = 0
+    for up_a, up_b in zip(half_up.trace.up, unit.trace.up):
+        for result_a, result_b in zip(up_a, up_b):
+            assert result_a.products == result_b.products
+            for product, a, b in zip(result_a.products, result_a.hidden, result_b.hidden):
+                assert a == ptu.requantize(product) and b == ptu.requantize(product, "B")
+                changed += a != b
+    assert changed > 0
+    try:
+        ptu.Unit("C")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("stepping C accepted")
+
+
 # committed case files
 
 CASES = Path(__file__).resolve().parent.parent / "tests/cases"
+CASES_B = Path(__file__).resolve().parent.parent / "tests/cases_b"
 
 
 def read_hex(path):
@@ -334,16 +380,24 @@ def read_hex(path):
 
 def test_case_files_agree_with_the_stages():
     """Recompute the tiny case from its own files with the stage functions, outside the Unit class."""
-    case = CASES / "tiny"
+    check_case_files(CASES / "tiny", CASES / "tiny", "A")
+
+
+def test_b_case_files_agree_with_the_stages():
+    check_case_files(CASES / "tiny", CASES_B / "tiny", "B")
+    assert read_hex(CASES_B / "tiny" / "config.hex") == read_hex(CASES / "tiny" / "config.hex")
+
+
+def check_case_files(case, results, stepping):
     in_scale, out_scale, epsilon, tiles, _ = read_hex(case / "config.hex")
     weights = ptu.decode_weights(read_hex(case / "weights.hex"))
     beats = read_hex(case / "input.hex")
     counts = read_hex(case / "counts.hex")
     assert counts == [len(beats), 8 * 32 * tiles, 32 * tiles]
     norm = read_hex(case / "norm.hex")
-    hidden = read_hex(case / "hidden.hex")
-    partial_sums = read_hex(case / "psum.hex")
-    expected = read_hex(case / "expected.hex")
+    hidden = read_hex(results / "hidden.hex")
+    partial_sums = read_hex(results / "psum.hex")
+    expected = read_hex(results / "expected.hex")
     statistics_beats = [beat & ((1 << 256) - 1) for beat in beats if (beat >> 256) & 3 == ptu.PASS_STATISTICS]
     residual_beats = [beat & ((1 << 256) - 1) for beat in beats if (beat >> 256) & 3 == ptu.PASS_RESIDUAL]
     for token in (0, 5, 31):
@@ -352,7 +406,7 @@ def test_case_files_agree_with_the_stages():
         assert [ptu.signed(value, 8) for value in norm[128 * token:128 * token + 128]] == y
         z = [0] * ptu.CHANNELS
         for p in range(ptu.PARTITIONS):
-            h = ptu.up_phase(weights, p, y).hidden
+            h = ptu.up_phase(weights, p, y, stepping).hidden
             base = (token * 8 + p) * 64
             assert [ptu.signed(value, 8) for value in hidden[base:base + 64]] == h
             sums = ptu.down_phase(weights, p, h)
