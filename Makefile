@@ -106,6 +106,9 @@ $(foreach stage,8_cts 9_grt 10_route 10_eco 11_final,\
   $(eval $(B)/ptu_top/$(stage).sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_top/backend.tcl \
     tools/hooks/ptu_top.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib))
 $(B)/ptu_top/8_cts.sig: $(PART_ABSTRACT_VIEWS)
+# the top's tree stage also builds the partitions' clock trunk
+$(B)/ptu_top/8_cts.sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_top/backend.tcl \
+  tools/hooks/ptu_top.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib flow/ptu_top/clock_trunk.tcl
 $(B)/ptu_top/7_place.sig: private STAGE_EXTRA = tools/hooks/ptu_top_place.tcl
 
 stage_script = $(word $(1),$(STAGE_SCRIPTS_$(2)))
@@ -275,7 +278,8 @@ part-run top-run:
 	@mkdir -p $(BUILD_DIR)/logs
 	$(call layout_session,$(SCRIPT))
 
-all: part-check part-place part-grt part-final part-gds part-abstract top-check top-place top-grt top-final top-gds
+all: part-check part-place part-grt part-final part-gds part-abstract top-check top-place top-grt top-final top-gds \
+  part-b top-b
 
 # the continuous-integration path: the partition through placement, its target check and
 # its equivalence with the RTL
@@ -321,7 +325,8 @@ $(OWN)/%.spef: $(OWN)/%.spef.sig
 	$(call layout_script,scripts/extract_spef.tcl,$(OWN)/extract_$*.log)
 
 own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu_top.spef) $(B)/ptu_part/11_final.odb \
-  $(B)/ptu_top/7_place.odb
+  $(B)/ptu_top/7_place.odb $(B)/ptu_part/final.gds $(B)/ptu_top/final.gds $(B)/ptu_part_b/final.gds \
+  $(B)/ptu_top_b/final.gds
 	@status=0; \
 	scripts/own_check.sh scan_ptu_part $(OWN) python3 scripts/scan_shift.py --level ptu_part \
 	  --netlist $(B)/ptu_part/final.v --chains 4 --testbench tests/scan/ptu_part_scan_tb.sv \
@@ -348,18 +353,24 @@ own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu
 	  --level ptu_part $(IR_REPORT_ptu_part) signoff/ptu_part.limits.toml $(B)/ptu_part/final.def \
 	  --level ptu_top $(IR_REPORT_ptu_top) signoff/ptu_top.limits.toml $(B)/ptu_top/final.def \
 	  || status=1; \
+	for level in ptu_part ptu_top; do \
+	  scripts/own_check.sh eco_$${level}_b $(OWN) python3 eco/compare_layouts.py --max-spares 30 \
+	    --key eco_$${level}_b $(B)/$$level/final.def $(B)/$${level}_b/final.def || status=1; \
+	  scripts/own_check.sh xor_$${level}_b $(OWN) klayout -zz -r eco/xor_base_layers.py -rd a=$(B)/$$level/final.gds \
+	    -rd b=$(B)/$${level}_b/final.gds -rd threads=$(THREADS) -rd key=xor_$${level}_b || status=1; \
+	done; \
 	exit $$status
 
 .PHONY: own-checks
 
-# Both levels from their sources to GDS, the whole sign-off of each (the partition
-# first, since the top's check of its levels reads the partition's run), then the
-# own checks. Every step runs even when an earlier one fails, so that one call
-# shows every miss.
+# Both levels and their B steppings from their sources to GDS, the whole sign-off
+# of each (each partition first, since its top's check of its levels reads the
+# partition's run), then the own checks. Every step runs even when an earlier
+# one fails, so that one call shows every miss.
 SIGNOFF_JOBS ?= 8
 signoff: all
 	@status=0; \
-	for level in ptu_part ptu_top; do \
+	for level in ptu_part ptu_part_b ptu_top ptu_top_b; do \
 	  echo "signoff $$level -> $(B)/signoff/$$level.log"; \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) --out $(B)/signoff/$$level \
 	    > $(B)/signoff/$$level.log 2>&1 || status=1; \
@@ -370,7 +381,8 @@ signoff: all
 
 .PHONY: signoff
 
-# the B-stepping trial of both metal-only changes
+# the B stepping: its patched sources and its metal-only changes as stages on
+# the routed A databases
 include eco/eco.mk
 
 # views for the chip team, one folder per stepping and level

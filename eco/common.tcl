@@ -1,11 +1,12 @@
-# the change writes only into a folder of its own, never into the flow's
+# the change writes only into a B-stepping folder, never into the A flow's
 set eco_dir $::env(BUILD_DIR)
-if {[file tail [file dirname [file normalize $eco_dir]]] ne "eco_trial"} {
-  puts stderr "ECO ERROR: $eco_dir is not a folder of the trial"
+if {[file tail $eco_dir] ne "$::env(LEVEL)_b"} {
+  puts stderr "ECO ERROR: $eco_dir is not the B-stepping folder of $::env(LEVEL)"
   exit 1
 }
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
 set eco_used {}
 set eco_touched {}
 set eco_created {}
@@ -13,43 +14,6 @@ set eco_created {}
 proc eco_fail {message} {
   puts stderr "ECO ERROR: $message"
   exit 1
-}
-
-# both corners in one session; the memories and blocks bring one view a corner
-proc load_eco_corners {database} {
-  define_corners slow fast
-  read_lef $::env(TECH_LEF)
-  foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS) $::env(EXTRA_LEFS)] {
-    read_lef $lef
-  }
-  set block_slow $::env(EXTRA_LIBS)
-  set block_fast [string map {_slow.lib _fast.lib} $block_slow]
-  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS) $block_slow] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS) $block_fast] {
-    read_liberty -corner fast $lib
-  }
-  read_db $database
-}
-
-proc routed {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# parasitics from the wires where there are any, else from the placement
-proc eco_parasitics {} {
-  if {[routed]} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-    return extracted
-  }
-  estimate_parasitics -placement
-  return estimated
 }
 
 # a register by its RTL name, which synthesis extends after a dollar sign
@@ -272,11 +236,18 @@ proc route_touched {} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $::eco_dir/congestion.rpt
+  global_route -end_incremental -congestion_report_file $::eco_dir/reports/congestion.rpt
   set_thread_count $::ROUTE_THREADS
-  detailed_route -output_drc $::eco_dir/route_drc.rpt -verbose 1
-  detailed_route -check_only -output_drc $::eco_dir/route_check.rpt
-  return [regexp -all -line {^\s*violation type} [read [open $::eco_dir/route_check.rpt]]]
+  detailed_route -output_drc $::eco_dir/reports/route_drc.rpt -verbose 1
+  detailed_route -check_only -output_drc $::eco_dir/reports/route_check.rpt
+  return [regexp -all -line {^\s*violation type} [read [open $::eco_dir/reports/route_check.rpt]]]
+}
+
+# the B files, written before extraction, which drops the router's patches
+proc write_stepping {} {
+  write_db $::eco_dir/final.odb
+  write_def $::eco_dir/final.def
+  write_verilog -remove_cells [concat $::FILL_CELLS $::env(TAP_CELL_NAME)] $::eco_dir/final.v
 }
 
 proc write_figures {file figures} {

@@ -1,7 +1,8 @@
-"""Compares the cells of two DEF files of one design and fails on any cell that
-was added, removed, moved, turned or given another master, fill and taps
-included. The nets whose wiring differs are counted and named, and where the
-start is routed, a new or rewired net without wiring fails too."""
+"""Compares the cells of a routed DEF and of its metal-only change, and fails on
+any cell that was added, removed, moved, turned or given another master, fill
+and taps included, on a new or rewired net without wiring, and on more spare
+cells taken into use than the change may have. A spare is taken when any of
+its pins changed net."""
 
 import argparse
 import re
@@ -48,6 +49,21 @@ def placement(statement):
     return words[2], found.group(2), found.group(3), found.group(4)
 
 
+SPARE = re.compile(r"spare_\d+_([gf])\d+")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def spare_pins(nets):
+    """The net on each pin of every spare cell."""
+    pins = {}
+    for name, statement in nets.items():
+        head = statement.split("+")[0]
+        for inst, pin in CONNECTION.findall(head):
+            if SPARE.fullmatch(inst):
+                pins[(inst, pin)] = name
+    return pins
+
+
 def wiring(statement):
     """The routed part of a net, without its pin list."""
     start = statement.find("+ ROUTED")
@@ -58,6 +74,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
     parser.add_argument("changed")
+    parser.add_argument("--max-spares", type=int, required=True)
+    parser.add_argument("--key", default="compare")
     arguments = parser.parse_args()
 
     before = sections(arguments.start)
@@ -76,10 +94,20 @@ def main():
     lost_nets = sorted(set(nets_before) - set(nets_after))
     rewired = sorted(name for name in set(nets_before) & set(nets_after)
                      if wiring(nets_before[name]) != wiring(nets_after[name]))
-    # a placed start has no wiring to keep, so only a routed one is held to it
-    routed = any(wiring(statement) for statement in nets_before.values())
+    if not any(wiring(statement) for statement in nets_before.values()):
+        sys.exit(f"compare: {arguments.start} has no wiring")
     unrouted = sorted(name for name in new_nets + rewired
-                      if routed and not wiring(nets_after[name]) and nets_after[name].count("(") > 1)
+                      if not wiring(nets_after[name]) and nets_after[name].count("(") > 1)
+    pins_before = spare_pins(nets_before)
+    pins_after = spare_pins(nets_after)
+    taken = sorted({inst for inst, pin in set(pins_before) | set(pins_after)
+                    if pins_before.get((inst, pin)) != pins_after.get((inst, pin))})
+    gates = [name for name in taken if SPARE.fullmatch(name).group(1) == "g"]
+    flops = [name for name in taken if SPARE.fullmatch(name).group(1) == "f"]
+    spares = sum(1 for name in cells_before if SPARE.fullmatch(name))
+    if not spares:
+        sys.exit(f"compare: no spare cell in {arguments.start}")
+
     power = sorted(name for name in set(before["SPECIALNETS"]) | set(after["SPECIALNETS"])
                    if before["SPECIALNETS"].get(name) != after["SPECIALNETS"].get(name))
 
@@ -94,20 +122,25 @@ def main():
     print(f"nets_wiring_changed {len(rewired)} of {len(nets_before)}")
     for name in rewired[:40]:
         print(f"  net {name}")
-    if routed:
-        print(f"nets_unrouted {len(unrouted)} {' '.join(unrouted[:20])}")
-    else:
-        print("nets_unrouted not judged, the start has no wiring")
+    print(f"nets_unrouted {len(unrouted)} {' '.join(unrouted[:20])}")
     print(f"supply_nets_changed {len(power)} {' '.join(power)}")
+    print(f"spare_gates_taken {len(gates)} {' '.join(gates)}")
+    print(f"spare_flops_taken {len(flops)} {' '.join(flops)}")
 
+    figure = (f"{len(taken)} of {spares} spare cells taken ({len(gates)} gates, {len(flops)} flops, "
+              f"at most {arguments.max_spares}), {len(added)} cells added, {len(removed)} removed, "
+              f"{len(changed)} moved or changed, {len(rewired)} nets rewired, {len(unrouted)} unrouted")
+    faults = []
     if added or removed or changed:
-        print("compare: FAIL, the cells differ")
-        return 1
+        faults.append("the cells differ")
     if unrouted:
-        print("compare: FAIL, changed nets without wiring")
+        faults.append("changed nets without wiring")
+    if len(taken) > arguments.max_spares:
+        faults.append("too many spare cells")
+    if faults:
+        print(f"{arguments.key}: FAIL, {', '.join(faults)}: {figure}")
         return 1
-    print("compare: PASS, same cells in the same places and orientations"
-          + (", changed nets routed" if routed else ", start not routed"))
+    print(f"{arguments.key}: PASS, {figure}")
     return 0
 
 

@@ -1,159 +1,147 @@
-# B-stepping trial: each metal-only change as a script on a copy of its level's
-# database, with its GDS, the comparison with the start, and the proof against
-# the patched RTL
-ECO = $(B)/eco_trial
+# B stepping: each metal-only change as a stage on the routed database of its
+# level's A stepping, the partition first, then the top on the partition's B
+# views. Every file below a B folder is redone when the content of its inputs
+# changes, and no B stage writes into an A folder.
+PART_B = $(B)/ptu_part_b
+TOP_B = $(B)/ptu_top_b
 
-$(eval $(call part_vars,$(ECO)/ptu_part/%))
-$(eval $(call top_vars,$(ECO)/ptu_top/%))
+# the patched sources, unless the make file has read them already
+ifndef STEPPING_B
+include eco/b_sources.mk
+endif
 
-# the top starts from its routed database once there is one
-ECO_TOP_STAGE = $(if $(wildcard $(B)/ptu_top/final.odb),final,7_place)
+PART_B_LEF = $(PART_B)/abstract/ptu_part.lef
+PART_B_LIB = $(PART_B)/abstract/ptu_part_slow.lib
+PART_B_VIEWS = $(PART_B)/abstract/ptu_part_typical.lib $(PART_B)/abstract/ptu_part_fast.lib
 
-ECO_START_ptu_part = $(B)/ptu_part/final
-ECO_START_ptu_top = $(B)/ptu_top/$(ECO_TOP_STAGE)
+$(eval $(call part_vars,$(PART_B)/%))
+$(eval $(call level_vars,$(TOP_B)/%,ptu_top,$$(TOP_RTL),$$(TOP_SDC),$$(TOP_SDC_FILES),$$(TOP_BLOCKS),\
+  $$(PART_B_LEF),$$(PART_B_LIB)))
+
 ECO_SCRIPT_ptu_part = eco/ptu_part_rounding.tcl
 ECO_SCRIPT_ptu_top = eco/ptu_top_saturation.tcl
-ECO_PATCH_ptu_part = eco/ptu_part_rounding.patch
-ECO_PATCH_ptu_top = eco/ptu_top_saturation.patch
-ECO_INPUTS_ptu_part = flow/ptu_part/backend.tcl
-ECO_INPUTS_ptu_top = $(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB) $(B)/ptu_part/abstract/ptu_part_fast.lib
 
-# GDS drawing: the top keeps its partitions as empty cells, since the
-# partition has an XOR of its own
-ECO_EMPTY_ptu_part = fakeram.*
-ECO_EMPTY_ptu_top = fakeram.*|ptu_part
-ECO_LEFS_ptu_top = $(PART_ABSTRACT_LEF)
+# DEF to GDS with the kit's cells: $(call stepping_gds,LEVEL,DEF,OUT,EXTRA_LEFS,EXTRA_GDS,OPTIONS)
+stepping_gds = @echo "GDS -> $(3)"; \
+  klayout -zz -r flow/merge_gds.py -rd def=$(2) -rd out=$(3) -rd lyt=$(LAYER_MAP) \
+    -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(4)" -rd gds="$(CELL_GDS) $(5)" -rd empty='fakeram.*' $(6) \
+    > $(B)/$(1)_b/logs/gds.log 2>&1 || { tail -20 $(B)/$(1)_b/logs/gds.log; exit 1; }
 
-# Every file below a level's folder is redone when the content of its inputs
-# changes. The levels' databases and the partition's views are inputs only, made
-# by the flow's own targets (make all part-abstract), so that a trial never
-# rebuilds or writes the flow's folders. The change runs with its own folder as
-# the build folder for the same reason.
-define eco_level
+# the XOR below M1 of the A and B drawings of a level, whose blocks are flattened
+stepping_xor = @klayout -zz -r eco/xor_base_layers.py -rd a=$(1) -rd b=$(2) -rd threads=$(THREADS) -rd key=$(4) \
+  > $(3).new 2>&1 || { cat $(3).new; exit 1; }; mv $(3).new $(3); tail -1 $(3)
 
-$(ECO)/$(1)/eco.sig: FORCE
-	@mkdir -p $$(@D)
-	@STAMP_TEXT="$$(KIT_TEXT) $$(LAYOUT) $$(ECO_START_$(1)) $$(ECO_CLOCK_MOVE)" scripts/stamp.sh $$@ $$(ECO_START_$(1)).odb \
-	  $$(ECO_START_$(1)).def eco/common.tcl $$(ECO_SCRIPT_$(1)) flow/common.tcl flow/$(1)/settings.tcl \
-	  $$(SDC_FILES) $$(ECO_INPUTS_$(1))
+define stepping_level
 
-$(ECO)/$(1)/eco.odb: $(ECO)/$(1)/eco.sig
-	@cp $$(ECO_START_$(1)).odb $$(@D)/start.odb
-	@cp $$(ECO_START_$(1)).def $$(@D)/start.def
-	@echo "layout $$(notdir $$(ECO_SCRIPT_$(1))) -> $$(@D)/eco.log"
-	@BUILD_DIR=$$(@D) ECO_START=$$(@D)/start.odb $$(call layout_session,$$(ECO_SCRIPT_$(1))) > $$(@D)/eco.log 2>&1 \
-	  || { tail -30 $$(@D)/eco.log; exit 1; }
+# the change on a level's routed A database, writing the B database, DEF and netlist
+$(B)/$(1)_b/eco.sig: $(B)/$(1)/11_final.sig FORCE
+	@mkdir -p $$(@D)/logs
+	@STAMP_TEXT="$$(KIT_TEXT) $$(LAYOUT)" scripts/stamp.sh $$@ $$(filter %.sig,$$^) eco/common.tcl \
+	  $$(ECO_SCRIPT_$(1)) flow/common.tcl flow/corners.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl \
+	  tools/hooks/$(1).tcl \
+	  $$(SDC_FILES) $$(EXTRA_LEFS) $$(EXTRA_LIBS) $$(subst _slow.lib,_fast.lib,$$(EXTRA_LIBS))
 
-$(ECO)/$(1)/compare.sig: $(ECO)/$(1)/eco.sig FORCE
+$(B)/$(1)_b/final.odb: $(B)/$(1)_b/eco.sig | $(B)/$(1)/11_final.odb
+	@echo "layout $$(notdir $$(ECO_SCRIPT_$(1))) -> $$(@D)/logs/eco.log"
+	@ln -sfn $$(abspath $(B)/$(1)/final.odb) $$(@D)/start.odb
+	@BUILD_DIR=$$(@D) $$(call layout_session,$$(ECO_SCRIPT_$(1))) > $$(@D)/logs/eco.log 2>&1 \
+	  || { tail -30 $$(@D)/logs/eco.log; exit 1; }
+
+# the same cells in the same places, the changed nets routed, and the spares taken
+$(B)/$(1)_b/compare.sig: $(B)/$(1)_b/eco.sig FORCE
 	@STAMP_TEXT="" scripts/stamp.sh $$@ $$< eco/compare_layouts.py
 
-$(ECO)/$(1)/compare.txt: $(ECO)/$(1)/compare.sig | $(ECO)/$(1)/eco.odb
-	@python3 eco/compare_layouts.py $$(@D)/start.def $$(@D)/eco.def > $$@.new || { cat $$@.new; exit 1; }
+$(B)/$(1)_b/compare.txt: $(B)/$(1)_b/compare.sig | $(B)/$(1)_b/final.odb
+	@python3 eco/compare_layouts.py --max-spares 30 --key eco_$(1)_b $(B)/$(1)/final.def $(B)/$(1)_b/final.def \
+	  > $$@.new || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@tail -1 $$@
 
-$(ECO)/$(1)/xor.sig: $(ECO)/$(1)/eco.sig FORCE
-	@STAMP_TEXT="$$(CELL_GDS) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)" scripts/stamp.sh $$@ $$< flow/merge_gds.py \
-	  eco/xor_base_layers.py $$(LAYER_MAP)
+$(B)/$(1)_b/xor.sig: $(B)/$(1)/gds.sig $(B)/$(1)_b/gds.sig FORCE
+	@STAMP_TEXT="" scripts/stamp.sh $$@ $$(filter %.sig,$$^) eco/xor_base_layers.py
 
-$(ECO)/$(1)/xor.txt: $(ECO)/$(1)/xor.sig | $(ECO)/$(1)/eco.odb
-	@for name in start eco; do \
-	  klayout -zz -r flow/merge_gds.py -rd def=$$(@D)/$$$$name.def -rd out=$$(@D)/$$$$name.gds -rd lyt=$$(LAYER_MAP) \
-	    -rd lefs="$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS) $$(ECO_LEFS_$(1))" -rd gds="$$(CELL_GDS)" \
-	    -rd empty='$$(ECO_EMPTY_$(1))' > $$(@D)/gds_$$$$name.log 2>&1 || { tail -20 $$(@D)/gds_$$$$name.log; exit 1; }; \
-	done
-	@klayout -zz -r eco/xor_base_layers.py -rd a=$$(@D)/start.gds -rd b=$$(@D)/eco.gds -rd threads=$$(THREADS) \
-	  > $$@.new 2>&1 || { cat $$@.new; exit 1; }
-	@mv $$@.new $$@
-	@tail -1 $$@
+$(B)/$(1)_b/xor.txt: $(B)/$(1)_b/xor.sig | $(B)/$(1)/final.gds $(B)/$(1)_b/final.gds
+	$$(call stepping_xor,$(B)/$(1)/final.gds,$(B)/$(1)_b/final.gds,$$@,xor_$(1)_b)
 
-# the patch applied to a copy of the level's sources
-$(ECO)/$(1)/rtl.sig: FORCE
+# the patched sources synthesized, which the sign-off compares with the changed netlist
+$(B)/$(1)_b/synth.sig: $(STEPPING_B)/sources.sig FORCE
 	@mkdir -p $$(@D)
-	@STAMP_TEXT="" scripts/stamp.sh $$@ $$(RTL) $$(ECO_PATCH_$(1))
+	@STAMP_TEXT="$$(KIT_TEXT) $$(SYNTH) $$(BLACKBOXES)" scripts/stamp.sh $$@ $$< $$(SDC_FILES) $$(EXTRA_LIBS) \
+	  tools/synth.tcl flow/platform.mk
 
-$(ECO)/$(1)/rtl/patched: $(ECO)/$(1)/rtl.sig
-	@rm -rf $$(@D) && mkdir -p $$(@D)
-	@cp --parents $$(RTL) $$(@D)
-	@patch -p1 -s -d $$(@D) < $$(ECO_PATCH_$(1))
-	@touch $$@
-
-$(ECO)/$(1)/equivalence.sig: $(ECO)/$(1)/rtl.sig $(ECO)/$(1)/eco.sig FORCE
-	@STAMP_TEXT="$$(KIT_TEXT) $$(EQUIVALENCE)" scripts/stamp.sh $$@ $$(filter %.sig,$$^) tools/eqcheck.yaml \
-	  tools/tools.mk
+$(B)/$(1)_b/synth/synth.v: $(B)/$(1)_b/synth.sig | $(STEPPING_B)/sources.done
+	@mkdir -p $$(@D)/logs
+	$$(call synthesize,$(1),$$(@D),$$(addprefix $(STEPPING_B)/,$$(RTL)),$$(SDC),$$(BLACKBOXES),$$(EXTRA_LIBS))
 endef
-$(foreach level,ptu_part ptu_top,$(eval $(call eco_level,$(level))))
+$(foreach level,ptu_part ptu_top,$(eval $(call stepping_level,$(level))))
 
-# The changed partition against the patched RTL. The proof takes its hints
-# from a synthesis of the patched RTL, because with the stepping's own stages
-# it ends with no answer.
-$(ECO)/ptu_part/synth/synth.v: $(ECO)/ptu_part/rtl.sig | $(ECO)/ptu_part/rtl/patched
-	@mkdir -p $(@D)/logs
-	$(call synthesize,ptu_part,$(@D),$(addprefix $(ECO)/ptu_part/rtl/,$(RTL)),$(SDC),,)
+# the top's change times the partitions by their B views
+$(TOP_B)/eco.sig: $(PART_B)/abstract/views.done
+$(TOP_B)/synth.sig: $(PART_B)/abstract/views.done
 
-$(ECO)/ptu_part/equivalence/proof: $(ECO)/ptu_part/equivalence.sig | $(ECO)/ptu_part/synth/synth.v \
-  $(ECO)/ptu_part/eco.odb
-	$(call equivalence,ptu_part,$(@D),$(ECO)/ptu_part/eco.v,$(addprefix $(ECO)/ptu_part/rtl/,$(RTL)),$(ECO)/ptu_part/synth/stages,core_clk,scan_en,scan_out)
+# the partition's B drawing, and its views for the top, one corner a session
+$(PART_B)/gds.sig: $(PART_B)/eco.sig FORCE
+	@STAMP_TEXT="$(CELL_GDS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" scripts/stamp.sh $@ $< flow/merge_gds.py $(LAYER_MAP)
 
-eco-part: $(ECO)/ptu_part/compare.txt $(ECO)/ptu_part/xor.txt $(ECO)/ptu_part/equivalence/proof
-	@cat $(ECO)/ptu_part/eco_summary.txt
+$(PART_B)/final.gds: $(PART_B)/gds.sig | $(PART_B)/final.odb
+	$(call stepping_gds,ptu_part,$(PART_B)/final.def,$@,,,)
 
-eco-top: $(ECO)/ptu_top/compare.txt $(ECO)/ptu_top/xor.txt
-	@cat $(ECO)/ptu_top/eco_summary.txt
+$(PART_B)/abstract.sig: $(PART_B)/eco.sig FORCE
+	@STAMP_TEXT="$(LAYOUT)" scripts/stamp.sh $@ $< flow/abstract.tcl flow/platform.mk
 
-eco-trial: eco-part eco-top eco-bench
-
-.PHONY: eco-part eco-top eco-trial
-
-# The bench against the model's half-to-even outputs: the committed cases with
-# expected_even.hex in place of expected.hex, the RTL with both patches, and
-# once more with the changed partition netlist in place of the partition RTL.
-# The bench opens its cases relative to where it runs, so it runs in a folder
-# that holds only that copy.
-ECO_BENCH = $(ECO)/bench
-ECO_CASES = $(sort $(dir $(wildcard tests/cases/*/expected_even.hex)))
-ECO_BENCH_RTL = $(addprefix $(ECO_BENCH)/rtl/,$(sort $(wildcard rtl/common/*.v rtl/top/*.v)))
-ECO_BENCH_FILES = $(abspath tb/ptu_tb.sv $(ECO_BENCH_RTL) $(MACRO_MODELS) $(ECO)/cells.v)
-
-$(ECO_BENCH)/inputs.sig: FORCE
+# the view script reads the flow's last stage by name
+$(PART_B)/abstract/views.done: $(PART_B)/abstract.sig | $(PART_B)/final.odb
 	@mkdir -p $(@D)
-	@STAMP_TEXT="" scripts/stamp.sh $@ $(wildcard tests/cases/*/*.hex) rtl/*/*.v $(ECO_PATCH_ptu_part) \
-	  $(ECO_PATCH_ptu_top) tb/ptu_tb.sv $(MACRO_MODELS) tools/simulate.sh
-
-$(ECO_BENCH)/ready: $(ECO_BENCH)/inputs.sig
-	@rm -rf $(ECO_BENCH)/root $(ECO_BENCH)/rtl && mkdir -p $(ECO_BENCH)/rtl
-	@for case in $(ECO_CASES); do \
-	  mkdir -p $(ECO_BENCH)/root/$$case && cp $$case*.hex $(ECO_BENCH)/root/$$case && \
-	  cp $${case}expected_even.hex $(ECO_BENCH)/root/$${case}expected.hex; \
+	@ln -sfn final.odb $(PART_B)/11_final.odb
+	@for corner in slow typical fast; do \
+	  log=$(PART_B)/logs/abstract_$$corner.log; \
+	  echo "layout abstract.tcl -> $$log"; \
+	  BUILD_DIR=$(PART_B) VIEW_CORNER=$$corner $(call layout_session,flow/abstract.tcl) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	done
-	@cp --parents rtl/*/*.v $(ECO_BENCH)/rtl
-	@patch -p1 -s -d $(ECO_BENCH)/rtl < $(ECO_PATCH_ptu_part)
-	@patch -p1 -s -d $(ECO_BENCH)/rtl < $(ECO_PATCH_ptu_top)
 	@touch $@
+$(PART_B_LEF) $(PART_B_LIB) $(PART_B_VIEWS): $(PART_B)/abstract/views.done ;
 
-$(ECO)/cells.sig: FORCE
-	@mkdir -p $(@D)
-	@STAMP_TEXT="$(SLOW_LIB_FILES) $(SC_LEF)" scripts/stamp.sh $@ scripts/cell_models.py
+# the top's B drawing holds the partition's B drawing in all eight places
+$(TOP_B)/gds.sig: $(TOP_B)/eco.sig $(PART_B)/gds.sig FORCE
+	@STAMP_TEXT="$(CELL_GDS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" scripts/stamp.sh $@ $(filter %.sig,$^) \
+	  $(PART_B_LEF) flow/merge_gds.py $(LAYER_MAP)
 
-$(ECO)/cells.v: $(ECO)/cells.sig
-	@python3 scripts/cell_models.py $@ --lib $(SLOW_LIB_FILES) --lef $(SC_LEF) > $(ECO)/cells.log 2>&1 \
-	  || { cat $(ECO)/cells.log; exit 1; }
+$(TOP_B)/final.gds: $(TOP_B)/gds.sig | $(TOP_B)/final.odb $(PART_B)/final.gds
+	$(call stepping_gds,ptu_top,$(TOP_B)/final.def,$@,$(PART_B_LEF),$(PART_B)/final.gds,-rd one_library=1)
 
-# only a closing BENCH PASS passes, since the bench reports its own misses in its log
-eco_bench = @echo "bench $(1) -> $(ECO_BENCH)/$(1).log"; \
-  cd $(ECO_BENCH)/root && $(abspath tools/simulate.sh) ptu_tb $(abspath $(ECO_BENCH))/$(1).log \
-    $(ECO_BENCH_FILES) $(2) > /dev/null 2>&1; \
-  tail -1 $(abspath $(ECO_BENCH))/$(1).log | grep -qx 'BENCH PASS' \
-  || { grep -m 5 'BENCH FAIL' $(abspath $(ECO_BENCH))/$(1).log; tail -3 $(abspath $(ECO_BENCH))/$(1).log; exit 1; }
+# The XOR is seen to fail on a copy of the partition's B drawing with one
+# inverter moved by one site; only its own FAIL line counts as that failure.
+$(PART_B)/xor_moved.sig: $(PART_B)/xor.sig FORCE
+	@STAMP_TEXT="" scripts/stamp.sh $@ $< eco/move_cell.py
 
-$(ECO_BENCH)/rtl_workload.pass: $(ECO_BENCH)/ready $(ECO)/cells.v
-	$(call eco_bench,rtl_workload,$(abspath $(addprefix $(ECO_BENCH)/rtl/,$(wildcard rtl/part/*.v))) +test=workload)
-	@touch $@
+$(PART_B)/xor_moved.txt: $(PART_B)/xor_moved.sig | $(B)/ptu_part/final.gds $(PART_B)/final.gds
+	@klayout -zz -r eco/move_cell.py -rd in=$(PART_B)/final.gds -rd out=$(PART_B)/moved.gds \
+	  -rd cell=INVx1_ASAP7_75t_R -rd dx_um=0.054 > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@if klayout -zz -r eco/xor_base_layers.py -rd a=$(B)/ptu_part/final.gds -rd b=$(PART_B)/moved.gds \
+	    -rd threads=$(THREADS) >> $@.new 2>&1; then \
+	  cat $@.new; echo "xor: the moved cell was not seen"; exit 1; \
+	fi
+	@grep -q '^xor: FAIL, ' $@.new || { cat $@.new; exit 1; }
+	@rm -f $(PART_B)/moved.gds
+	@mv $@.new $@
+	@grep -E '^(moved|xor):' $@
 
-$(ECO_BENCH)/netlist_workload.pass: $(ECO_BENCH)/ready $(ECO)/cells.v $(ECO)/ptu_part/eco.sig | $(ECO)/ptu_part/eco.odb
-	$(call eco_bench,netlist_workload,$(abspath $(ECO)/ptu_part/eco.v) +test=workload)
-	@touch $@
+# The changed partition proved equal to the patched RTL. The proof takes its
+# hints from the synthesis of the patched RTL, because with those of the A
+# stepping it ends with no answer.
+$(PART_B)/equivalence.sig: $(PART_B)/synth.sig $(PART_B)/eco.sig FORCE
+	@STAMP_TEXT="$(KIT_TEXT) $(EQUIVALENCE)" scripts/stamp.sh $@ $(filter %.sig,$^) $(EQUIVALENCE_JOB) \
+	  tools/tools.mk
 
-eco-bench: $(ECO_BENCH)/rtl_workload.pass $(ECO_BENCH)/netlist_workload.pass
+$(PART_B)/equivalence/proof: $(PART_B)/equivalence.sig | $(PART_B)/synth/synth.v $(PART_B)/final.odb
+	$(call equivalence,ptu_part,$(@D),$(PART_B)/final.v,$(addprefix $(STEPPING_B)/,$(RTL)),$(PART_B)/synth/stages,core_clk,scan_en,scan_out)
 
-.PHONY: eco-bench
+part-b: $(PART_B)/compare.txt $(PART_B)/xor.txt $(PART_B_LEF) $(PART_B_LIB) $(PART_B_VIEWS) $(PART_B)/synth/synth.v
+	@cat $(PART_B)/eco_summary.txt
+top-b: $(TOP_B)/compare.txt $(TOP_B)/xor.txt $(TOP_B)/synth/synth.v
+	@cat $(TOP_B)/eco_summary.txt
+
+# the XOR seen to fail once, and the partition's proof
+part-b-check: $(PART_B)/xor_moved.txt $(PART_B)/equivalence/proof
+
+.PHONY: part-b part-b-check top-b

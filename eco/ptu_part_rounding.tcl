@@ -1,16 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
-source $::env(FLOW_DIR)/$::env(LEVEL)/backend.tcl
 
+# the A database, linked into the B folder as its start
 set ::clock_tree_built 1
-load_eco_corners $::env(ECO_START)
-read_checked_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+load_corners start extracted
 set_layout_rules
 set block [ord::get_db_block]
 
-# the stepping's timing, for the table
-set parasitics [eco_parasitics]
+# the start's timing, for the summary
 lassign $ROUNDING_STAGE from to
 set before [list \
   rounding_setup_ps_slow [stage_slack $from $to slow max] \
@@ -77,21 +73,19 @@ foreach name $eco_used {
 set markers [route_touched]
 check_placement -verbose
 
-write_db $eco_dir/eco.odb
-write_def $eco_dir/eco.def
-write_verilog -remove_cells [concat $FILL_CELLS $::env(TAP_CELL_NAME)] $eco_dir/eco.v
+write_stepping
 
-set parasitics [eco_parasitics]
+make_parasitics extracted
 set after [list \
   rounding_setup_ps_slow [stage_slack $from $to slow max] \
   setup_wns_ps_slow [worst_slack -corner slow -max] \
   hold_wns_ps_fast [worst_slack -corner fast -min] \
   electrical_violations [electrical_violations]]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical.rpt
-set changed_setup [eco_paths slow max $eco_dir/changed_setup_slow.rpt]
-set changed_hold [eco_paths fast min $eco_dir/changed_hold_fast.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/reports/electrical.rpt
+set changed_setup [eco_paths slow max $eco_dir/reports/changed_setup_slow.rpt]
+set changed_hold [eco_paths fast min $eco_dir/reports/changed_hold_fast.rpt]
 
-set figures [list parasitics $parasitics spare_gates [llength $eco_used] \
+set figures [list spare_gates [llength $eco_used] \
   nets_rewired [llength $eco_touched] nets_created [llength $eco_created] router_markers $markers]
 foreach {name value} $before {
   lappend figures before_$name [format %.6g $value]

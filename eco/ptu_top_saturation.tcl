@@ -1,30 +1,20 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# A placed start has ideal clocks and no wires; it is changed and timed the
-# same way, and not routed.
-load_eco_corners $::env(ECO_START)
-set routed [routed]
-set ::clock_tree_built $routed
-read_checked_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# the A database, linked into the B folder as its start
+set ::clock_tree_built 1
+load_corners start extracted
 set_layout_rules
 set block [ord::get_db_block]
-if {$routed} {
-  set_propagated_clock [all_clocks]
-}
-set parasitics [eco_parasitics]
+
 set before [list \
   setup_wns_ps_slow [worst_slack -corner slow -max] \
   hold_wns_ps_fast [worst_slack -corner fast -min] \
   electrical_violations [electrical_violations]]
 
-if {$routed} {
-  source $::env(FLOW_DIR)/$::env(LEVEL)/backend.tcl
-  foreach {layer share} $GRT_ADJUSTMENT {
-    set_global_routing_layer_adjustment $layer $share
-  }
-  global_route -start_incremental
+foreach {layer share} $GRT_ADJUSTMENT {
+  set_global_routing_layer_adjustment $layer $share
 }
+global_route -start_incremental
 
 # nets of one signal behind buffers and inverters, each with its polarity
 proc repeated {net} {
@@ -90,10 +80,7 @@ proc repeat {net from to inverted name} {
   return $net
 }
 
-# A spare flop on a cfg_clk leaf within 50 um, or else, where ECO_CLOCK_MOVE is
-# 1, the nearest free spare flop moved onto the nearest cfg_clk leaf. The move
-# leaves that flop's scan chain with a change of clock and no lockup, so it
-# stays a trial setting.
+# the nearest free spare flop on a cfg_clk leaf, within 50 um
 proc synchronizer_flop {point} {
   lassign $point x y
   set candidates {}
@@ -105,40 +92,18 @@ proc synchronizer_flop {point} {
     }
   }
   set candidates [lsort -integer -index 0 $candidates]
-  if {[llength $candidates] && [lindex $candidates 0 0] <= [dbu 50.0]} {
-    set flop [lindex $candidates 0 1]
-    lappend ::eco_used [$flop getName]
-    return $flop
-  }
-  if {![info exists ::env(ECO_CLOCK_MOVE)] || $::env(ECO_CLOCK_MOVE) ne "1"} {
+  if {![llength $candidates] || [lindex $candidates 0 0] > [dbu 50.0]} {
     eco_fail "no spare flop on a cfg_clk leaf within 50 um of ([um $x], [um $y])"
   }
-  set flop [take_spare SDFH $point]
-  set leaf NULL
-  set best_distance inf
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL" && [free_clock $inst] eq "cfg_clk"} {
-      lassign [$inst getLocation] inst_x inst_y
-      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-      if {$distance < $best_distance} {
-        set leaf [[$inst findITerm CLK] getNet]
-        set best_distance $distance
-      }
-    }
-  }
-  if {$leaf eq "NULL"} {
-    eco_fail "no cfg_clk leaf"
-  }
-  puts "ECO: [$flop getName] moved from clock net [[[$flop findITerm CLK] getNet] getName] to [$leaf getName]"
-  lappend ::eco_clock_moves [$flop getName]
-  connect $flop CLK $leaf
+  set flop [lindex $candidates 0 1]
+  lappend ::eco_used [$flop getName]
   return $flop
 }
-set eco_clock_moves {}
 
 # Sticky flag on core_clk: set by a written beat whose channel saturated,
-# cleared by the core reset. Each pair of channels is ORed beside its
-# registers, and the flop sits between them and the beat's valid register.
+# cleared by the core reset and as a layer starts. Each pair of channels is
+# ORed beside its registers, and the flop sits between them and the beat's
+# valid register.
 set saturation_registers {}
 for {set channel 0} {$channel < 4} {incr channel} {
   lappend saturation_registers [find_register u_out_arith/g_channel\[$channel\].u_channel/out_sat]
@@ -165,11 +130,18 @@ set valid [repeat [nearest_copy [inverted_output $valid_register] 0 $valid_point
   eco_valid_repeat]
 set no_set [gate OAI21 $flop_point eco_saturation_set_n [concat $saturated [list $valid]]]
 
-# the flop holds the flag, so its output gives it inverted
+# the flop holds the flag, so its output gives it inverted; the next flag is
+# NOT ((NOT flag AND NOT set) OR reset OR layer start)
 set flag_low [inverted_output $flag_flop]
 set reset_register [find_register u_core_reset/timed_n\[1\]]
 set core_reset_high [nearest_copy [inverted_output $reset_register] 0 $flop_point]
-set flag_next [gate AOI21 $flop_point eco_saturation_next [list $flag_low $no_set $core_reset_high]]
+set start_register [find_register u_layer_ctl/layer_start]
+set start_point [centre [list $start_register]]
+set layer_start [repeat [nearest_copy [inverted_output $start_register] 0 $start_point] $start_point $flop_point 1 \
+  eco_layer_start]
+set flag_kept_n [gate AO22 $flop_point eco_saturation_kept_n \
+  [list $flag_low $no_set $core_reset_high $core_reset_high]]
+set flag_next [gate NOR2 $flop_point eco_saturation_next [list $flag_kept_n $layer_start]]
 connect $flag_flop D $flag_next
 
 # two-flop synchronizer on cfg_clk leaves beside the read data register; the
@@ -226,28 +198,19 @@ foreach name $eco_used {
   }
 }
 
-set markers none
-if {$routed} {
-  set markers [route_touched]
-}
+set markers [route_touched]
 check_placement -verbose
 
-write_db $eco_dir/eco.odb
-write_def $eco_dir/eco.def
-set removed $::env(TAP_CELL_NAME)
-if {[info exists FILL_CELLS]} {
-  lappend removed {*}$FILL_CELLS
-}
-write_verilog -remove_cells $removed $eco_dir/eco.v
+write_stepping
 
-set parasitics [eco_parasitics]
+make_parasitics extracted
 set after [list \
   setup_wns_ps_slow [worst_slack -corner slow -max] \
   hold_wns_ps_fast [worst_slack -corner fast -min] \
   electrical_violations [electrical_violations]]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical.rpt
-set changed_setup [eco_paths slow max $eco_dir/changed_setup_slow.rpt]
-set changed_hold [eco_paths fast min $eco_dir/changed_hold_fast.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/reports/electrical.rpt
+set changed_setup [eco_paths slow max $eco_dir/reports/changed_setup_slow.rpt]
+set changed_hold [eco_paths fast min $eco_dir/reports/changed_hold_fast.rpt]
 
 set gates 0
 set flops 0
@@ -258,9 +221,8 @@ foreach name $eco_used {
     incr gates
   }
 }
-set figures [list start [expr {$routed ? "routed" : "placed"}] parasitics $parasitics spare_gates $gates \
-  spare_flops $flops spare_flops_moved_to_cfg_clk [llength $eco_clock_moves] nets_rewired [llength $eco_touched] \
-  nets_created [llength $eco_created] router_markers $markers]
+set figures [list spare_gates $gates spare_flops $flops \
+  nets_rewired [llength $eco_touched] nets_created [llength $eco_created] router_markers $markers]
 foreach {name value} $before {
   lappend figures before_$name [format %.6g $value]
 }

@@ -1,6 +1,7 @@
 # XOR of two GDS files of one design on every layer below M1, flattened, and
-# run as klayout -zz -r xor_base_layers.py -rd a=GDS -rd b=GDS. It fails on any
-# difference and on a file whose base layers are empty.
+# run as klayout -zz -r xor_base_layers.py -rd a=GDS -rd b=GDS [-rd key=NAME].
+# It fails on any difference and on a file whose base layers are empty. The
+# last line gives the verdict under the key.
 import sys
 
 import klayout.db as db
@@ -58,8 +59,9 @@ for layer, datatype in sorted(layers):
 
 if shapes == 0:
     fail("the base layers hold no shapes")
-print("xor: %d base layers, %d differences" % (len(layers), differences))
+key = globals().get("key", "xor")
+figure = "%d base layers, %d differences" % (len(layers), differences)
 if differences:
-    print("xor: FAIL")
+    print("%s: FAIL, %s" % (key, figure))
     sys.exit(1)
-print("xor: PASS")
+print("%s: PASS, %s" % (key, figure))
