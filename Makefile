@@ -108,7 +108,8 @@ $(foreach stage,8_cts 9_grt 10_route 10_eco 11_final,\
 $(B)/ptu_top/8_cts.sig: $(PART_ABSTRACT_VIEWS)
 # the top's tree stage also builds the partitions' clock trunk
 $(B)/ptu_top/8_cts.sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_top/backend.tcl \
-  tools/hooks/ptu_top.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib flow/ptu_top/clock_trunk.tcl
+  tools/hooks/ptu_top.tcl tools/hooks/ptu_top_trunk.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib \
+  flow/ptu_top/clock_trunk.tcl
 $(B)/ptu_top/7_place.sig: private STAGE_EXTRA = tools/hooks/ptu_top_place.tcl
 
 stage_script = $(word $(1),$(STAGE_SCRIPTS_$(2)))

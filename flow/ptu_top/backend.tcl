@@ -8,9 +8,10 @@ foreach corner {slow fast} {
 # clock tree; clock wires are estimated on the layer that carries the trunks
 set CLOCK_WIRE_LAYER M5
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-# A skew limit of 80 ps and small clusters gave the best slack after repair
-# of the limits tried (30 to 150 ps, clusters of 16 to 64 sinks).
-set CTS_MAX_SKEW 80
+# The builder spends its skew limit on timing. At 80 ps it clocked one leaf of
+# the row 3 weight bus 55 ps late, which broke the port-register window, so
+# the limit is 40 ps.
+set CTS_MAX_SKEW 40
 set CTS_CLUSTER_SIZE 24
 set CTS_CLUSTER_DIAMETER 40
 

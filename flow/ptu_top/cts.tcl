@@ -6,13 +6,20 @@ set_layout_rules
 source $::env(LAYOUT_HOOKS)/ptu_top.tcl
 estimate_parasitics -placement
 
-# The partitions are sinks of core_clk whose views carry their internal clock
-# latency (min and max clock tree paths). The tree builder reaches their clock
-# pins that much ahead of the top's registers, so that the registers that talk
-# to the partitions are balanced against the partitions' own registers.
+# The partitions take the clock from a trunk of their own, so they come off
+# core_clk while the tree builder makes the tree of the top's registers.
+set partition_clocks {}
+foreach name $BLOCK_QUERY {
+  set iterm [[find_macro $name] findITerm core_clk]
+  lappend partition_clocks $iterm
+  $iterm disconnect
+}
+# The builder spends the skew limit on timing, and at 80 ps it clocked a leaf
+# of u_row3's weight registers 55 ps after the mean, past the window of the
+# partition ports, so the top's tree is held to half of that.
 clock_tree_synthesis -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW \
   -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
-detailed_placement
+source $::env(FLOW_DIR)/ptu_top/clock_trunk.tcl
 
 # port budgets now count from the tree's mean arrival
 read_budgets placement
@@ -54,5 +61,10 @@ check_supplies
 estimate_parasitics -placement
 report_corners cts
 report_partitions $build_dir/reports/cts_partitions.rpt
-write_summary cts
+set figures {}
+dict for {key values} [trunk_balance] {
+  lassign $values lag spread
+  lappend figures partition_clock_spread_ps_$key [format %.1f $spread] top_after_partitions_ps_$key [format %.1f $lag]
+}
+write_summary cts {*}$figures
 save_stage 8_cts
