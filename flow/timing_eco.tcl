@@ -68,6 +68,26 @@ proc swap_cell {inst master} {
   return 1
 }
 
+# The threshold flavours share one footprint and pin shapes, so a swap between
+# them keeps every wire.
+set flavours {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+proc faster_flavour {master} {
+  foreach slower [lrange $::flavours 0 end-1] faster [lrange $::flavours 1 end] {
+    if {[string match *$slower $master]} {
+      return [string range $master 0 end-[string length $slower]]$faster
+    }
+  }
+  return ""
+}
+
+proc flavour_only {old new} {
+  foreach flavour $::flavours {
+    regsub -- "$flavour\$" $old {} old
+    regsub -- "$flavour\$" $new {} new
+  }
+  return [expr {$old eq $new}]
+}
+
 if {$step eq "choose"} {
   read_budgets extracted
   set before [list setup_wns_ps_slow [worst_slack -corner slow -max] hold_wns_ps_fast [worst_slack -corner fast -min] \
@@ -93,6 +113,7 @@ if {$step eq "choose"} {
     set endpoint [get_property $end_path endpoint]
     set delay_cells {}
     set hold_buffers {}
+    set logic_cells {}
     foreach point [get_property $end_path points] {
       set pin [get_property $point pin]
       if {[$pin is_top_level_port]} {
@@ -104,18 +125,21 @@ if {$step eq "choose"} {
       foreach cell_pin [get_pins -of_objects [$pin instance]] {
         incr clock_pins [llength [get_property $cell_pin clocks]]
       }
-      if {$clock_pins || $inst in [concat $delay_cells $hold_buffers]} {
+      if {$clock_pins || $inst in [concat $delay_cells $hold_buffers $logic_cells]} {
         continue
       }
       if {[regexp {^HB[1-4]xp67_} $master]} {
         lappend delay_cells $inst
       } elseif {[string match hold* [$inst getName]] && [string match BUF* $master]} {
         lappend hold_buffers $inst
+      } else {
+        lappend logic_cells $inst
       }
     }
 
-    # The delay cells come first, because their steps gain about twice as much.
-    set cells [concat $delay_cells $hold_buffers]
+    # The delay cells come first, because their steps gain about twice as much,
+    # and the other cells of the path follow with a faster threshold flavour.
+    set cells [concat $delay_cells $hold_buffers $logic_cells]
 
     # one step down a cell at a time, round the path's cells, until the
     # endpoint reaches the margin or no step is kept
@@ -128,11 +152,16 @@ if {$step eq "choose"} {
         set master [[$inst getMaster] getName]
         regexp {^([^_]+)(_.*)$} $master -> kind suffix
         set smaller {}
-        foreach ladder $ladders {
-          set index [lsearch -exact $ladder $kind]
-          if {$index >= 0 && $index < [llength $ladder] - 1} {
-            set smaller [lindex $ladder $index+1]$suffix
+        if {$inst ni $logic_cells} {
+          foreach ladder $ladders {
+            set index [lsearch -exact $ladder $kind]
+            if {$index >= 0 && $index < [llength $ladder] - 1} {
+              set smaller [lindex $ladder $index+1]$suffix
+            }
           }
+        }
+        if {$smaller eq ""} {
+          set smaller [faster_flavour $master]
         }
         if {$smaller eq "" || [[ord::get_db] findMaster $smaller] eq "NULL"} {
           continue
@@ -234,6 +263,9 @@ if {![llength $swaps]} {
     }
     if {![swap_cell $inst $new]} {
       flow_fail "swap $name: $new does not fit in place"
+    }
+    if {[flavour_only $old $new]} {
+      continue
     }
     foreach net [cell_nets $inst] {
       if {$net ni $touched} {
