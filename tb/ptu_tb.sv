@@ -215,6 +215,7 @@ module ptu_tb;
   logic [259:0] send_mem [MAX_SEND];
   logic [1:0] send_pass [MAX_SEND];
   int gap_before [MAX_SEND];
+  int pace_after [MAX_SEND];
   int send_slot_end [MAX_SEND];
   bit send_layer_end [MAX_SEND];
   int send_total = 0;
@@ -285,6 +286,7 @@ module ptu_tb;
     end
     for (int i = first; i < send_total; i++) begin
       gap_before[i] = 0;
+      pace_after[i] = -1;
       send_pass[i] = send_mem[i][257:256];
     end
   endtask
@@ -401,10 +403,12 @@ module ptu_tb;
     if (!presented) @(negedge core_clk);
     for (int i = first; i < first + count; i++) begin
       if (i > first || !presented) begin
-        if (gap_before[i] > 0) begin
+        if (gap_before[i] > 0 || pace_after[i] >= 0) begin
           pair_in_valid = 1'b0;
           pair_in_data = {8{$urandom}};
           repeat (gap_before[i]) @(negedge core_clk);
+          while (pace_after[i] >= 0 && core_cycle + 1 < slot_end_edge + 768 + pace_after[i] && epoch == stream_epoch)
+            @(negedge core_clk);
         end
         if (epoch != stream_epoch) break;
         pair_in_valid = 1'b1;
@@ -459,6 +463,7 @@ module ptu_tb;
   bit serial = 1'b0;
   int in_first_edge = -1;
   int slot_bound = 0;
+  int slot_end_edge = 0;
   int last_slot_bound = -1;
   bit wt_ready_seen = 1'b0;
 
@@ -513,6 +518,7 @@ module ptu_tb;
         if (send_slot_end[in_count] == 0 || slot_bound + 768 < core_cycle) slot_bound = core_cycle;
         else slot_bound += 768;
         if (send_layer_end[in_count]) last_slot_bound = slot_bound;
+        slot_end_edge = core_cycle;
       end
 
       if (wt_ready && !wt_ready_seen && last_slot_bound >= 0) begin
@@ -933,6 +939,10 @@ module ptu_tb;
     build_stream(0, first);
     // design review row 2: the run means nothing unless the case really sends residual beats first
     if (res_first_slots == 0) fail("case layer_rfirst has no slot in the residual-first order");
+    // Slot k from 32 to 63 gets its last beat 768 + k - 32 cycles after the last beat of the slot before, so
+    // the tail of each up phase meets the down phase of the next slot at every offset.
+    for (int i = first; i < send_total; i++)
+      if (send_slot_end[i] >= 32 && send_slot_end[i] < 64) pace_after[i] = send_slot_end[i] - 32;
     wt_count = 0;
     wt_limit = 0;
     write_case_values(0, case_tiles[0], 32'h0);
@@ -945,6 +955,10 @@ module ptu_tb;
     // the order matters only in slots with both phases, which end with the middle tile's outputs
     wait_beats(256, 100000);
     expect_status(32'hFFFFFFFF, ACTIVE | LOADED, "after the slots with both phases");
+    // the up phases of those slots show in the last tile's outputs
+    wait_layer(0, 100000);
+    wait_cfg(3);
+    expect_status(32'hFFFFFFFF, LOADED, "after the layer");
   endtask
 
   // design review row 2: misordered beats set ORDER_ERR and the layer still ends

@@ -3,6 +3,7 @@
 module ptu_part_tb;
 
   localparam MAX_TOKENS = 128;
+  localparam MAX_DOWN = MAX_TOKENS + 16;
   localparam BEATS = 1664;
 
   reg          core_clk = 1'b0;
@@ -61,6 +62,8 @@ module ptu_part_tb;
   integer last_valid_cycle;
   integer cycle;
   integer seed;
+  integer down_token [0:MAX_DOWN-1];
+  integer down_slots;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -81,13 +84,13 @@ module ptu_part_tb;
     end
   end
 
-  // beat b is drain cycle b mod 8 of round (b div 8) mod 4 of down token b div 32
+  // beat b is drain cycle b mod 8 of round (b div 8) mod 4 of down slot b div 32
   always @(posedge core_clk) begin
     if (rst_n && psum_valid) begin
-      automatic integer token = beats_seen / 32;
+      automatic integer token = beats_seen / 32 < down_slots ? down_token[beats_seen / 32] : 0;
       automatic integer round = (beats_seen / 8) % 4;
       automatic integer drain = beats_seen % 8;
-      if (token >= tokens) begin
+      if (beats_seen / 32 >= down_slots) begin
         $display("FAIL: partition %0d: extra psum beat at cycle %0d", partition, cycle);
         mismatches = mismatches + 1;
       end else begin
@@ -170,6 +173,10 @@ module ptu_part_tb;
         ctl_down = t == 0 && slot >= 32;
         ctl_hsel = t == 0 && (slot / 32) % 2 == 1;
         ctl_first = t == 0 && slot == 0;
+        if (t == 0 && slot >= 32) begin
+          down_token[down_slots] = slot - 32;
+          down_slots = down_slots + 1;
+        end
         if (slot < 32 * tiles && t >= 256 && t < 768) begin
           tok_valid = 1'b1;
           tok_data = norm[up_token * 128 + (t - 256) % 128];
@@ -181,6 +188,30 @@ module ptu_part_tb;
       end
     end
     tok_valid = 1'b0;
+    repeat (400) step();
+  endtask
+
+  // Down slots that read the last tile again, then ctl_first in mid-count with a down slot, which must read
+  // token index 0 again. The count before the restart differs by partition.
+  task automatic run_restart(input integer p);
+    integer slot;
+    integer t;
+    integer index;
+    for (slot = 0; slot < p + 4; slot = slot + 1) begin
+      index = slot < p + 2 ? slot : slot - p - 2;
+      down_token[down_slots] = 32 * (tiles - 1) + index;
+      down_slots = down_slots + 1;
+      for (t = 0; t < 768; t = t + 1) begin
+        ctl_start = t == 0;
+        ctl_up = 1'b0;
+        ctl_down = t == 0;
+        ctl_hsel = t == 0 && tiles % 2 == 1;
+        ctl_first = t == 0 && slot == p + 2;
+        tok_valid = 1'b0;
+        tok_data = 8'($urandom(seed));
+        step();
+      end
+    end
     repeat (400) step();
   endtask
 
@@ -209,6 +240,7 @@ module ptu_part_tb;
 
     for (partition = first_partition; partition <= last_partition; partition = partition + 1) begin
       beats_seen = 0;
+      down_slots = 0;
       mismatches = 0;
       last_valid_cycle = 0;
       rst_n = 1'b0;
@@ -217,8 +249,9 @@ module ptu_part_tb;
       repeat (2) step();
       load_weights(partition);
       run_slots(partition);
-      if (beats_seen != 32 * tokens) begin
-        $display("FAIL: partition %0d: %0d psum beats, expected %0d", partition, beats_seen, 32 * tokens);
+      run_restart(partition);
+      if (beats_seen != 32 * down_slots) begin
+        $display("FAIL: partition %0d: %0d psum beats, expected %0d", partition, beats_seen, 32 * down_slots);
         mismatches = mismatches + 1;
       end
       $display("partition %0d: %0d psum beats, %0d mismatches", partition, beats_seen, mismatches);
