@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below has a
 failing case that could be shown, the fix that went into the plan or the specification, and the test or run that
-must show the fix. Rows 1 to 11 come from the first review of the plan and rows 12 to 15 from a second reading of
-the plan and the requirements. The status column says what has been run so far.
+must show the fix. Rows 1 to 11 come from the first review of the plan, rows 12 to 15 from a second reading of
+the plan and the requirements, and rows 16 to 18 from the closure of the routed levels. The status column says what has been run so far.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,35 @@ the plan and the requirements. The status column says what has been run so far.
      - IR drop of the top with the partitions' power, in the top's sign-off run
      - run: each partition counts with its own run's 65.96 mW; the top reads 1.17% (VDD) and 1.38% (VSS)
        against its 1.0% share in top_signoff_1, at the middle of the west partitions (open)
+   * - 16
+     - serious
+     - The flow took the port budgets' reference register in a session that had read the constraints before any
+       wires, so the mean clock arrival came out 370 ps early and the reference lay far from the routed mean.
+       Hold repair then padded the weight inputs with delay cells that the sign-off's reference did not need,
+       and top_signoff_1 missed setup by 3.8 ps on wt_data to u_wt_dist/north_data; in top_route_4 the
+       reference moved to a spare flop 100 ps before the mean and setup and hold broke by 43 and 38.7 ps.
+     - Every back-end stage reads the constraints with the clocks alone and reads the budgets again on its own
+       wires (placement estimate, global routes or extraction), so that the reference is picked as the sign-off
+       picks it on its extraction. Each stage reports the reference's offset from the mean.
+     - stage summaries of the rebuilt levels (offset within 0.6 ps at both corners after the tree and within
+       0.2 ps after routing), and the top's slack in the flow against the sign-off's on one routed top
+     - fixed in the flow; correlation in runs/flow_correlation.rst
+   * - 17
+     - serious
+     - The stock tree builder clocked the registers on paths across the partition ports from 1,329.3 to
+       1,440.0 ps, 67.0 ps from their mean against the 50 ps window, and the weight stream's input registers
+       about 130 ps before the mean. The eight partitions are one master, so the spread comes from the top.
+     - The partitions' clock pins are driven by a trunk of matched buffer runs from the floorplan, and the top's
+       registers are balanced against the partitions' internal insertion delay from their views.
+     - flat timing of the whole unit (port-register window in every mode at both corners) and the sign-off's
+       clocks check at both levels
+     - open
+   * - 18
+     - serious
+     - The top's M7 straps at a 10.8 um pitch passed 2.5 um from the middles of the west partitions, where the
+       sign-off draws each partition's 94 mA, and the top read 1.17% on VDD and 1.38% on VSS against its 1.0%
+       share in top_signoff_1, while the east partitions under a strap pair read 2.1 mV.
+     - The grid stage derives the M7 pitch (10.577 um) and offset from the two columns' middles, so that a VDD
+       and VSS pair crosses every partition's middle, and fails if one does not.
+     - IR drop of the top in its whole sign-off run, and the IR sum of both levels
+     - open

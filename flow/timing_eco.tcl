@@ -93,10 +93,10 @@ if {$step eq "choose"} {
   set before [list setup_wns_ps_slow [worst_slack -corner slow -max] hold_wns_ps_fast [worst_slack -corner fast -min] \
     hold_wns_ps_slow [worst_slack -corner slow -min]]
 
-  # The sign-off's parasitics read the weight inputs up to 25.4 ps later than
-  # this extraction, because the clock latencies of the input delay's reference
-  # register and of each capture leaf come out differently, so endpoints are
-  # mended up to a margin above that gap.
+  # The flow's slack of the ends within 50 ps of failing came out at most
+  # 11.1 ps above the sign-off's at the slow corner for 99% of them, on the
+  # rebuilt top (top_corr_2, runs/flow_correlation.rst), so the ends are
+  # mended up to a margin of more than twice that.
   set setup_margin 26.0
   if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     set setup_margin $::env(ECO_SETUP_MARGIN)

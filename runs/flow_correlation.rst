@@ -1,0 +1,165 @@
+Flow against sign-off timing on the routed top
+==============================================
+
+Every back-end stage of the flow used to read the constraints before any wires were in place. The port
+budgets count from the register nearest the mean clock arrival, which the constraints pick while they are
+read, and without wires the mean came out about 370 ps early (424.4 ps against 792.5 ps at the slow corner on
+the routed top of the base build). The flow therefore counted the port budgets from a register far from the
+routed mean, while the sign-off picks its reference on its own extraction. That is the cause of the weight
+input misses of top_signoff_1 and of the broken top_route_4. Since 987bb3c the stages read the constraints with
+the clocks alone and read the budgets again on their own wires. Each stage summary gives the reference's
+offset from the mean (``reference_offset_ps_*``): on the rebuilt levels it stays within 0.6 ps at both corners
+after the tree and within 0.2 ps after routing.
+
+``scripts/flow_correlation.tcl`` reads the sign-off's table of endpoint slacks (``timing/func/SS`` and
+``timing/func/FF``) and times the same routed database as the flow's finishing stage does, with the flow's
+extraction and both corners in one session. It compares each setup end at SS and each hold end at FF and
+groups them by the kinds of start and end. A difference is the flow's slack less the sign-off's, so a positive
+one means the flow is optimistic. The near ends are those within 50 ps of failing at the sign-off, and p99 is
+the optimism that 99% of them stay under. The script stops if an endpoint of the table has no slack in the
+flow (run with ``make top-run SCRIPT=scripts/flow_correlation.tcl`` and ``SIGNOFF_TIMING``,
+``CORRELATION_OUT``).
+
+Runs
+----
+
+``top_corr_1`` (``signoff run --only slack,ir``) judged the top built at 61464c1 with the stock tree, whose
+placement repair had stopped early (the flow's final setup -91.3 ps). ``top_corr_2`` (``--only
+slack,clocks,ir,electrical``) judged the top of b3127a7: the clock trunk, the placement repair settings and the
+timing ECO with threshold swaps. Both compared the database that the sign-off read.
+
+``top_corr_1``, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Class
+     - Ends
+     - Worst, flow
+     - Worst, sign-off
+     - Mean difference
+     - Largest difference
+   * - SS setup
+     - register to register
+     - 15,311
+     - -91.3
+     - -84.5
+     - -2.6
+     - +43.0
+   * - SS setup
+     - port to register
+     - 2,754
+     - -70.1
+     - -76.7
+     - -3.1
+     - +24.6
+   * - FF hold
+     - register to register
+     - 15,621
+     - 8.8
+     - 10.2
+     - +0.3
+     - -19.3
+   * - FF hold
+     - port to register
+     - 2,324
+     - 9.3
+     - 9.5
+     - +1.6
+     - -16.9
+
+``top_corr_2``, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Class
+     - Ends
+     - Worst, flow
+     - Worst, sign-off
+     - Mean difference
+     - Near ends
+     - p99 of near ends
+   * - SS setup
+     - register to register
+     - 15,340
+     - 32.9
+     - 29.2
+     - -2.3
+     - 1
+     - 11.1
+   * - SS setup
+     - port to register
+     - 2,727
+     - 6.7
+     - 7.4
+     - -2.3
+     - 199
+     - 5.9
+   * - SS setup
+     - partition to register
+     - 801
+     - 147.6
+     - 128.6
+     - +11.6
+     - 0
+     -
+   * - SS setup
+     - register to partition
+     - 1,192
+     - 156.6
+     - 165.7
+     - -7.1
+     - 0
+     -
+   * - FF hold
+     - register to register
+     - 15,472
+     - 9.3
+     - 9.5
+     - +0.2
+     - 12,449
+     - 4.0
+   * - FF hold
+     - port to register
+     - 2,476
+     - 10.8
+     - 2.2
+     - +0.5
+     - 1,536
+     - 7.9
+   * - FF hold
+     - register to partition
+     - 1,192
+     - 11.2
+     - 3.0
+     - +8.8
+     - 249
+     - 18.9
+   * - FF hold
+     - partition to register
+     - 800
+     - 54.7
+     - 55.2
+     - -4.8
+     - 0
+     -
+
+The sign-off passed slack in ``top_corr_2`` (42 of 42 items): setup +7.4 ps at SS on
+``u_wt_dist/part[0]``, hold +2.2 ps at FF on ``u_wt_dist/north_data[113]``. The worst setup ends agree within
+1 ps, and the means of every class within 12 ps. Single ends still differ by up to 38 ps, on ends with slack to
+spare.
+
+Margins
+-------
+
+The timing ECO stage mends setup ends up to 26 ps, more than twice the largest p99 optimism at SS (11.1 ps).
+Hold is where the flow is optimistic: on port inputs by up to 7.9 ps and on the partitions' inputs by up to
+18.9 ps (p99 of the near ends), while the flow's hold margin is 10 ps. The worst hold end at the sign-off,
+``wt_data[113]`` to ``u_wt_dist/north_data[113]``, went through no ECO swap, and its +2.2 ps comes from the hold
+repair of the flow. The hold margin of the top (+7.2 ps at FF in top_signoff_2) is therefore not kept. Raising
+the flow's hold margin on those classes by the measured optimism is the next step and was not run. The
+difference on the partitions' inputs was not traced to its wires (the sign-off's via resistances against the
+flow's extraction rules were not compared net by net).
