@@ -313,6 +313,59 @@ grid), and four partition heights with a 10 um channel under each, plus a 10 um 
 rounded up to whole rows, 778.14 um). A change to the partition's width moves the top's width by twice as much,
 and its height by four times the partition's height change.
 
+Clock distribution of the top
+-----------------------------
+
+``core_clk`` enters on the north edge and reaches two kinds of sink at the top: the clock pins of the eight
+partitions, and the top's own registers and clock gates. Both share the stem from the port, and then each kind
+has a distribution of its own.
+
+The tree builder makes the tree of the top's registers while the partitions' clock pins are disconnected from
+``core_clk``. Its skew limit is 40 ps, because the builder spends the limit on timing, and at 80 ps it clocked a
+leaf of the row 3 weight registers 55 ps after the mean, outside the window of the partition ports. The stem
+runs from the port along the north strip and down the central channel.
+
+The partitions get a trunk that is derived from the floorplan when the stage runs. The columns and rows are
+found from the partitions' boxes and the clock pins by query on ``u_part*/core_clk``. Each row is reached at the
+midpoint of its two pins, so its west and east branches are equally long. The four row taps form a binary tree
+whose nodes stand in the central channel midway between the rows that they serve, and the root lies midway
+between the first and last row, so every path from the root to a partition pin has the same length. A BUFx12f
+repeater stands every 100 um or less, and all trunk buffers are that cell, so that the branches track each other
+across corners. The trunk starts on the last net of the stem whose driver stands in the north strip or the
+central channel.
+
+The partitions lie up to about 960 um of wire from the port, and inside each partition the clock takes 230 to
+325 ps more at SS, so their registers are clocked later than the top's registers over the same distance. A chain
+of delay cells (BUFx4, the last one sized) closes the difference, ahead of the top's tree. The chain grows while
+the largest difference over both corners and both clock edges falls, because cells scale differently between
+corners and edges than the partitions' trees do. A partition's port registers are taken to be clocked at the
+arrival at its pin plus 92% of the view's ``max_clock_tree_path``, since they stand at the partition's edges near
+the late end of its tree. The balance is estimated with the extraction rules in force, because the plain
+estimate priced the builder's wires and the trunk's differently. The trunk and the chain are kept out of later
+repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - spread at the eight partition pins
+     - 5 ps at every corner
+     - a partition's own port registers already spread 23 ps from their mean, so the pins may take only a
+       small part of the 50 ps window
+   * - mean arrival at the top's registers that talk to the partitions, against the partitions' port registers
+     - within 15 ps at SS and FF on both edges
+     - the top's side spreads up to 40 ps from its own mean, so an offset of 15 ps leaves it inside 50 ps
+   * - all registers on paths across a partition port, in flat timing
+     - within 50 ps of their mean in every mode and corner
+     - the port-register window of 5% of the period, applied across the hierarchy
+
+On the top built at b3127a7 the tree stage put the eight pins within 0.8 ps of each other and the top's
+registers 22 to 50 ps after the partitions' at SS and 7 ps before them at FF. Flat timing of the routed unit
+(own_checks_5) gave 38.6 ps from the mean at func slow, within the window. The SS offset of the falling edge
+(49.7 ps) is over its 15 ps target.
+
 Power grid
 ----------
 
@@ -321,6 +374,19 @@ pins on M4 to the M5 straps. The top adds M7 straps over the whole die, joined t
 straps are its supply pins. The 3% static drop is shared as 2.0% in the partition and 1.0% in the top, since the
 drops of the two levels add. The SRAMs are taken at 4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per 64x256,
 31 mW per partition. The top's analysis loads each partition instance with its measured power, SRAMs included.
+
+The top's M7 straps are placed from the partitions' load. The sign-off draws each partition's power (65.96 mW
+in part_signoff_3, about 94 mA at 0.7 V) as one current at the partition's middle, on the partition's M6 supply
+pins, and that current leaves through the M6-M7 cuts nearest that point. With straps at a 10.8 um pitch from a
+2.0 um offset, the west column's middles lay 2.5 um from the nearest strap, and the top read 1.17% on VDD and
+1.38% on VSS in top_signoff_1, while the east column, under a strap pair, read 2.1 mV. The pair of a VDD and a
+VSS strap (0.544 um wide, 0.6 um apart, so 1.144 um between centres) is therefore centred on each column's
+middle. The two middles lie 116.352 um apart (x = 103.734 and 220.086 um), so the pitch is that distance over
+the smallest whole number of pitches that keeps it at or under 10.8 um, 11 pitches of 10.577 um, and the
+offset puts the first pair's centre on the west middle (7.429 um from the core edge). The density of straps
+changes by 2%, which leaves the M7 tracks over the partitions as they were. The grid stage derives both
+figures from the partitions' places and fails when a partition's middle has no VDD and VSS strap beside it.
+The M6-M7 cuts keep a 0.078 um pitch, which the cut spacing rule needs.
 
 Test and spare cells
 --------------------
