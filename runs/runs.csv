@@ -22,3 +22,8 @@ top_timing_eco_1,795a454,ptu_top,timing ECO on a copy of the routed top (flow's 
 top_route_3,7122de1,ptu_top,routed with the timing ECO stage (flow's extraction),27.1,0.0,1.6,0,router 0,8752.7,281.880 x 779.220,Whole sign-off of both levels
 top_route_4,7122de1 with an M7 pitch of 10.576 um (not committed),ptu_top,detailed route (flow's extraction),-43.0,-6119.5,-38.7,2,router 0,not recorded,281.880 x 779.220,Whole sign-off of both levels
 top_signoff_2,3c260dc,ptu_top,"sign-off --only on the timing-ECO top (ir, clocks, sdc, routing not reported)",7.5,0.0,7.2,0,0 (sampled windows),8752.7,281.880 x 779.220,Whole sign-off of both levels
+part_signoff_4,fe0dfb3,ptu_part,"whole sign-off, both modes, three corners (SIGNOFF PASS)",43.7,0.0,11.4,0,0 (sampled windows),4243.1,106.380 x 181.980,Whole sign-off of both levels
+top_route_5,5788f26,ptu_top,"clock trunk, placement repair settings, timing ECO with hold cells only (flow's extraction)",-1.8,not recorded,6.9,3,router 0,not recorded,281.880 x 779.220,Flow against sign-off timing on the routed top
+top_route_6,b3127a7,ptu_top,"timing ECO with threshold swaps (flow's extraction), rebuilt byte for byte at 5103358",6.7,0.0,9.3,3,router 0,8979.0,281.880 x 779.220,Flow against sign-off timing on the routed top
+top_corr_1,61464c1,ptu_top,"sign-off --only slack,ir on the stock-tree top (M7 straps derived)",-84.5,-6496.0,9.5,3,not run,not recorded,281.880 x 779.220,Flow against sign-off timing on the routed top
+top_corr_2,b3127a7,ptu_top,"sign-off --only slack,clocks,ir,electrical on top_route_6",7.4,0.0,2.2,3,not run,8979.0,281.880 x 779.220,Flow against sign-off timing on the routed top

@@ -6,7 +6,7 @@ is an ASAP7 block for 1.0 GHz: a top level `ptu_top` over eight hardened partiti
 `u_part7`), each with 32 multiply-accumulate lanes and nine SRAM macros, 72 macros in all. It finishes one token
 every 768 cycles in steady state.
 
-![Routed top with its eight partitions, run top_route_3](runs/top_routed.png)
+![Routed top with its eight partitions, run top_route_6](runs/top_routed.png)
 
 The specification is in [doc/](doc/): the implementation plan with its floorplan, clocking and budgets
 (`doc/plan.rst`), the ports, registers and arithmetic (`doc/interface.rst`), and the design review
@@ -24,55 +24,58 @@ in the plan, section Outline at RTL freeze.
 
 Every figure names the run that made it and the commit of the layout it was made on. Runs are listed in
 `runs/runs.csv`, with a record of each run that decided something under `runs/` (the whole sign-off runs in
-`runs/whole_signoff.rst`).
+`runs/whole_signoff.rst`). The partition's layout has been the same byte for byte since 987bb3c, and the top's
+since b3127a7 (both rebuilt from the sources at 5103358 and compared).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition, whole sign-off | SIGNOFF PASS | PASS, 27 checks | part_signoff_3, 9a7d72e |
-| core_clk, partition routed | slack >= 0 at every corner and mode | setup +41.2 ps (SS), hold +6.4 ps (FF) | part_signoff_3, 9a7d72e |
-| Top, whole sign-off | SIGNOFF PASS | FAIL: 26 checks pass, structure, slack and IR fail | top_signoff_1, 9a7d72e |
-| core_clk, top routed | slack >= 0 | setup -3.8 ps at SS (23 of 20,058 ends), hold +7.2 ps (FF) | top_signoff_1, 9a7d72e |
-| core_clk, top with the timing ECO stage | slack >= 0 in both modes at every corner | met: setup +7.5 ps (SS), hold +7.2 ps (FF) | top_signoff_2, 3c260dc |
-| Static IR drop, partition | 2.0% | 0.59% (VDD), 0.57% (VSS) | part_signoff_3, 9a7d72e |
-| Static IR drop, top | 1.0% | 1.17% (VDD), 1.38% (VSS), open | top_signoff_1, 9a7d72e |
-| Power, workload | none | 65.96 mW a partition, 541.3 mW in all | part_signoff_3, top_signoff_1 |
-| Throughput | 768 cycles per token | 768 | bench `workload`, top_signoff_1 |
+| Partition, whole sign-off | SIGNOFF PASS | PASS, 28 checks | part_signoff_4, fe0dfb3 |
+| core_clk, partition routed | slack >= 0 at every corner and mode | setup +43.7 ps (SS), hold +11.4 ps (FF) | part_signoff_4, fe0dfb3 |
+| Top, whole sign-off | SIGNOFF PASS | running (top_signoff_3); FAIL in top_signoff_1 on the layout of 9a7d72e | top_signoff_1, 9a7d72e |
+| core_clk, top routed | slack >= 0 in both modes at every corner | met: setup +7.4 ps (SS), hold +2.2 ps (FF) | top_corr_2, b3127a7 |
+| Static IR drop, partition | 2.0% | 0.59% | part_signoff_4, fe0dfb3 |
+| Static IR drop, top | 1.0% | 0.61% (VDD), 0.56% (VSS) | top_corr_1, 61464c1 (the same grid as b3127a7) |
+| Power, workload | none | 65.97 mW a partition, 541 mW in all | part_signoff_4, top_corr_1 |
+| Throughput | 768 cycles per token | 768 | bench `workload`, part_signoff_4 |
 | Partial sum to pair_out_valid | 12 cycles | 11 | tests/latency in CI, 435d918 |
-| Partition utilization, routed | 56% | 56.3% | own checks on part_signoff_3's layout |
-| Spare cells, routed | 3% of cell area | partition 3.03%, top 3.10% | own checks on top_route_3, 3c260dc |
-| SLVT share | 35% of cells | partition 4.6%, top 19.9% | own checks on top_route_3, 3c260dc |
-| Channels between partitions | 10 um | 9.97 um | own checks on top_route_3, 3c260dc |
-| Flat timing across the hierarchy | slack >= 0, port registers within 50 ps of their mean | 3 of 4 sessions met; func slow setup +16.0 ps, hold +13.3 ps, port registers 67.0 ps from their mean (open) | own checks on top_route_3, 3c260dc |
-| Scan shift through every chain | all chains | 4 partition and 37 top chains pass | own checks on top_route_3, 3c260dc |
-| Four-state reset simulation | no unknown control output | passes | own checks, 3c260dc |
+| Partition utilization, routed | 56% | 56.4% | own_checks_5, b3127a7 |
+| Spare cells, routed | 3% of cell area | partition 3.03%, top 3.05% | own_checks_5, b3127a7 |
+| SLVT share | 35% of cells | partition 4.5%, top 19.8% | own_checks_5, b3127a7 |
+| Channels between partitions | 10 um | 9.97 um | own_checks_5, b3127a7 |
+| Flat timing across the hierarchy | slack >= 0, port registers within 50 ps of their mean | 4 of 4 sessions met; func slow setup +8.5 ps, hold +20.6 ps, port registers within 38.6 ps | own_checks_5, b3127a7 |
+| Clock at the eight partition pins | 5 ps (plan) | within 0.8 ps after the tree | top_route_6, b3127a7 |
+| Scan shift through every chain | all chains | 4 partition and 37 top chains pass | own_checks_5, b3127a7 |
+| Four-state reset simulation | no unknown control output | passes | own_checks_5 |
 | Partition cells, first synthesis | plan 28,000 | 22,782 | runs/synthesis.rst, 1f84f29 |
 | Top cells of its own, first synthesis | plan 16,000, sign-off bar 48,000 | 38,866 | runs/synthesis.rst, 4d2538e |
-| Mutants caught (bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 17, partition 30 and 18; the check passes in both whole runs | tb/README.rst, 1615978 |
-| Coverage, lines and branches | 90% | 100% at both levels | part_signoff_3, top_signoff_1 |
-| Half-to-even rounding as a metal-only change | 30 spare gates | 6 gates, rounding stage 415.5 ps after, base layers unchanged | eco_trial_6, 9a7d72e |
-| Saturation flag as a metal-only change | 30 spare gates | 11 gates and 3 flops on cfg_clk spares, 420.3 ps after, base layers unchanged | eco_trial_7, 9a7d72e |
+| Mutants caught (bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18, partition 30 and 18 | runs/mutants.rst, 452c35c |
+| Coverage, lines and branches | 90% | 100% at both levels | part_signoff_4, runs/mutants.rst |
+| B: half-to-even rounding as a metal-only change | 30 spare gates | 6 gates, rounding stage 415.2 ps after, base layers unchanged | own_checks_5, b3127a7 |
+| B: saturation flag as a metal-only change | 30 spare gates | 15 gates and 3 flops, changed paths 386.4 ps setup and 21.8 ps hold, base layers unchanged | own_checks_5, b3127a7 |
+| B: bench on the patched RTL | every run passes | 12 of 12, and 8 of 12 fail on A's RTL as they must | runs/b_function.rst |
 
-The top with the timing ECO stage (`top_route_3`) was checked again in `top_signoff_2`, a run with
-`--only` of the checks that the ECO can change. Structure, equivalence, RTL, placement, grid, LVS, macros, DRC (a sample of windows), electrical, parasitics, slack (42 of 42 items, both modes, SS, TT and FF) and power passed. The run was stopped before its IR, clock, constraint, exception, routing and level checks had reported, so those stand as in `top_signoff_1`, and the top is not signed off. The bench, coverage, mutants and the
-gate-level simulation were not run again, since the RTL did not change and the equivalence check covers the netlist.
+The flow now reads the port budgets on its own wires, as the sign-off does, and agrees with the sign-off on
+setup (runs/flow_correlation.rst). On hold it reads the port inputs and the partitions' inputs up to 7.9 and
+18.9 ps better than the sign-off, so the top's hold margin fell from +7.2 ps to +2.2 ps at FF.
 
 ## What is closed and what is open
 
 Closed: the specification, the review table, the bit-exact reference model and its cases, the full RTL at 32
 lanes and its freeze, the top-level testbench (eleven runs, all passing at both levels, with mutants and coverage
 over their bars), the unit, smoke and latency tests, constraints in both modes at both levels, both levels built
-from their sources to GDS by one make command, the partition signed off (SIGNOFF PASS in part_signoff_3), the
-top's whole sign-off run, the timing ECO stage, both B-stepping changes tried as metal-only scripts on the
-rebuilt routed levels, the scan shift, four-state and target checks, and CI.
+from their sources to GDS by one make command, the partition signed off (SIGNOFF PASS in part_signoff_4), the
+flow's port budgets read as the sign-off reads them, the top's clock trunk and the port-register window, the
+top's power grid derived from the partitions' load (IR drop within its share), the timing ECO stage, both
+B-stepping changes as make stages on the routed A levels with their spare counts and base-layer XOR, the B
+bench, the hand-off views (`make handoff`) and the integration notes (`doc/integration.rst`), the scan shift,
+four-state, flat timing and target checks, and CI.
 
-Open, each with its figure in `signoff/pending`: the top's static IR drop (1.17% and 1.38% against its 1.0% share,
-at the middle of the west partitions, where the sign-off draws each partition's current and the M7 straps pass
-2.5 um away), the port-register window of the flat timing (67.0 ps against 50 ps at the slow corner), and the
-IR sum of the two levels, which waits for a top run on the current layout. The flow's two-corner session chooses
-another reference register for the port budgets than the sign-off does, which is the cause of the weight-input
-misses that the timing ECO mends and of the failed strap change in top_route_4. Six mutant survivors have no
-port-level test yet (tb/README.rst). The DRC deck runs on a sample of windows, as the sign-off draws them.
-The design is not signed off.
+Open: the top's whole sign-off on its current layout (top_signoff_3), the IR sum of the two levels, which waits
+for that run's report (`signoff/pending`), the top's hold margin at FF (+2.2 ps, see above), the whole
+sign-off of both B levels, and release 1.0. Three mutant survivors have neither a test nor a proof, and the
+partition's ctl_first mutant is caught only by the partition's own bench (runs/mutants.rst). The proof that the
+output stage's mutant cannot change a port was not seen to fail on a bad input. The DRC deck runs on a sample of
+windows, as the sign-off draws them. The design is not signed off.
 
 ## Building and testing
 
@@ -84,12 +87,14 @@ ASAP7 kit is read from the installed flow (`$FLOW_HOME/platforms/asap7`).
 The test command is `.ci/run`. It first runs the model's self-test and checks that the generated cases and
 tables are up to date. The other steps then run side by side in lanes, each sign-off run with its own number of
 cores, chosen for the machine's 15. They are the unit tests, the top's smoke test and the
-latency test, the sign-off's lock, design, bench, coverage and mutant checks at both levels, and the flow, which
+latency test, the formal proof of the reset release that the weight stream's constraints rest on, the sign-off's lock, design, bench, coverage and mutant checks at both levels, and the flow, which
 takes the partition through placement with its own checks and the equivalence proof, synthesizes the top and
 then runs the early sign-off of both levels. Each step leaves its log in `build/ci/`, and a failure in any lane
 fails the run.
 
-`make` builds both levels from their sources to GDS, with the partition's views and the target checks.
-`make signoff` does the same and then runs the whole sign-off of the partition and of the top, each recorded in
-`runs/signoff.csv`, and the project's own checks (`make own-checks`). `make part-gds`, `make top-place` and the other stage targets build one step, and each stage is
+`make` builds both levels from their sources to GDS, with the partition's views and the target checks, and the
+B stepping of both levels as metal-only changes on them. `make signoff` does the same and then runs the whole
+sign-off of `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b`, each recorded in `runs/signoff.csv`, and the
+project's own checks (`make own-checks`). `make handoff` writes the views for the chip team under
+`build/handoff/`. `make part-gds`, `make top-place` and the other stage targets build one step, and each stage is
 redone when the content of its inputs changes. Keep `build/` outside the checkout (a link to a cache folder).
