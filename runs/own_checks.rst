@@ -282,6 +282,30 @@ slow corner. The IR sum refuses the whole top run's report, which judged the top
 timing ECO, as it must. With that run's figures the partition reads 0.59% and 0.57% and the top
 1.17% and 1.38%, so the top misses its share and the two levels together stay within 3%.
 
+Run ``own_checks_5`` ran ``make own-checks`` at commit b3127a7 on the partition of
+``part_signoff_4`` and the top of ``top_route_6`` (clock trunk and timing ECO with threshold
+swaps), and on both B levels that ``make`` made from them:
+
+.. code-block:: text
+
+   scan_ptu_part: 4 chains of 1380 to 1380 flops (0 inverting) deliver 65 or more pattern bits after exactly their length
+   scan_ptu_top: 37 chains of 179 to 2335 flops (5 inverting) deliver 65 or more pattern bits after exactly their length
+   xprop: control outputs known at every edge after both resets, 256 output beats and 2084 acknowledges with known data
+   flat_timing: 4 of 4 mode-corner sessions met; func slow met ... setup 8.5 ps, hold 20.6 ps; across partition ports
+     setup 152.5 ps, hold 83.3 ps; clock at 3394 port registers 1444.8 to 1518.9 ps, 38.6 ps from their mean (window 50 ps)
+   targets_ptu_part: met utilization 56.4% (at least 56%), SLVT 4.5% of 26440 cells, spares 3.03% of 4322 um2 of cells
+   targets_ptu_top: met SLVT 19.8% of 58602 cells, spares 3.05% of 8979 um2 of cells, 10 channels, widest 9.97 um
+   ir_drop: FAIL, cannot run: ptu_top: no sign-off report build/signoff/ptu_top/report.json
+   eco_ptu_part_b: PASS, 6 of 792 spare cells taken (6 gates, 0 flops, at most 30), 0 cells added, 0 removed, 0 moved or changed
+   xor_ptu_part_b: PASS, 17 base layers, 0 differences
+   eco_ptu_top_b: PASS, 18 of 1656 spare cells taken (15 gates, 3 flops, at most 30), 0 cells added, 0 removed, 0 moved or changed
+   xor_ptu_top_b: PASS, 17 base layers, 0 differences
+
+The clock trunk brings the port registers of both levels within 38.6 ps of their mean, and the
+flat timing now meets every session, so its pending row went. The IR sum waits for the top's
+whole run on this layout. The spare count and the base-layer XOR of the B levels are described
+in runs/b_layout.rst, with the negative test of the XOR.
+
 Checks seen to fail
 -------------------
 
@@ -323,7 +347,7 @@ wrote a log of 107 GB before the disk filled. The testbench now has its watchdog
 Open items and weaknesses
 -------------------------
 
-- The drop sum waits for a top run with ``ir`` on the current layout.
+- The drop sum waits for the top's whole run with ``ir`` on the current layout.
 - The clock window across the levels is the sign-off's per-level window, which no document states
   for the hierarchy. The reading of "30 ps or 5%" as the larger of the two is this script's.
 - The reset test runs the RTL, whose ``if`` and ``case`` take an unknown condition as false, so it

@@ -3,18 +3,18 @@ ptu_part,bench_cycles,86922
 ptu_part,bench_steady_from_ns,38472
 ptu_part,bench_steady_to_ns,62280
 ptu_part,bench_token_cycles,768
-ptu_part,cell_area_um2,4238
+ptu_part,cell_area_um2,4243.1
 ptu_part,core_area_um2,19048.8
 ptu_part,die_area_um2,19359
 ptu_part,excepted_endpoints,0
 ptu_part,exceptions,2
-ptu_part,hold_slack_ns,0.00639
+ptu_part,hold_slack_ns,0.011404
 ptu_part,period_ns,1
-ptu_part,power_mw,65.9599
-ptu_part,setup_slack_ns,0.041216
+ptu_part,power_mw,65.9655
+ptu_part,setup_slack_ns,0.043741
 ptu_part,synth_cells,22773
 ptu_part,timed_endpoints,24536
-ptu_part,wire_length_um,242477
+ptu_part,wire_length_um,242176
 ptu_top,bench_cycles,86922
 ptu_top,bench_steady_from_ns,38472
 ptu_top,bench_steady_to_ns,62280

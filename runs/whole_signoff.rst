@@ -140,3 +140,36 @@ Setup at SS is now +7.5 ps and hold at FF +7.2 ps (worst of the reports in both 
 ECO mends all 23 misses, and the allowed address bits pass the structure check. The run was
 stopped before the IR, clock, constraint, exception, routing and level checks reported. The IR
 drop cannot have changed, since the ECO touches no supply shape, but that was not measured.
+
+Partition after the flow's budget fix
+-------------------------------------
+
+The flow now reads the port budgets on its own wires (987bb3c), which changed the partition's
+global route and everything after it, and so its views. The locked limits also gained the
+outline as a goal on ``die_area_um2``. ``part_signoff_4`` ran the whole sign-off of the rebuilt
+partition at fe0dfb3, from a checkout of that commit with the build folder linked in, with
+``--record -j 6``, in 15 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ptu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_token_cycles=768 die_area_um2=19359 cell_area_um2=4243.1 power_mw=65.965
+            setup_slack_ns=0.043741 hold_slack_ns=0.011404 timed_endpoints=24536
+
+Setup is +43.7 ps at SS and hold +11.4 ps at FF, against +41.2 and +6.4 ps in ``part_signoff_3``,
+and the outline goal passes (19,359 um2 against 19,360). The partition rebuilt at 5103358 gave
+the same DEF and GDS byte for byte.
+
+The top on its clock trunk
+--------------------------
+
+``top_corr_1`` and ``top_corr_2`` are ``--only`` runs of the top for the comparison with the
+flow (runs/flow_correlation.rst). ``top_corr_1`` judged the top built at 61464c1, which has the
+M7 straps derived from the partitions' middles but still the stock tree and the early-stopping
+placement repair. Its IR check found no drop left under the pending rows: 0.61% on VDD
+(4.24 mV) and 0.56% on VSS (3.91 mV), against 1.17% and 1.38% in ``top_signoff_1``. Its setup
+missed by 84.5 ps, on the output stage's multipliers, which the placement repair had left
+100 ps short. ``top_corr_2`` judged the top of b3127a7 (clock trunk, placement repair settings,
+timing ECO with threshold swaps) and passed slack (42 of 42, setup +7.4 ps at SS on
+``u_wt_dist/part[0]``, hold +2.2 ps at FF on ``u_wt_dist/north_data[113]``) and electrical (13
+of 13).
