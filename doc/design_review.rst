@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below has a
 failing case that could be shown, the fix that went into the plan or the specification, and the test or run that
 must show the fix. Rows 1 to 11 come from the first review of the plan, rows 12 to 15 from a second reading of
-the plan and the requirements, and rows 16 to 18 from the closure of the routed levels. The status column says what has been run so far.
+the plan and the requirements, rows 16 to 18 from the closure of the routed levels, and rows 19 to 21 from the B stepping. The status column says what has been run so far.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,30 @@ the plan and the requirements, and rows 16 to 18 from the closure of the routed 
        and VSS pair crosses every partition's middle, and fails if one does not.
      - IR drop of the top in its whole sign-off run, and the IR sum of both levels
      - open
+   * - 19
+     - serious
+     - The half-to-even rounding must fit the partition's spare cells and keep the rounding stage's setup
+       reserve on the routed A partition, with no base layer changed, or the B stepping needs new masks.
+     - The rounding change is a make stage on A's routed partition that rewires spare gates beside the product
+       register and reroutes only the changed nets.
+     - ``make part-b`` with the spare count and the base-layer XOR of the own checks
+     - passes: 6 spare gates, the rounding stage at 415.2 ps of setup (442.5 ps before), 17 base layers
+       without a difference (own_checks_5)
+   * - 20
+     - serious
+     - The saturation flag needs flops on cfg_clk's side of the register block and a clear that the
+       specification states, within 30 spare gates of the routed A top and without a base layer changed.
+     - The flag change is a make stage on A's routed top, on the partitions' B views, built from spare gates and
+       three spare flops near the register block.
+     - ``make top-b`` with the spare count and the base-layer XOR of the own checks
+     - passes: 15 spare gates and 3 spare flops, 386.4 ps of setup and 21.8 ps of hold on the changed paths,
+       17 base layers without a difference (own_checks_5)
+   * - 21
+     - moderate
+     - A flag that only a core reset clears cannot tell software which layer saturated, and one cleared on a
+       read or write of STATUS needs a second crossing into core_clk.
+     - STATUS bit 5 sets on the edge that writes a saturated channel into its output beat, and clears when a
+       commit is applied or on a core reset. A cfg_clk reset alone, reads and writes of STATUS leave it as it
+       is (interface specification, section B stepping).
+     - B bench run ``stepping`` against the model's B stepping
+     - passes on the patched RTL, fails on A's RTL (runs/b_function.rst)

@@ -83,10 +83,9 @@ synchronized request qualifies, and each such path is bounded to 1 ns with clock
 check. The chip needs no relation between the two clocks and must not time paths between them.
 
 Each clock port feeds its own tree inside the macro. With the flow's extraction at the slow corner, the
-``core_clk`` registers of the top level are clocked 792.5 ps after the port on average and the ``cfg_clk``
-registers 193.8 ps after it (``own_checks_4``). At the fast corner the ``core_clk`` mean is 461.9 ps
-(``flat_2``). The sign-off's extraction puts the slow ``core_clk`` mean about 48 ps later, at 840.6 ps
-(``top_signoff_1``). The Liberty views contain the clock tree delays, so the chip's timer sees them at each corner.
+``core_clk`` registers of the top level are clocked 852.6 ps after the port on average and the ``cfg_clk``
+registers 192.6 ps after it (``own_checks_5``), since the top's tree is delayed to meet the partitions' port
+registers, which a trunk of their own clocks. The Liberty views contain the clock tree delays, so the chip's timer sees them at each corner.
 
 Resets
 ------
@@ -175,17 +174,17 @@ grid on M4 and M5.
      - Value
      - Run
    * - power of one partition, bench workload, func at TT
-     - 65.96 mW (estimate, with the SRAM power that the specification assumes)
-     - ``part_signoff_3``
+     - 65.97 mW (estimate, with the SRAM power that the specification assumes)
+     - ``part_signoff_4``
    * - power of the macro, the same workload
-     - 541.3 mW (estimate, the same assumption)
-     - ``top_signoff_1``
+     - 541 mW (estimate, the same assumption)
+     - ``top_corr_1``
    * - static drop in the partition, share 2.0%
-     - 0.59% on ``VDD``, 0.57% on ``VSS``
-     - ``part_signoff_3``
+     - 0.59%
+     - ``part_signoff_4``
    * - static drop in the top, share 1.0%
-     - 1.17% (8.16 mV) on ``VDD``, 1.38% (9.63 mV) on ``VSS``, over the share
-     - ``top_signoff_1``
+     - 0.61% (4.24 mV) on ``VDD``, 0.56% (3.91 mV) on ``VSS``
+     - ``top_corr_1``
 
 The specification allows 3% of static drop per rail for the unit, shared as 2.0% in the partition and 1.0% in the
 top, since the drops of the two levels add. The drop is measured with every M7 strap held at the supply, so the
@@ -292,8 +291,8 @@ Steppings A and B
 
 The B stepping is the A stepping with two metal-only changes made from spare cells, which the interface
 specification gives to the bit (section B stepping). No cell is added, moved or
-resized, and the layers below M1 are those of A (an XOR of the two layouts found no difference in
-``eco_trial_6`` and ``eco_trial_7``). The outline, the pins, the supplies and the scan chains are therefore the
+resized, and the layers below M1 are those of A (an XOR of the two layouts found no difference on 17 layers
+at either level in ``own_checks_5``). The outline, the pins, the supplies and the scan chains are therefore the
 same, and the chip can take either stepping without a change.
 
 .. list-table::
@@ -306,12 +305,13 @@ same, and the chip can take either stepping without a change.
    * - half-to-even rounding of the hidden requantization
      - every partition
      - the hidden requantization rounds half to even where A rounds half up, so results differ at exact ties
-     - 6 spare gates, the rounding stage keeps 415.5 ps at SS (``eco_trial_6``)
+     - 6 spare gates, the rounding stage keeps 415.2 ps at SS (``own_checks_5``, runs/b_layout.rst)
    * - sticky saturation flag
      - top
      - STATUS bit 5 (SATURATED) sets when a result channel saturates and stays set until a commit is applied
        or the core is reset; in A it reads 0
-     - 11 spare gates and 3 spare flops, 420.3 ps at SS and 18.9 ps of hold at FF (``eco_trial_7``)
+     - 15 spare gates and 3 spare flops, 386.4 ps at SS and 21.8 ps of hold at FF on the changed paths
+       (``own_checks_5``, runs/b_layout.rst)
 
 The B stepping's files are built by the same rules from its own routed databases and carry their own manifests
 and checks.
@@ -319,15 +319,11 @@ and checks.
 Open items
 ----------
 
-- The macro is not signed off. The top's static drop is over its 1.0% share (``top_signoff_1``), read at the
-  middle of the west partitions, where the sign-off draws each partition's power as one current. That run had
-  the 10.8 um strap pitch. The pitch of commit 61464c1 puts a strap pair over every partition's middle, and its
-  drop has not been measured yet.
-- The top's check after its timing ECO (``top_signoff_2``) was stopped before its IR, clock, constraint,
-  exception, routing and level checks had reported. Those stand as in ``top_signoff_1``.
-- Across the hierarchy, the port registers of the partitions and the top are clocked within 67.0 ps of their
-  mean at the slow corner, against a window of 50 ps (``own_checks_4``). Setup and hold are met there.
-- The B stepping has not been through the sign-off, and its hand-off files have not yet been built.
+- The top's whole sign-off on its current layout (``top_signoff_3``) had not ended when this page was written.
+  Its slack and electrical checks passed in ``top_corr_2`` (setup +7.4 ps at SS, hold +2.2 ps at FF), and its
+  static drop is 0.61% on VDD and 0.56% on VSS (``top_corr_1``, the same grid), within the 1.0% share.
+- The top's hold margin at FF is 2.2 ps on the weight inputs, where the flow reads up to 7.9 ps more.
+- The B stepping has not been through the whole sign-off, and its hand-off files have not yet been built.
 - The SRAM views are typical only, and the SRAM power is the specification's assumption.
 - The DRC deck was run on a sample of windows at each level.
 - Scan capture has not been simulated.
