@@ -38,6 +38,11 @@ proc worst_through {pin delay corner} {
   return $worst
 }
 
+# a cell's outputs; paths through any of them count
+proc cell_outputs {name} {
+  return [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+}
+
 # the signal nets of a cell, which lose their wires when it is swapped
 proc cell_nets {inst} {
   set nets {}
@@ -166,7 +171,7 @@ if {$step eq "choose"} {
         if {$smaller eq "" || [[ord::get_db] findMaster $smaller] eq "NULL"} {
           continue
         }
-        set output [get_pins $name/Y]
+        set output [cell_outputs $name]
         set setup_before [worst_through $output max slow]
         set end_before [worst_through $endpoint max slow]
         if {![swap_cell $inst $smaller]} {
@@ -300,7 +305,7 @@ set report [open $reports/timing_eco_paths.txt w]
 puts $report [format "%-12s %-22s %8s %8s %8s" instance cell setup_slow hold_fast hold_slow]
 foreach swap $swaps {
   set name [lindex $swap 0]
-  set output [get_pins $name/Y]
+  set output [cell_outputs $name]
   puts $report [format "%-12s %-22s %8.1f %8.1f %8.1f" $name [lindex $swap 2] [worst_through $output max slow] \
     [worst_through $output min fast] [worst_through $output min slow]]
 }
