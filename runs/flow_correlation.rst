@@ -159,7 +159,13 @@ The timing ECO stage mends setup ends up to 26 ps, more than twice the largest p
 Hold is where the flow is optimistic: on port inputs by up to 7.9 ps and on the partitions' inputs by up to
 18.9 ps (p99 of the near ends), while the flow's hold margin is 10 ps. The worst hold end at the sign-off,
 ``wt_data[113]`` to ``u_wt_dist/north_data[113]``, went through no ECO swap, and its +2.2 ps comes from the hold
-repair of the flow. The hold margin of the top (+7.2 ps at FF in top_signoff_2) is therefore not kept. Raising
-the flow's hold margin on those classes by the measured optimism is the next step and was not run. The
+repair of the flow. The hold margin of the top (+7.2 ps at FF in top_signoff_2) is therefore not kept.
+
+A trial (``hold_20``, in a checkout of its own at 925ae64 with the top's hold margin at 20 ps and the ECO fix
+of 9d926f2, not committed) gave the flow's final setup +2.3 ps at SS and hold +12.7 ps at FF, against +6.7 and
++9.3 ps, with 9,009 um2 of cells against 8,979 and 54 ECO swaps against 151. By the measured optimism that
+would leave about +5 ps of hold on the port inputs at the sign-off, for about 4 ps of setup. It was not judged
+by the sign-off. A margin on the port and partition inputs alone, rather than on every end, is the better fix
+and was not tried. The
 difference on the partitions' inputs was not traced to its wires (the sign-off's via resistances against the
 flow's extraction rules were not compared net by net).
