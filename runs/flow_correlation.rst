@@ -165,7 +165,12 @@ A trial (``hold_20``, in a checkout of its own at 925ae64 with the top's hold ma
 of 9d926f2, not committed) gave the flow's final setup +2.3 ps at SS and hold +12.7 ps at FF, against +6.7 and
 +9.3 ps, with 9,009 um2 of cells against 8,979 and 54 ECO swaps against 151. By the measured optimism that
 would leave about +5 ps of hold on the port inputs at the sign-off, for about 4 ps of setup. It was not judged
-by the sign-off. A margin on the port and partition inputs alone, rather than on every end, is the better fix
-and was not tried. The
+by the sign-off. A second trial (``hold_allowance``, not committed) added the measured optimism to the hold uncertainty
+in the flow's sessions alone: 8 ps more at the clock pins of the 2,764 registers that the input ports reach,
+and 19 ps more at the partitions' clock pins. Hold repair after the tree and at global route then met the
+raised margins (+1.1 and +1.0 ps with the allowances at FF), at 540 um2 more of cells, but detailed routing
+took 13 ps of hold back (-12.6 ps with the allowances after routing), which no later stage mends, while setup
+ended at +26.9 ps. A hold repair after detailed routing, in the timing ECO stage, is needed before either
+margin can be kept, and neither trial is in the flow. The
 difference on the partitions' inputs was not traced to its wires (the sign-off's via resistances against the
 flow's extraction rules were not compared net by net).
