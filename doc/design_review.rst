@@ -152,7 +152,8 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
        picks it on its extraction. Each stage reports the reference's offset from the mean.
      - stage summaries of the rebuilt levels (offset within 0.6 ps at both corners after the tree and within
        0.2 ps after routing), and the top's slack in the flow against the sign-off's on one routed top
-     - fixed in the flow; correlation in runs/flow_correlation.rst
+     - passes for setup (+7.4 ps at SS in top_signoff_3, within 1 ps of the flow); the flow still reads hold
+       up to 7.9 ps better on the weight inputs (runs/flow_correlation.rst)
    * - 17
      - serious
      - The stock tree builder clocked the registers on paths across the partition ports from 1,329.3 to
@@ -162,7 +163,8 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
        registers are balanced against the partitions' internal insertion delay from their views.
      - flat timing of the whole unit (port-register window in every mode at both corners) and the sign-off's
        clocks check at both levels
-     - open
+     - passes: 38.6 ps from the mean at func slow, all four sessions met (own_checks_5); clocks pass in
+       part_signoff_4 and top_signoff_3
    * - 18
      - serious
      - The top's M7 straps at a 10.8 um pitch passed 2.5 um from the middles of the west partitions, where the
@@ -171,7 +173,7 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
      - The grid stage derives the M7 pitch (10.577 um) and offset from the two columns' middles, so that a VDD
        and VSS pair crosses every partition's middle, and fails if one does not.
      - IR drop of the top in its whole sign-off run, and the IR sum of both levels
-     - open
+     - passes: 0.73% in top_signoff_3, 1.31% with the partition's 0.59%
    * - 19
      - serious
      - The half-to-even rounding must fit the partition's spare cells and keep the rounding stage's setup

@@ -173,3 +173,55 @@ missed by 84.5 ps, on the output stage's multipliers, which the placement repair
 timing ECO with threshold swaps) and passed slack (42 of 42, setup +7.4 ps at SS on
 ``u_wt_dist/part[0]``, hold +2.2 ps at FF on ``u_wt_dist/north_data[113]``) and electrical (13
 of 13).
+
+The top signed off
+------------------
+
+``top_signoff_3`` ran the whole sign-off of the top of b3127a7 (clock trunk, placement repair
+settings, timing ECO with threshold swaps; the same layout byte for byte as the flow builds at
+9d926f2), from a checkout of 076b355 with the build folder linked in, with ``--record -j 12``,
+in 1 hour 15 minutes, after ``part_signoff_4`` on the partition:
+
+.. code-block:: text
+
+   SIGNOFF PASS ptu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_token_cycles=768 synth_cells=39331 die_area_um2=2.1965e+05 cell_area_um2=8427.5
+            power_mw=542.11 setup_slack_ns=0.007432 hold_slack_ns=0.002218 timed_endpoints=40788
+            exceptions=20 multicycles=3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_signoff_1 (9a7d72e)
+     - top_signoff_3 (b3127a7)
+   * - setup at SS, func
+     - -3.8 ps
+     - +7.4 ps
+   * - hold at FF
+     - +7.2 ps (top_signoff_2)
+     - +2.2 ps
+   * - static drop, worst net
+     - 1.38%
+     - 0.73% (5.08 mV)
+   * - port skew
+     - not recorded
+     - 28.7 ps
+   * - clock latency at SS, core_clk
+     - 840.6 ps
+     - 888.2 ps
+   * - power
+     - 541.3 mW
+     - 542.1 mW
+
+The clock check passes with its port-register window (16 of 16 items), the exception check notes
+that the multicycle path of the core reset's asynchronous stage to ``wt_ready`` needs the
+project's proof, which ``tests/formal`` gives, and the levels check reads the partition's pass in
+``part_signoff_4``. The IR sum of both levels, run from both reports, reads 0.59% in the
+partition and 0.73% in the top, 1.31% together against 3.0%. The hold margin at FF fell from
++7.2 to +2.2 ps, on ``wt_data[113]`` to ``u_wt_dist/north_data[113]``: the timing ECO's threshold
+swaps bought setup on the weight inputs, and the flow reads hold on those ends up to 7.9 ps
+better than the sign-off (runs/flow_correlation.rst).
+
+Not checked: the DRC deck ran on 453 of 2,262 windows, as the sign-off draws them, and the run
+was made from the build folder of the session, not by ``make signoff`` from a clean checkout.

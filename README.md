@@ -31,12 +31,13 @@ since b3127a7 (both rebuilt from the sources at 5103358 and compared).
 |---|---|---|---|
 | Partition, whole sign-off | SIGNOFF PASS | PASS, 28 checks | part_signoff_4, fe0dfb3 |
 | core_clk, partition routed | slack >= 0 at every corner and mode | setup +43.7 ps (SS), hold +11.4 ps (FF) | part_signoff_4, fe0dfb3 |
-| Top, whole sign-off | SIGNOFF PASS | running (top_signoff_3); FAIL in top_signoff_1 on the layout of 9a7d72e | top_signoff_1, 9a7d72e |
-| core_clk, top routed | slack >= 0 in both modes at every corner | met: setup +7.4 ps (SS), hold +2.2 ps (FF) | top_corr_2, b3127a7 |
+| Top, whole sign-off | SIGNOFF PASS | PASS, 29 checks | top_signoff_3, 076b355 (layout of b3127a7) |
+| core_clk, top routed | slack >= 0 in both modes at every corner | met: setup +7.4 ps (SS), hold +2.2 ps (FF) | top_signoff_3 |
 | Static IR drop, partition | 2.0% | 0.59% | part_signoff_4, fe0dfb3 |
-| Static IR drop, top | 1.0% | 0.61% (VDD), 0.56% (VSS) | top_corr_1, 61464c1 (the same grid as b3127a7) |
-| Power, workload | none | 65.97 mW a partition, 541 mW in all | part_signoff_4, top_corr_1 |
-| Throughput | 768 cycles per token | 768 | bench `workload`, part_signoff_4 |
+| Static IR drop, top | 1.0% | 0.73% (5.08 mV) | top_signoff_3 |
+| Static IR drop, both levels | 3.0% | 1.31% | IR sum of part_signoff_4 and top_signoff_3 |
+| Power, workload | none | 65.97 mW a partition, 542.1 mW in all | part_signoff_4, top_signoff_3 |
+| Throughput | 768 cycles per token | 768 | bench `workload`, top_signoff_3 |
 | Partial sum to pair_out_valid | 12 cycles | 11 | tests/latency in CI, 435d918 |
 | Partition utilization, routed | 56% | 56.4% | own_checks_5, b3127a7 |
 | Spare cells, routed | 3% of cell area | partition 3.03%, top 3.05% | own_checks_5, b3127a7 |
@@ -49,33 +50,39 @@ since b3127a7 (both rebuilt from the sources at 5103358 and compared).
 | Partition cells, first synthesis | plan 28,000 | 22,782 | runs/synthesis.rst, 1f84f29 |
 | Top cells of its own, first synthesis | plan 16,000, sign-off bar 48,000 | 38,866 | runs/synthesis.rst, 4d2538e |
 | Mutants caught (bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18, partition 30 and 18 | runs/mutants.rst, 452c35c |
-| Coverage, lines and branches | 90% | 100% at both levels | part_signoff_4, runs/mutants.rst |
+| Coverage, lines and branches | 90% | 100% at both levels | part_signoff_4, top_signoff_3 |
 | B: half-to-even rounding as a metal-only change | 30 spare gates | 6 gates, rounding stage 415.2 ps after, base layers unchanged | own_checks_5, b3127a7 |
 | B: saturation flag as a metal-only change | 30 spare gates | 15 gates and 3 flops, changed paths 386.4 ps setup and 21.8 ps hold, base layers unchanged | own_checks_5, b3127a7 |
 | B: bench on the patched RTL | every run passes | 12 of 12, and 8 of 12 fail on A's RTL as they must | runs/b_function.rst |
 
 The flow now reads the port budgets on its own wires, as the sign-off does, and agrees with the sign-off on
 setup (runs/flow_correlation.rst). On hold it reads the port inputs and the partitions' inputs up to 7.9 and
-18.9 ps better than the sign-off, so the top's hold margin fell from +7.2 ps to +2.2 ps at FF.
+18.9 ps better than the sign-off, so the top's hold margin fell from +7.2 ps to +2.2 ps at FF. The top's whole
+sign-off is recorded in runs/whole_signoff.rst.
 
 ## What is closed and what is open
 
+Both levels of stepping A are signed off: SIGNOFF PASS for `ptu_part` in part_signoff_4 and for `ptu_top` in
+top_signoff_3, on layouts that the flow rebuilds byte for byte from the committed sources (checked at 9d926f2).
+Every own check passes on them (own_checks_5, and the IR sum of both runs), and `signoff/pending` is empty.
+
 Closed: the specification, the review table, the bit-exact reference model and its cases, the full RTL at 32
 lanes and its freeze, the top-level testbench (eleven runs, all passing at both levels, with mutants and coverage
-over their bars), the unit, smoke and latency tests, constraints in both modes at both levels, both levels built
-from their sources to GDS by one make command, the partition signed off (SIGNOFF PASS in part_signoff_4), the
-flow's port budgets read as the sign-off reads them, the top's clock trunk and the port-register window, the
-top's power grid derived from the partitions' load (IR drop within its share), the timing ECO stage, both
-B-stepping changes as make stages on the routed A levels with their spare counts and base-layer XOR, the B
-bench, the hand-off views (`make handoff`) and the integration notes (`doc/integration.rst`), the scan shift,
-four-state, flat timing and target checks, and CI.
+over their bars), the unit, smoke and latency tests, constraints in both modes at both levels with the reset
+release's multicycle proved, both levels built from their sources to GDS by one make command, the flow's port
+budgets read as the sign-off reads them, the top's clock trunk and the port-register window, the top's power grid
+derived from the partitions' load, the timing ECO stage, both B-stepping changes as make stages on the routed A
+levels with their spare counts and base-layer XOR, the B bench, the hand-off views (`make handoff`) and the
+integration notes (`doc/integration.rst`), the scan shift, four-state, flat timing, target and IR-sum checks, and
+CI.
 
-Open: the top's whole sign-off on its current layout (top_signoff_3), the IR sum of the two levels, which waits
-for that run's report (`signoff/pending`), the top's hold margin at FF (+2.2 ps, see above), the whole
-sign-off of both B levels, and release 1.0. Three mutant survivors have neither a test nor a proof, and the
-partition's ctl_first mutant is caught only by the partition's own bench (runs/mutants.rst). The proof that the
-output stage's mutant cannot change a port was not seen to fail on a bad input. The DRC deck runs on a sample of
-windows, as the sign-off draws them. The design is not signed off.
+Open: the top's hold margin at FF is +2.2 ps, down from +7.2 ps, since the flow reads hold on the weight inputs up
+to 7.9 ps better than the sign-off and two trials to raise the flow's margin were not taken into the flow
+(runs/flow_correlation.rst). The whole sign-off of `ptu_top_b` has not been run, nor `make signoff` from a clean
+checkout, nor release 1.0. Three mutant survivors have neither a test nor a proof, and the partition's ctl_first
+mutant is caught only by the partition's own bench (runs/mutants.rst). The proof that the output stage's mutant
+cannot change a port was not seen to fail on a bad input. The DRC deck runs on a sample of windows, as the
+sign-off draws them.
 
 ## Building and testing
 
