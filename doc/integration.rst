@@ -177,14 +177,14 @@ grid on M4 and M5.
      - 65.97 mW (estimate, with the SRAM power that the specification assumes)
      - ``part_signoff_4``
    * - power of the macro, the same workload
-     - 541 mW (estimate, the same assumption)
-     - ``top_corr_1``
+     - 542.1 mW (estimate, the same assumption)
+     - ``top_signoff_3``
    * - static drop in the partition, share 2.0%
      - 0.59%
      - ``part_signoff_4``
    * - static drop in the top, share 1.0%
-     - 0.61% (4.24 mV) on ``VDD``, 0.56% (3.91 mV) on ``VSS``
-     - ``top_corr_1``
+     - 0.73% (5.08 mV), worst of both nets
+     - ``top_signoff_3``
 
 The specification allows 3% of static drop per rail for the unit, shared as 2.0% in the partition and 1.0% in the
 top, since the drops of the two levels add. The drop is measured with every M7 strap held at the supply, so the
@@ -319,9 +319,8 @@ and checks.
 Open items
 ----------
 
-- The top's whole sign-off on its current layout (``top_signoff_3``) had not ended when this page was written.
-  Its slack and electrical checks passed in ``top_corr_2`` (setup +7.4 ps at SS, hold +2.2 ps at FF), and its
-  static drop is 0.61% on VDD and 0.56% on VSS (``top_corr_1``, the same grid), within the 1.0% share.
+- Both levels of stepping A pass the whole sign-off (``part_signoff_4``, ``top_signoff_3``): setup +7.4 ps at SS
+  and hold +2.2 ps at FF at the top, static drop 0.73% in the top and 1.31% for both levels.
 - The top's hold margin at FF is 2.2 ps on the weight inputs, where the flow reads up to 7.9 ps more.
 - The B stepping has not been through the whole sign-off, and its hand-off files have not yet been built.
 - The SRAM views are typical only, and the SRAM power is the specification's assumption.
