@@ -189,11 +189,29 @@ Checks seen to fail
    * - B partition DEF with a limit of 5 spare cells
      - ``eco_ptu_part_b: FAIL, too many spare cells``
 
+Sign-off of the B partition
+---------------------------
+
+``part_b_signoff_1`` ran the whole sign-off of ``signoff/ptu_part_b.toml`` on the B partition
+that ``make part-b`` made from the signed-off A partition of ``part_signoff_4`` (checkout of
+164ba65 with the build folder linked in, ``--record -j 10``, 15 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS ptu_part_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: bench_token_cycles=768 synth_cells=22698 die_area_um2=19359 cell_area_um2=4243.1
+            power_mw=65.965 setup_slack_ns=0.043741 hold_slack_ns=0.0114
+
+The frozen check (7 of 7: ports, clock tree, placement, base layers, pins, pin order and outline
+against A's final DEF), the goals (5 of 5, no cell added, removed, moved or resized), the bench
+with the B patch (15 of 15), the gate-level simulation and the equivalence with the synthesized
+B sources pass. Setup and hold are those of A (+43.7 and +11.4 ps), since the rounding stage
+keeps 415.2 ps. The whole sign-off of the B top was started after it and is recorded in
+runs/whole_signoff.rst if it ended.
+
 Not checked
 -----------
 
-- The sign-off's timing, electrical, power, IR, DRC, LVS, antenna, bench, gate-level
-  and levels checks were not run on either B level, and no whole B sign-off was run.
 - The crossings entry names the flag flop that the change takes (``spare_71_f1``). A
   different A placement can make the change take another flop, and the check then fails
   until the entry follows the change's summary.
