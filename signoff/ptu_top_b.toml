@@ -84,11 +84,12 @@ from = ["u_layer_ctl*active*", "u_layer_ctl*pending*", "u_wt_dist*loaded*", "u_w
 reason = "STATUS levels, each read on its own, into two-flop synchronizers on cfg_clk"
 
 # The metal-only change holds the flag in the spare flop that it takes on
-# core_clk, named in the change's summary, and synchronizes it in two spare
-# flops on cfg_clk.
+# core_clk, named first among the flops in the change's summary
+# (build/ptu_top_b/eco_summary.txt), and synchronizes it in two spare flops on
+# cfg_clk. The name follows the A top's placement.
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_71_f1"]
+from = ["spare_72_f0"]
 reason = "STATUS bit 5, the sticky saturation flag, a level read on its own, into a two-flop synchronizer on cfg_clk"
 
 # a metal-only change of the A stepping's routed top
