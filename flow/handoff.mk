@@ -136,3 +136,5 @@ handoff:
 
 $(eval $(call handoff_stepping,A,$(B)/ptu_part,$(B)/ptu_top,\
   $(B)/ptu_part/11_final.odb $(B)/ptu_part/final.gds,$(B)/ptu_top/11_final.odb $(B)/ptu_top/final.gds))
+$(eval $(call handoff_stepping,B,$(B)/ptu_part_b,$(B)/ptu_top_b,\
+  $(B)/ptu_part_b/final.odb $(B)/ptu_part_b/final.gds,$(B)/ptu_top_b/final.odb $(B)/ptu_top_b/final.gds))
