@@ -54,6 +54,9 @@ since b3127a7 (both rebuilt from the sources at 5103358 and compared).
 | B: half-to-even rounding as a metal-only change | 30 spare gates | 6 gates, rounding stage 415.2 ps after, base layers unchanged | own_checks_5, b3127a7 |
 | B: saturation flag as a metal-only change | 30 spare gates | 15 gates and 3 flops, changed paths 386.4 ps setup and 21.8 ps hold, base layers unchanged | own_checks_5, b3127a7 |
 | B: bench on the patched RTL | every run passes | 12 of 12, and 8 of 12 fail on A's RTL as they must | runs/b_function.rst |
+| B partition, whole sign-off | SIGNOFF PASS | PASS, 29 checks, frozen against A | part_b_signoff_1, 164ba65 |
+| B top, whole sign-off | SIGNOFF PASS | running (top_b_signoff_1) | |
+| Hand-off views of both steppings | every file built and read back | 39 checks pass at each level of A and B | make handoff in a build folder of its own, 0457a65 |
 
 The flow now reads the port budgets on its own wires, as the sign-off does, and agrees with the sign-off on
 setup (runs/flow_correlation.rst). On hold it reads the port inputs and the partitions' inputs up to 7.9 and
@@ -78,8 +81,9 @@ CI.
 
 Open: the top's hold margin at FF is +2.2 ps, down from +7.2 ps, since the flow reads hold on the weight inputs up
 to 7.9 ps better than the sign-off and two trials to raise the flow's margin were not taken into the flow
-(runs/flow_correlation.rst). The whole sign-off of `ptu_top_b` has not been run, nor `make signoff` from a clean
-checkout, nor release 1.0. Three mutant survivors have neither a test nor a proof, and the partition's ctl_first
+(runs/flow_correlation.rst). The B partition is signed off (part_b_signoff_1); the whole sign-off of the B top
+(top_b_signoff_1) was running at this commit. `make signoff` has not been run from a clean checkout, and
+release 1.0 is not declared. Three mutant survivors have neither a test nor a proof, and the partition's ctl_first
 mutant is caught only by the partition's own bench (runs/mutants.rst). The proof that the output stage's mutant
 cannot change a port was not seen to fail on a bad input. The DRC deck runs on a sample of windows, as the
 sign-off draws them.
