@@ -322,8 +322,8 @@ Open items
 - Both levels of stepping A pass the whole sign-off (``part_signoff_4``, ``top_signoff_3``): setup +7.4 ps at SS
   and hold +2.2 ps at FF at the top, static drop 0.73% in the top and 1.31% for both levels.
 - The top's hold margin at FF is 2.2 ps on the weight inputs, where the flow reads up to 7.9 ps more.
-- The B partition passes the whole sign-off (``part_b_signoff_1``). The B top's whole sign-off was not complete
-  when this page was written. ``make handoff`` builds the files of both steppings.
+- Both B levels pass the whole sign-off (``part_b_signoff_1``, ``top_b_signoff_1``), and ``make handoff`` builds
+  the files of both steppings.
 - The SRAM views are typical only, and the SRAM power is the specification's assumption.
 - The DRC deck was run on a sample of windows at each level.
 - Scan capture has not been simulated.

@@ -225,3 +225,22 @@ better than the sign-off (runs/flow_correlation.rst).
 
 Not checked: the DRC deck ran on 453 of 2,262 windows, as the sign-off draws them, and the run
 was made from the build folder of the session, not by ``make signoff`` from a clean checkout.
+
+The B top signed off
+--------------------
+
+``top_b_signoff_1`` ran the whole sign-off of ``signoff/ptu_top_b.toml`` on the B top that
+``make top-b`` made from the signed-off A top on the B partition's views (checkout of 1cda020,
+``--record -j 12``, 72 minutes), after ``part_b_signoff_1``. A first start named the spare flop of
+an earlier A placement in the flag's crossing entry and was stopped; the entry now names
+``spare_72_f0``, the flop that the change takes on this A top.
+
+.. code-block:: text
+
+   SIGNOFF PASS ptu_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: bench_token_cycles=768 synth_cells=39595 die_area_um2=2.1965e+05 cell_area_um2=8427.5
+            power_mw=542.11 setup_slack_ns=0.004929 hold_slack_ns=0.002238 timed_endpoints=40794
+
+The frozen check against A's final DEF, the goals (no cell added, removed, moved or resized),
+the B bench and the levels check with the B partition's pass all pass. Setup is 2.5 ps below A's
+(+4.9 against +7.4 ps) and hold is A's (+2.2 ps).

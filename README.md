@@ -55,7 +55,7 @@ since b3127a7 (both rebuilt from the sources at 5103358 and compared).
 | B: saturation flag as a metal-only change | 30 spare gates | 15 gates and 3 flops, changed paths 386.4 ps setup and 21.8 ps hold, base layers unchanged | own_checks_5, b3127a7 |
 | B: bench on the patched RTL | every run passes | 12 of 12, and 8 of 12 fail on A's RTL as they must | runs/b_function.rst |
 | B partition, whole sign-off | SIGNOFF PASS | PASS, 29 checks, frozen against A | part_b_signoff_1, 164ba65 |
-| B top, whole sign-off | SIGNOFF PASS | running (top_b_signoff_1) | |
+| B top, whole sign-off | SIGNOFF PASS | PASS, 30 checks, frozen against A, setup +4.9 ps, hold +2.2 ps | top_b_signoff_1, 1cda020 |
 | Hand-off views of both steppings | every file built and read back | 39 checks pass at each level of A and B | make handoff in a build folder of its own, 0457a65 |
 
 The flow now reads the port budgets on its own wires, as the sign-off does, and agrees with the sign-off on
@@ -65,8 +65,8 @@ sign-off is recorded in runs/whole_signoff.rst.
 
 ## What is closed and what is open
 
-Both levels of stepping A are signed off: SIGNOFF PASS for `ptu_part` in part_signoff_4 and for `ptu_top` in
-top_signoff_3, on layouts that the flow rebuilds byte for byte from the committed sources (checked at 9d926f2).
+Both levels of both steppings are signed off: SIGNOFF PASS for `ptu_part` in part_signoff_4, `ptu_top` in
+top_signoff_3, `ptu_part_b` in part_b_signoff_1 and `ptu_top_b` in top_b_signoff_1, the A levels on layouts that the flow rebuilds byte for byte from the committed sources (checked at 9d926f2).
 Every own check passes on them (own_checks_5, and the IR sum of both runs), and `signoff/pending` is empty.
 
 Closed: the specification, the review table, the bit-exact reference model and its cases, the full RTL at 32
@@ -81,9 +81,8 @@ CI.
 
 Open: the top's hold margin at FF is +2.2 ps, down from +7.2 ps, since the flow reads hold on the weight inputs up
 to 7.9 ps better than the sign-off and two trials to raise the flow's margin were not taken into the flow
-(runs/flow_correlation.rst). The B partition is signed off (part_b_signoff_1); the whole sign-off of the B top
-(top_b_signoff_1) was running at this commit. `make signoff` has not been run from a clean checkout, and
-release 1.0 is not declared. Three mutant survivors have neither a test nor a proof, and the partition's ctl_first
+(runs/flow_correlation.rst). Stepping B passes the whole sign-off at both levels (part_b_signoff_1,
+top_b_signoff_1), but `make signoff` has not been run from a clean checkout, and release 1.0 is not declared. Three mutant survivors have neither a test nor a proof, and the partition's ctl_first
 mutant is caught only by the partition's own bench (runs/mutants.rst). The proof that the output stage's mutant
 cannot change a port was not seen to fail on a bad input. The DRC deck runs on a sample of windows, as the
 sign-off draws them.
