@@ -300,8 +300,7 @@ OWN_TOP_DB = $(if $(OWN_TOP_FINAL),$(B)/ptu_top/final.odb,$(B)/ptu_top/7_place.o
 OWN_TOP_NETLIST = $(if $(OWN_TOP_FINAL),$(B)/ptu_top/final.v,$(B)/ptu_top/7_place.v)
 MACRO_MODELS = $(wildcard models/*.v)
 # the sign-off reports that the IR sum reads, by default those of the whole runs
-IR_REPORT_ptu_part ?= $(B)/signoff/ptu_part/report.json
-IR_REPORT_ptu_top ?= $(B)/signoff/ptu_top/report.json
+IR_REPORTS ?= $(B)/signoff
 
 # simulation models of every cell, from the slow Liberty of each threshold flavour
 $(OWN)/cells.sig: FORCE
@@ -316,6 +315,9 @@ $(OWN)/cells.v: $(OWN)/cells.sig
 $(OWN)/ptu_part.spef.sig: $(B)/ptu_part/11_final.odb
 $(OWN)/ptu_top.spef.sig: $(PART_ABSTRACT_LEF)
 $(OWN)/ptu_top.spef: export EXTRA_LEFS = $(PART_ABSTRACT_LEF)
+$(OWN)/ptu_part_b.spef.sig: $(B)/ptu_part_b/final.odb
+$(OWN)/ptu_top_b.spef.sig: $(B)/ptu_top_b/final.odb $(B)/ptu_part_b/abstract/ptu_part.lef
+$(OWN)/ptu_top_b.spef: export EXTRA_LEFS = $(B)/ptu_part_b/abstract/ptu_part.lef
 $(OWN)/%.spef.sig: FORCE
 	@mkdir -p $(@D)
 	@STAMP_TEXT="$(LAYOUT)" scripts/stamp.sh $@ $(B)/$*/final.odb scripts/extract_spef.tcl
@@ -325,35 +327,45 @@ $(OWN)/%.spef: export EXTRACT_SPEF = $@
 $(OWN)/%.spef: $(OWN)/%.spef.sig
 	$(call layout_script,scripts/extract_spef.tcl,$(OWN)/extract_$*.log)
 
+# Each stepping is checked alike, A under the checks' own keys and B under keys
+# ending in _b. The B top is timed with the B partition in all eight places.
 own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu_top.spef) $(B)/ptu_part/11_final.odb \
   $(B)/ptu_top/7_place.odb $(B)/ptu_part/final.gds $(B)/ptu_top/final.gds $(B)/ptu_part_b/final.gds \
-  $(B)/ptu_top_b/final.gds
+  $(B)/ptu_top_b/final.gds $(OWN)/ptu_part_b.spef $(OWN)/ptu_top_b.spef $(B)/stepping_b/sources.done
 	@status=0; \
-	scripts/own_check.sh scan_ptu_part $(OWN) python3 scripts/scan_shift.py --level ptu_part \
-	  --netlist $(B)/ptu_part/final.v --chains 4 --testbench tests/scan/ptu_part_scan_tb.sv \
-	  --testbench-top ptu_part_scan_tb --cells $(OWN)/cells.v --models $(MACRO_MODELS) \
-	  --out $(OWN)/scan_ptu_part || status=1; \
-	scripts/own_check.sh scan_ptu_top $(OWN) python3 scripts/scan_shift.py --level ptu_top \
-	  --netlist $(OWN_TOP_NETLIST) --block $(B)/ptu_part/final.v --chains 37 \
-	  --block-prefix u_part --block-chains 4 --block-stages 2 --testbench tests/scan/ptu_top_scan_tb.sv \
-	  --testbench-top ptu_top_scan_tb --cells $(OWN)/cells.v --models $(MACRO_MODELS) \
-	  --out $(OWN)/scan_ptu_top || status=1; \
-	scripts/own_check.sh xprop $(OWN) python3 scripts/xprop.py --design $(TOP_DESIGN) \
-	  --testbench tests/xprop/ptu_top_xprop_tb.sv --extra $(MACRO_MODELS) $(OWN)/cells.v \
-	  --out $(OWN)/xprop || status=1; \
-	scripts/own_check.sh flat_timing $(OWN) python3 scripts/flat_timing.py \
-	  --layout "$(call layout_session,)" --out $(OWN)/flat \
-	  --top-netlist $(B)/ptu_top/final.v --top-spef $(OWN)/ptu_top.spef \
-	  --block-netlist $(B)/ptu_part/final.v --block-spef $(OWN)/ptu_part.spef || status=1; \
-	scripts/own_check.sh targets_ptu_part $(OWN) env LEVEL=ptu_part BUILD_DIR=$(B)/ptu_part \
-	  TARGETS_DB=$(B)/ptu_part/final.odb $(call layout_session,scripts/own_targets.tcl) || status=1; \
-	scripts/own_check.sh targets_ptu_top $(OWN) env LEVEL=ptu_top BUILD_DIR=$(B)/ptu_top \
-	  EXTRA_LEFS=$(PART_ABSTRACT_LEF) TARGETS_DB=$(OWN_TOP_DB) \
-	  $(call layout_session,scripts/own_targets.tcl) || status=1; \
-	scripts/own_check.sh ir_drop $(OWN) python3 scripts/ir_drop.py \
-	  --level ptu_part $(IR_REPORT_ptu_part) signoff/ptu_part.limits.toml $(B)/ptu_part/final.def \
-	  --level ptu_top $(IR_REPORT_ptu_top) signoff/ptu_top.limits.toml $(B)/ptu_top/final.def \
-	  || status=1; \
+	for stepping in a b; do \
+	  suffix=$$([ $$stepping = b ] && echo _b); \
+	  part=$(B)/ptu_part$$suffix; \
+	  top=$(B)/ptu_top$$suffix; \
+	  top_db=$$top/final.odb; top_netlist=$$top/final.v; \
+	  if [ $$stepping = a ]; then top_db=$(OWN_TOP_DB); top_netlist=$(OWN_TOP_NETLIST); fi; \
+	  OWN_FIGURE_KEY=scan_ptu_part scripts/own_check.sh scan_ptu_part$$suffix $(OWN) python3 scripts/scan_shift.py \
+	    --level ptu_part --netlist $$part/final.v --chains 4 --testbench tests/scan/ptu_part_scan_tb.sv \
+	    --testbench-top ptu_part_scan_tb --cells $(OWN)/cells.v --models $(MACRO_MODELS) \
+	    --out $(OWN)/scan_ptu_part$$suffix || status=1; \
+	  OWN_FIGURE_KEY=scan_ptu_top scripts/own_check.sh scan_ptu_top$$suffix $(OWN) python3 scripts/scan_shift.py \
+	    --level ptu_top --netlist $$top_netlist --block $$part/final.v --chains 37 \
+	    --block-prefix u_part --block-chains 4 --block-stages 2 --testbench tests/scan/ptu_top_scan_tb.sv \
+	    --testbench-top ptu_top_scan_tb --cells $(OWN)/cells.v --models $(MACRO_MODELS) \
+	    --out $(OWN)/scan_ptu_top$$suffix || status=1; \
+	  OWN_FIGURE_KEY=xprop scripts/own_check.sh xprop$$suffix $(OWN) python3 scripts/xprop.py \
+	    --design designs/ptu_top$$suffix.json --testbench tests/xprop/ptu_top_xprop_tb.sv \
+	    --extra $(MACRO_MODELS) $(OWN)/cells.v --out $(OWN)/xprop$$suffix || status=1; \
+	  OWN_FIGURE_KEY=flat_timing scripts/own_check.sh flat_timing$$suffix $(OWN) python3 scripts/flat_timing.py \
+	    --layout "$(call layout_session,)" --out $(OWN)/flat$$suffix \
+	    --top-netlist $$top/final.v --top-spef $(OWN)/ptu_top$$suffix.spef \
+	    --block-netlist $$part/final.v --block-spef $(OWN)/ptu_part$$suffix.spef || status=1; \
+	  OWN_FIGURE_KEY=targets_ptu_part scripts/own_check.sh targets_ptu_part$$suffix $(OWN) env LEVEL=ptu_part \
+	    BUILD_DIR=$$part TARGETS_DB=$$part/final.odb $(call layout_session,scripts/own_targets.tcl) || status=1; \
+	  OWN_FIGURE_KEY=targets_ptu_top scripts/own_check.sh targets_ptu_top$$suffix $(OWN) env LEVEL=ptu_top \
+	    BUILD_DIR=$$top EXTRA_LEFS=$$part/abstract/ptu_part.lef TARGETS_DB=$$top_db \
+	    $(call layout_session,scripts/own_targets.tcl) || status=1; \
+	  OWN_FIGURE_KEY=ir_drop scripts/own_check.sh ir_drop$$suffix $(OWN) python3 scripts/ir_drop.py \
+	    --level ptu_part$$suffix $(IR_REPORTS)/ptu_part$$suffix/report.json signoff/ptu_part.limits.toml \
+	    $$part/final.def \
+	    --level ptu_top$$suffix $(IR_REPORTS)/ptu_top$$suffix/report.json signoff/ptu_top.limits.toml \
+	    $$top/final.def || status=1; \
+	done; \
 	for level in ptu_part ptu_top; do \
 	  scripts/own_check.sh eco_$${level}_b $(OWN) python3 eco/compare_layouts.py --max-spares 30 \
 	    --key eco_$${level}_b $(B)/$$level/final.def $(B)/$${level}_b/final.def || status=1; \
