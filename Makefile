@@ -128,7 +128,7 @@ $(B)/%.odb: $(B)/%.sig
 ECO_STAGES = $(B)/ptu_part/10_eco $(B)/ptu_top/10_eco
 $(ECO_STAGES:=.sig): $(B)/%/10_eco.sig: $(B)/%/10_route.sig FORCE
 	@mkdir -p $(@D)/logs
-	@STAMP_TEXT="$(KIT_TEXT) $(LAYOUT)" scripts/stamp.sh $@ $(filter %.sig,$^) flow/timing_eco.tcl \
+	@STAMP_TEXT="$(KIT_TEXT) $(LAYOUT)" scripts/stamp.sh $@ $(filter %.sig,$^) flow/timing_eco.tcl flow/eco_cells.tcl \
 	  flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) $(EXTRA_LEFS) $(EXTRA_LIBS) $(STAGE_EXTRA)
 
 $(ECO_STAGES:=.odb): $(B)/%/10_eco.odb: $(B)/%/10_eco.sig | $(B)/%/10_route.odb
@@ -137,6 +137,16 @@ $(ECO_STAGES:=.odb): $(B)/%/10_eco.odb: $(B)/%/10_eco.sig | $(B)/%/10_route.odb
 	  || { tail -30 $(@D)/logs/10_eco_choose.log; exit 1; }
 	@ECO_STEP=apply $(call layout_session,flow/timing_eco.tcl) > $(@D)/logs/10_eco.log 2>&1 \
 	  || { tail -30 $(@D)/logs/10_eco.log; exit 1; }
+	$(if $(HOLD_ECO),@for step in choose apply; do \
+	  log=$(@D)/logs/10_hold_$$step.log; \
+	  echo "layout $(notdir $(HOLD_ECO)) -> $$log"; \
+	  HOLD_STEP=$$step $(call layout_session,$(HOLD_ECO)) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	done)
+
+# the top repairs hold after the timing ECO, in two sessions of its own
+$(B)/ptu_top/10_eco.odb: HOLD_ECO = flow/ptu_top/hold_eco.tcl
+$(B)/ptu_top/10_eco.sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_top/backend.tcl \
+  tools/hooks/ptu_top.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib flow/ptu_top/hold_eco.tcl
 
 # the routed partition in GDS, each cell drawn from the kit's libraries; the
 # memories have no drawing and stay as their LEF pins
