@@ -49,3 +49,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
+
+# the partition alone, with ctl_first raised in mid-count
+[[extra_bench]]
+top = "ptu_part_tb"
+files = ["tests/part/ptu_part_tb.sv"]
+plusargs = ["+case=tests/cases/layer_sfirst"]

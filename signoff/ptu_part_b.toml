@@ -70,3 +70,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the partition alone, with ctl_first raised in mid-count, against the B stepping's partial sums
+[[extra_bench]]
+top = "ptu_part_tb"
+files = ["build/stepping_b/tests/part/ptu_part_tb.sv"]
+plusargs = ["+case=tests/cases/layer_sfirst +results=tests/cases_b/layer_sfirst"]

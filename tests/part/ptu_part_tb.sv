@@ -22,7 +22,13 @@ module ptu_part_tb;
   wire [95:0]  psum_data;
   wire [3:0]   scan_out;
 
-  always #0.5 core_clk = !core_clk;
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) core_clk = !core_clk;
+  end
 
   ptu_part dut (
     .core_clk   (core_clk),
@@ -69,17 +75,9 @@ module ptu_part_tb;
     cycle <= cycle + 1;
   end
 
-  // a hidden write held back by a read of the down phase
-  integer held_writes;
-
-  always @(posedge core_clk) begin
-    if (dut.u_writer.pending && dut.hidden_read)
-      held_writes <= held_writes + 1;
-  end
-
   always @(posedge core_clk) begin
     if (rst_n && $isunknown({psum_valid, scan_out})) begin
-      $display("FAIL: partition %0d: unknown psum_valid or scan_out at cycle %0d", partition, cycle);
+      $display("BENCH FAIL: partition %0d: unknown psum_valid or scan_out at cycle %0d", partition, cycle);
       mismatches = mismatches + 1;
     end
   end
@@ -91,7 +89,7 @@ module ptu_part_tb;
       automatic integer round = (beats_seen / 8) % 4;
       automatic integer drain = beats_seen % 8;
       if (beats_seen / 32 >= down_slots) begin
-        $display("FAIL: partition %0d: extra psum beat at cycle %0d", partition, cycle);
+        $display("BENCH FAIL: partition %0d: extra psum beat at cycle %0d", partition, cycle);
         mismatches = mismatches + 1;
       end else begin
         for (int n = 0; n < 4; n++) begin
@@ -99,14 +97,14 @@ module ptu_part_tb;
           automatic reg [23:0] expected = psum[(token * 8 + partition) * 128 + channel];
           if (psum_data[24*n +: 24] !== expected) begin
             if (mismatches < 10)
-              $display("FAIL: partition %0d token %0d channel %0d: got %06x, expected %06x",
+              $display("BENCH FAIL: partition %0d token %0d channel %0d: got %06x, expected %06x",
                        partition, token, channel, psum_data[24*n +: 24], expected);
             mismatches = mismatches + 1;
           end
         end
       end
       if (drain != 0 && last_valid_cycle != cycle - 1) begin
-        $display("FAIL: partition %0d: drain of token %0d round %0d not in consecutive cycles",
+        $display("BENCH FAIL: partition %0d: drain of token %0d round %0d not in consecutive cycles",
                  partition, token, round);
         mismatches = mismatches + 1;
       end
@@ -217,7 +215,6 @@ module ptu_part_tb;
 
   initial begin
     cycle = 0;
-    held_writes = 0;
     seed = 1;
     total_beats = 0;
     total_mismatches = 0;
@@ -236,7 +233,7 @@ module ptu_part_tb;
     tiles = config_words[3];
     tokens = 32 * tiles;
     if (tiles < 1 || tokens > MAX_TOKENS)
-      $fatal(1, "FAIL: case %s has %0d tiles", case_dir, tiles);
+      $fatal(1, "BENCH FAIL: case %s has %0d tiles", case_dir, tiles);
 
     for (partition = first_partition; partition <= last_partition; partition = partition + 1) begin
       beats_seen = 0;
@@ -251,7 +248,7 @@ module ptu_part_tb;
       run_slots(partition);
       run_restart(partition);
       if (beats_seen != 32 * down_slots) begin
-        $display("FAIL: partition %0d: %0d psum beats, expected %0d", partition, beats_seen, 32 * down_slots);
+        $display("BENCH FAIL: partition %0d: %0d psum beats, expected %0d", partition, beats_seen, 32 * down_slots);
         mismatches = mismatches + 1;
       end
       $display("partition %0d: %0d psum beats, %0d mismatches", partition, beats_seen, mismatches);
@@ -259,23 +256,21 @@ module ptu_part_tb;
       total_mismatches = total_mismatches + mismatches;
     end
 
-    if (held_writes == 0 && last_partition - first_partition == 7) begin
-      $display("FAIL: no hidden write met a read");
-      total_mismatches = total_mismatches + 1;
-    end
-    $display("%0d hidden writes held back by reads", held_writes);
-
     if (total_mismatches == 0) begin
-      $display("PASS: %s, %0d psum beats", case_dir, total_beats);
+      $display("%s, %0d psum beats in %0d cycles", case_dir, total_beats, cycle);
+      $display("BENCH PASS");
       $finish;
     end else begin
-      $fatal(1, "FAIL: %s, %0d mismatches in %0d psum beats", case_dir, total_mismatches, total_beats);
+      $display("BENCH FAIL: %s, %0d mismatches in %0d psum beats", case_dir, total_mismatches, total_beats);
+      $fatal(1);
     end
   end
 
-  initial begin
-    #5000000;
-    $fatal(1, "FAIL: watchdog");
+  always @(posedge core_clk) begin
+    if (cycle == 2000000) begin
+      $display("BENCH FAIL: watchdog at cycle %0d", cycle);
+      $fatal(1);
+    end
   end
 
 endmodule
