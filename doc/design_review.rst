@@ -201,3 +201,13 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
        is (interface specification, section B stepping).
      - B bench run ``stepping`` against the model's B stepping
      - passes on the patched RTL, fails on A's RTL (runs/b_function.rst)
+   * - 22
+     - moderate
+     - The flow reads hold better than the sign-off on ends that input ports reach (up to 7.9 ps) and on the
+       partitions' inputs (up to 18.9 ps), and the timing ECO's threshold swaps took the top's hold at FF from
+       +7.2 to +2.2 ps on the weight inputs, whose registers sit on late leaves.
+     - A hold repair after routing in the top's ECO step pads those ends to the margin plus the measured
+       difference, by slower cells in place and then one buffer or delay cell, while setup keeps 16 ps.
+     - sign-off timing of the top, both modes, all corners
+     - passes: hold +7.4 ps at FF and setup +7.4 ps at SS in top_hold_1 (run record Top: hold repair after
+       routing)

@@ -366,6 +366,22 @@ registers 22 to 50 ps after the partitions' at SS and 7 ps before them at FF. Fl
 (own_checks_5) gave 38.6 ps from the mean at func slow, within the window. The SS offset of the falling edge
 (49.7 ps) is over its 15 ps target.
 
+Margins after routing
+---------------------
+
+The flow repairs setup and hold at both corners after the tree and at global route with 10 ps of margin. After
+detailed routing, the timing ECO steps cells on paths within 26 ps of a setup miss to a faster threshold flavour
+or a narrower cell in place. The top then repairs hold once more, because the flow reads hold better than the
+sign-off on two classes of end (run record Flow against sign-off timing on the routed top): ends that input
+ports reach, by up to 7.9 ps, and the partitions' inputs, by up to 18.9 ps. Those ends are padded to the margin
+plus 8 ps and 19 ps, first by slower cells in place and then by one buffer or delay cell before the pin, as long
+as setup keeps 16 ps.
+
+The weight input registers sit on late leaves, about 77 ps after the mean at FF, so their window between setup
+at SS and hold at FF is only about 60 ps, and a delay cell there costs about twice at SS what it gives at FF.
+The fastest buffer comes first for that reason. In top_hold_1 the sign-off's hold at FF rose from +2.2 ps to
++7.4 ps with setup unchanged at +7.4 ps.
+
 Power grid
 ----------
 
