@@ -392,7 +392,8 @@ own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu
 # one fails, so that one call shows every miss.
 SIGNOFF_JOBS ?= 8
 signoff: all
-	@status=0; \
+	@mkdir -p $(B)/signoff; \
+	status=0; \
 	for level in ptu_part ptu_part_b ptu_top ptu_top_b; do \
 	  echo "signoff $$level -> $(B)/signoff/$$level.log"; \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) --out $(B)/signoff/$$level \

@@ -97,7 +97,9 @@ ASAP7 kit is read from the installed flow (`$FLOW_HOME/platforms/asap7`).
 The test command is `.ci/run`. It first runs the model's self-test and checks that the generated cases and
 tables are up to date. The other steps then run side by side in lanes, each sign-off run with its own number of
 cores, chosen for the machine's 15. They are the unit tests, the top's smoke test and the
-latency test, the formal proof of the reset release that the weight stream's constraints rest on, the sign-off's lock, design, bench, coverage and mutant checks at both levels, and the flow, which
+latency test, the formal proof of the reset release that the weight stream's constraints rest on, the proofs that
+three mutants which the sign-off leaves undecided cannot change a port (each beside a copy that must fail), the
+sign-off's lock, design, bench, coverage and mutant checks at both levels, and the flow, which
 takes the partition through placement with its own checks and the equivalence proof, synthesizes the top and
 then runs the early sign-off of both levels. Each step leaves its log in `build/ci/`, and a failure in any lane
 fails the run.
