@@ -386,12 +386,13 @@ own-checks: $(OWN)/cells.v $(OWN)/ptu_part.spef $(if $(OWN_TOP_FINAL),$(OWN)/ptu
 
 .PHONY: own-checks
 
-# Both levels and their B steppings from their sources to GDS, the whole sign-off
-# of each (each partition first, since its top's check of its levels reads the
-# partition's run), then the own checks. Every step runs even when an earlier
-# one fails, so that one call shows every miss.
+# Both levels and their B steppings from their sources to GDS, with the B
+# stepping's benches, the whole sign-off of each (each partition first, since
+# its top's check of its levels reads the partition's run), then the own checks.
+# Every step runs even when an earlier one fails, so that one call shows every
+# miss.
 SIGNOFF_JOBS ?= 8
-signoff: all
+signoff: all b-sources
 	@mkdir -p $(B)/signoff; \
 	status=0; \
 	for level in ptu_part ptu_part_b ptu_top ptu_top_b; do \
