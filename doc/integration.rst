@@ -83,8 +83,8 @@ synchronized request qualifies, and each such path is bounded to 1 ns with clock
 check. The chip needs no relation between the two clocks and must not time paths between them.
 
 Each clock port feeds its own tree inside the macro. With the flow's extraction at the slow corner, the
-``core_clk`` registers of the top level are clocked 852.6 ps after the port on average and the ``cfg_clk``
-registers 192.6 ps after it (``own_checks_5``), since the top's tree is delayed to meet the partitions' port
+``core_clk`` registers of the top level are clocked 852.5 ps after the port on average and the ``cfg_clk``
+registers 192.6 ps after it (own checks of ``release_1_0``), since the top's tree is delayed to meet the partitions' port
 registers, which a trunk of their own clocks. The Liberty views contain the clock tree delays, so the chip's timer sees them at each corner.
 
 Resets
@@ -152,7 +152,7 @@ clocked at that arrival, about 0.8 ns after the edge at ``core_clk`` at the slow
 clock-to-output time and wire must fit in the budget. The written constraints name the reference register of
 each clock by ``-reference_pin``. The register is chosen on the extracted wires at the slow corner and can change
 with a new layout, so the chip must take it from the constraints of the same hand-off. The sign-off checks the
-budgets at every corner, and ``top_signoff_2`` passed all 42 of its slack items in both modes at SS, TT and FF.
+budgets at every corner, and ``release_1_0`` passed all of its slack items in both modes at SS, TT and FF.
 
 Outputs are timed into a load of 4 fF and inputs are driven by a ``BUFx4_ASAP7_75t_R`` in the constraints. The
 timing views leave the driving cells out, so the chip's own drivers and loads count in their place.
@@ -175,16 +175,16 @@ grid on M4 and M5.
      - Run
    * - power of one partition, bench workload, func at TT
      - 65.97 mW (estimate, with the SRAM power that the specification assumes)
-     - ``part_signoff_4``
+     - ``release_1_0``
    * - power of the macro, the same workload
      - 542.1 mW (estimate, the same assumption)
-     - ``top_signoff_3``
+     - ``release_1_0``
    * - static drop in the partition, share 2.0%
      - 0.59%
-     - ``part_signoff_4``
+     - ``release_1_0``
    * - static drop in the top, share 1.0%
      - 0.73% (5.08 mV), worst of both nets
-     - ``top_signoff_3``
+     - ``release_1_0``
 
 The specification allows 3% of static drop per rail for the unit, shared as 2.0% in the partition and 1.0% in the
 top, since the drops of the two levels add. The drop is measured with every M7 strap held at the supply, so the
@@ -281,9 +281,9 @@ The top's view leaves out the exceptions with ``-through`` or ``-to`` (the bound
 can be tighter than the macro.
 
 Every slack figure inside the partitions that involves an SRAM rests on the typical-only view and is an estimate.
-The partition's sign-off slack of +41.2 ps at SS and +6.4 ps at FF (``part_signoff_3``) covers such paths and is an
+The partition's sign-off slack of +43.7 ps at SS and +11.4 ps at FF (``release_1_0``) covers such paths and is an
 estimate for that reason. The top level holds no SRAM, and the port arcs of the partition's views start and end at
-port registers and pass no SRAM, so the top's slack of +7.5 ps at SS and +7.2 ps at FF (``top_signoff_2``) does not
+port registers and pass no SRAM, so the top's slack of +7.4 ps at SS and +7.4 ps at FF (``release_1_0``) does not
 rest on that view.
 
 Steppings A and B
@@ -292,7 +292,7 @@ Steppings A and B
 The B stepping is the A stepping with two metal-only changes made from spare cells, which the interface
 specification gives to the bit (section B stepping). No cell is added, moved or
 resized, and the layers below M1 are those of A (an XOR of the two layouts found no difference on 17 layers
-at either level in ``own_checks_5``). The outline, the pins, the supplies and the scan chains are therefore the
+at either level in the own checks of ``release_1_0``). The outline, the pins, the supplies and the scan chains are therefore the
 same, and the chip can take either stepping without a change.
 
 .. list-table::
@@ -305,13 +305,13 @@ same, and the chip can take either stepping without a change.
    * - half-to-even rounding of the hidden requantization
      - every partition
      - the hidden requantization rounds half to even where A rounds half up, so results differ at exact ties
-     - 6 spare gates, the rounding stage keeps 415.2 ps at SS (``own_checks_5``, runs/b_layout.rst)
+     - 6 spare gates, the rounding stage keeps 415.2 ps at SS (``release_1_0``, runs/b_layout.rst)
    * - sticky saturation flag
      - top
      - STATUS bit 5 (SATURATED) sets when a result channel saturates and stays set until a commit is applied
        or the core is reset; in A it reads 0
      - 15 spare gates and 3 spare flops, 386.4 ps at SS and 21.8 ps of hold at FF on the changed paths
-       (``own_checks_5``, runs/b_layout.rst)
+       (``release_1_0``, runs/b_layout.rst)
 
 The B stepping's files are built by the same rules from its own routed databases and carry their own manifests
 and checks.
@@ -319,11 +319,8 @@ and checks.
 Open items
 ----------
 
-- Both levels of stepping A pass the whole sign-off (``part_signoff_4``, ``top_signoff_3``): setup +7.4 ps at SS
-  and hold +2.2 ps at FF at the top, static drop 0.73% in the top and 1.31% for both levels.
-- The top's hold margin at FF is 2.2 ps on the weight inputs, where the flow reads up to 7.9 ps more.
-- Both B levels pass the whole sign-off (``part_b_signoff_1``, ``top_b_signoff_1``), and ``make handoff`` builds
-  the files of both steppings.
-- The SRAM views are typical only, and the SRAM power is the specification's assumption.
+- All four levels pass the whole sign-off in ``release_1_0``: setup +7.4 ps at SS and hold +7.4 ps at FF at the
+  A top (+4.9 ps and +7.4 ps at the B top), static drop 0.73% in the top and 1.31% for both levels.
 - The DRC deck was run on a sample of windows at each level.
+- The SRAM views are typical only, and the SRAM power is the specification's assumption.
 - Scan capture has not been simulated.

@@ -31,3 +31,7 @@ top_signoff_3,076b355 (layout of b3127a7),ptu_top,"whole sign-off, both modes, t
 part_b_signoff_1,164ba65 (layout of part-b on 987bb3c's partition),ptu_part_b,"whole sign-off, both modes, three corners (SIGNOFF PASS)",43.7,0.0,11.4,0,0 (sampled windows),4243.1,106.380 x 181.980,B stepping layout
 top_b_signoff_1,1cda020 (layout of top-b on b3127a7's top),ptu_top_b,"whole sign-off, both modes, three corners (SIGNOFF PASS)",4.9,0.0,2.2,3 at global route,0 (sampled windows),8427.5,281.880 x 779.220,Whole sign-off of both levels
 top_hold_1,42574ba and the hold repair stage,ptu_top,"sign-off --only slack on the top with the hold repair after routing",7.4,0.0,7.4,3 at global route,not run,8984.2,281.880 x 779.220,Top: hold repair after routing
+release_1_0 ptu_part,0488562,ptu_part,"make signoff from a clean checkout: whole sign-off (SIGNOFF PASS)",43.7,0.0,11.4,0,0 (sampled windows),4243.1,106.380 x 181.980,Release 1.0
+release_1_0 ptu_part_b,0488562,ptu_part_b,"make signoff from a clean checkout: whole sign-off (SIGNOFF PASS)",43.7,0.0,11.4,0,0 (sampled windows),4243.1,106.380 x 181.980,Release 1.0
+release_1_0 ptu_top,0488562,ptu_top,"make signoff from a clean checkout: whole sign-off (SIGNOFF PASS)",7.4,0.0,7.4,3 at global route,0 (sampled windows),8432.8,281.880 x 779.220,Release 1.0
+release_1_0 ptu_top_b,0488562,ptu_top_b,"make signoff from a clean checkout: whole sign-off (SIGNOFF PASS)",4.9,0.0,7.4,3 at global route,0 (sampled windows),8432.8,281.880 x 779.220,Release 1.0

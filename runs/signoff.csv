@@ -3,18 +3,18 @@ ptu_part,bench_cycles,86922
 ptu_part,bench_steady_from_ns,38472
 ptu_part,bench_steady_to_ns,62280
 ptu_part,bench_token_cycles,768
-ptu_part,cell_area_um2,4238
+ptu_part,cell_area_um2,4243.1
 ptu_part,core_area_um2,19048.8
 ptu_part,die_area_um2,19359
 ptu_part,excepted_endpoints,0
 ptu_part,exceptions,2
-ptu_part,hold_slack_ns,0.00639
+ptu_part,hold_slack_ns,0.011404
 ptu_part,period_ns,1
-ptu_part,power_mw,65.9599
-ptu_part,setup_slack_ns,0.041216
+ptu_part,power_mw,65.9655
+ptu_part,setup_slack_ns,0.043741
 ptu_part,synth_cells,22773
 ptu_part,timed_endpoints,24536
-ptu_part,wire_length_um,242477
+ptu_part,wire_length_um,242176
 ptu_part_b,bench_cycles,86922
 ptu_part_b,bench_steady_from_ns,38472
 ptu_part_b,bench_steady_to_ns,62280
@@ -35,35 +35,35 @@ ptu_top,bench_cycles,86922
 ptu_top,bench_steady_from_ns,38472
 ptu_top,bench_steady_to_ns,62280
 ptu_top,bench_token_cycles,768
-ptu_top,cell_area_um2,8427.55
+ptu_top,cell_area_um2,8432.78
 ptu_top,core_area_um2,218502
 ptu_top,die_area_um2,219647
 ptu_top,excepted_endpoints,498
 ptu_top,exceptions,20
-ptu_top,hold_slack_ns,0.002218
+ptu_top,hold_slack_ns,0.007393
 ptu_top,max_delays_ns,1
 ptu_top,multicycles,3
 ptu_top,period_ns,1
-ptu_top,power_mw,542.107
+ptu_top,power_mw,542.113
 ptu_top,setup_slack_ns,0.007432
 ptu_top,synth_cells,39331
 ptu_top,timed_endpoints,40788
-ptu_top,wire_length_um,645102
+ptu_top,wire_length_um,645261
 ptu_top_b,bench_cycles,86922
 ptu_top_b,bench_steady_from_ns,38472
 ptu_top_b,bench_steady_to_ns,62280
 ptu_top_b,bench_token_cycles,768
-ptu_top_b,cell_area_um2,8427.55
+ptu_top_b,cell_area_um2,8432.78
 ptu_top_b,core_area_um2,218502
 ptu_top_b,die_area_um2,219647
 ptu_top_b,excepted_endpoints,502
 ptu_top_b,exceptions,20
-ptu_top_b,hold_slack_ns,0.002238
+ptu_top_b,hold_slack_ns,0.007413
 ptu_top_b,max_delays_ns,1
 ptu_top_b,multicycles,3
 ptu_top_b,period_ns,1
-ptu_top_b,power_mw,542.108
-ptu_top_b,setup_slack_ns,0.004929
+ptu_top_b,power_mw,542.113
+ptu_top_b,setup_slack_ns,0.00493
 ptu_top_b,synth_cells,39595
 ptu_top_b,timed_endpoints,40794
-ptu_top_b,wire_length_um,645856
+ptu_top_b,wire_length_um,646015

@@ -144,8 +144,9 @@ cuts to the top's M7 straps of its net (34 of 34 for each net of each partition,
 net, ``reports/partition_supplies.txt``). The GDS holds the top, the partition's own GDS and the kit's cells, with
 one copy of each kit cell.
 
-``top_congestion.png`` is the congestion picture of the global route and ``top_routed.png`` the routed top, both
-from ``top_route_1`` (``convert -strip -colors 64``).
+``top_congestion.png`` was made as the congestion picture of the global route and ``top_routed.png`` as the
+routed top, both from ``top_route_1`` (``convert -strip -colors 64``). Both files now hold the pictures of later
+runs, ``top_routed.png`` that of the release run ``release_1_0``.
 
 Sign-off
 --------

@@ -244,3 +244,10 @@ an earlier A placement in the flag's crossing entry and was stopped; the entry n
 The frozen check against A's final DEF, the goals (no cell added, removed, moved or resized),
 the B bench and the levels check with the B partition's pass all pass. Setup is 2.5 ps below A's
 (+4.9 against +7.4 ps) and hold is A's (+2.2 ps).
+
+The release run
+---------------
+
+``release_1_0`` ran the whole sign-off of all four levels again by ``make signoff`` in a clean checkout of
+0488562 with an empty build folder, on the top with the hold repair after routing (run record Release 1.0).
+It replaces the runs above as the record of ``runs/signoff.csv``.

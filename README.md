@@ -4,88 +4,106 @@ The pair-transition unit normalizes each token of a protein-structure model's pa
 BF16 channels, runs it through a gated feed-forward layer of 512 hidden units in INT8, and adds the residual. It
 is an ASAP7 block for 1.0 GHz: a top level `ptu_top` over eight hardened partitions `ptu_part` (`u_part0` to
 `u_part7`), each with 32 multiply-accumulate lanes and nine SRAM macros, 72 macros in all. It finishes one token
-every 768 cycles in steady state.
+every 768 cycles in steady state. Stepping A is the frozen design. Stepping B (`ptu_part_b`, `ptu_top_b`) is A
+with two metal-only changes made from spare cells: the partition's hidden requantization rounds half to even, and
+the top's STATUS bit 5 holds a sticky saturation flag.
 
-![Routed top with its eight partitions, run top_route_6](runs/top_routed.png)
+![Routed top with its eight partitions, release run release_1_0](runs/top_routed.png)
 
 The specification is in [doc/](doc/): the implementation plan with its floorplan, clocking and budgets
-(`doc/plan.rst`), the ports, registers and arithmetic (`doc/interface.rst`), and the design review
-(`doc/design_review.rst`).
-
-## RTL freeze
-
-The RTL is frozen at commit e096e0b, the last change under `rtl/`, and the freeze is declared with the commit
-that brings this paragraph. From here on an RTL change needs a reason from a report, a review or a failing
-test, and the B stepping's changes are made as ECO scripts on the frozen database. The outline proposed with
-the freeze (die 106.380 x 181.980 um for `ptu_part`, 281.880 x 779.220 um for `ptu_top`) and its derivation are
-in the plan, section Outline at RTL freeze.
+(`doc/plan.rst`), the ports, registers and arithmetic (`doc/interface.rst`), the design review
+(`doc/design_review.rst`) and the integration notes for the chip team (`doc/integration.rst`).
 
 ## Targets and results
 
-Every figure names the run that made it and the commit of the layout it was made on. Runs are listed in
-`runs/runs.csv`, with a record of each run that decided something under `runs/` (the whole sign-off runs in
-`runs/whole_signoff.rst`). The partition's layout has been the same byte for byte since 987bb3c, and the top's
-since b3127a7 (both rebuilt from the sources at 5103358 and compared).
+Every figure names the run that made it and the commit of the sources it was built from. `release_1_0` is the
+release run, one `make signoff` in a clean checkout of 0488562 (run record Release 1.0). Runs are listed in
+`runs/runs.csv`, with a record of each run that decided something under `runs/`. Where B has no figure of its
+own, the B column says why.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Partition, whole sign-off | SIGNOFF PASS | PASS, 28 checks | part_signoff_4, fe0dfb3 |
-| core_clk, partition routed | slack >= 0 at every corner and mode | setup +43.7 ps (SS), hold +11.4 ps (FF) | part_signoff_4, fe0dfb3 |
-| Top, whole sign-off | SIGNOFF PASS | PASS, 29 checks | top_signoff_3, 076b355 (layout of b3127a7) |
-| core_clk, top routed | slack >= 0 in both modes at every corner | met: setup +7.4 ps (SS), hold +2.2 ps (FF) | top_signoff_3 |
-| Static IR drop, partition | 2.0% | 0.59% | part_signoff_4, fe0dfb3 |
-| Static IR drop, top | 1.0% | 0.73% (5.08 mV) | top_signoff_3 |
-| Static IR drop, both levels | 3.0% | 1.31% | IR sum of part_signoff_4 and top_signoff_3 |
-| Power, workload | none | 65.97 mW a partition, 542.1 mW in all | part_signoff_4, top_signoff_3 |
-| Throughput | 768 cycles per token | 768 | bench `workload`, top_signoff_3 |
-| Partial sum to pair_out_valid | 12 cycles | 11 | tests/latency in CI, 435d918 |
-| Partition utilization, routed | 56% | 56.4% | own_checks_5, b3127a7 |
-| Spare cells, routed | 3% of cell area | partition 3.03%, top 3.05% | own_checks_5, b3127a7 |
-| SLVT share | 35% of cells | partition 4.5%, top 19.8% | own_checks_5, b3127a7 |
-| Channels between partitions | 10 um | 9.97 um | own_checks_5, b3127a7 |
-| Flat timing across the hierarchy | slack >= 0, port registers within 50 ps of their mean | 4 of 4 sessions met; func slow setup +8.5 ps, hold +20.6 ps, port registers within 38.6 ps | own_checks_5, b3127a7 |
-| Clock at the eight partition pins | 5 ps (plan) | within 0.8 ps after the tree | top_route_6, b3127a7 |
-| Scan shift through every chain | all chains | 4 partition and 37 top chains pass | own_checks_5, b3127a7 |
-| Four-state reset simulation | no unknown control output | passes | own_checks_5 |
-| Partition cells, first synthesis | plan 28,000 | 22,782 | runs/synthesis.rst, 1f84f29 |
-| Top cells of its own, first synthesis | plan 16,000, sign-off bar 48,000 | 38,866 | runs/synthesis.rst, 4d2538e |
-| Mutants caught (bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18, partition 30 and 18 | runs/mutants.rst, 452c35c |
-| Coverage, lines and branches | 90% | 100% at both levels | part_signoff_4, top_signoff_3 |
-| B: half-to-even rounding as a metal-only change | 30 spare gates | 6 gates, rounding stage 415.2 ps after, base layers unchanged | own_checks_5, b3127a7 |
-| B: saturation flag as a metal-only change | 30 spare gates | 15 gates and 3 flops, changed paths 386.4 ps setup and 21.8 ps hold, base layers unchanged | own_checks_5, b3127a7 |
-| B: bench on the patched RTL | every run passes | 12 of 12, and 8 of 12 fail on A's RTL as they must | runs/b_function.rst |
-| B partition, whole sign-off | SIGNOFF PASS | PASS, 29 checks, frozen against A | part_b_signoff_1, 164ba65 |
-| B top, whole sign-off | SIGNOFF PASS | PASS, 30 checks, frozen against A, setup +4.9 ps, hold +2.2 ps | top_b_signoff_1, 1cda020 |
-| Hand-off views of both steppings | every file built and read back | 39 checks pass at each level of A and B | make handoff in a build folder of its own, 0457a65 |
+| Target | Limit | Stepping A | Stepping B | Run |
+|---|---|---|---|---|
+| Whole sign-off, partition | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks, frozen against A | release_1_0 |
+| Whole sign-off, top | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, frozen against A | release_1_0 |
+| core_clk, partition routed | slack >= 0 in both modes at every corner | setup +43.7 ps (SS), hold +11.4 ps (FF) | setup +43.7 ps (SS), hold +11.4 ps (FF) | release_1_0 |
+| core_clk, top routed | slack >= 0 in both modes at every corner | setup +7.4 ps (SS), hold +7.4 ps (FF) | setup +4.9 ps (SS), hold +7.4 ps (FF) | release_1_0 |
+| Die outline, partition | 19,360 um2 (106.380 x 181.980 um) | 19,359 um2 | 19,359 um2, frozen against A | release_1_0 |
+| Die outline, top | 219,650 um2 (281.880 x 779.220 um) | 219,647 um2 | 219,647 um2, frozen against A | release_1_0 |
+| Static IR drop, partition | 2.0% | 0.59% | 0.59% | release_1_0 |
+| Static IR drop, top | 1.0% | 0.73% (5.08 mV) | 0.73% (5.08 mV) | release_1_0 |
+| Static IR drop, both levels | 3.0% | 1.31% | 1.31% | own checks of release_1_0 |
+| Power, workload | none | 65.97 mW a partition, 542.1 mW in all | 542.1 mW | release_1_0 |
+| Throughput | 768 cycles per token | 768 | 768 | bench `workload`, release_1_0 |
+| Partial sum to pair_out_valid | 12 cycles | 11 | not measured (the change is outside that path) | tests/latency in CI, 435d918 |
+| Partition utilization, routed | 56% | 56.4% | 56.4% (no cell added) | own checks of release_1_0 |
+| Spare cells, routed | 3% of cell area | partition 3.03%, top 3.05% | partition 3.03%, top 3.05% (the cells that the changes take still counted) | own checks of release_1_0 |
+| SLVT share | 35% of cells | partition 4.5%, top 19.8% | partition 4.5%, top 19.8% | own checks of release_1_0 |
+| Channels between partitions | 10 um | 9.97 um | 9.97 um | own checks of release_1_0 |
+| Flat timing across the hierarchy | slack >= 0, port registers within 50 ps of their mean | 4 of 4 sessions met; func slow setup +11.2 ps, hold +23.4 ps, port registers within 38.7 ps | 4 of 4 sessions met; func slow setup +11.8 ps, hold +24.0 ps, port registers within 38.7 ps | own checks of release_1_0 |
+| Clock at the eight partition pins | 5 ps (plan) | within 0.8 ps after the tree | the same clock tree (frozen against A) | flow of release_1_0 |
+| Scan shift through every chain | all chains | 4 partition and 37 top chains pass | 4 partition and 37 top chains pass | own checks of release_1_0 |
+| Four-state reset simulation | no unknown control output | passes | passes | own checks of release_1_0 |
+| Mutants caught (bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18, partition 30 and 19 | top 29 and 18, partition 29 and 19 | release_1_0 |
+| Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels | release_1_0 |
+| Spare cells a change takes | 30 gates | none | partition 6 gates, top 15 gates and 3 flops | own checks of release_1_0 |
+| Base layers below M1 against A | no difference | none | 0 differences on 17 layers at both levels | own checks of release_1_0 |
+| Hand-off views | every file built and read back | 39 checks pass at each level | 39 checks pass at each level | make handoff on release_1_0 |
+| Partition cells, first synthesis | plan 28,000 | 22,782 | | runs/synthesis.rst, 1f84f29 |
+| Top cells of its own, first synthesis | plan 16,000, sign-off bar 48,000 | 38,866 | | runs/synthesis.rst, 4d2538e |
 
-The flow now reads the port budgets on its own wires, as the sign-off does, and agrees with the sign-off on
-setup (runs/flow_correlation.rst). On hold it reads the port inputs and the partitions' inputs up to 7.9 and
-18.9 ps better than the sign-off, so the top's hold margin fell from +7.2 ps to +2.2 ps at FF. The top's whole
-sign-off is recorded in runs/whole_signoff.rst.
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its figures come from `release_1_0`: the flow built both levels of both steppings
+from the sources into an empty build folder, the whole sign-off ran on each, the partition's before its top, and
+the own checks ran on both steppings. The commits after 0488562 up to the tag change only the README, `doc/` and
+`runs/` (records, pictures and `runs/signoff.csv` from that run).
+
+| Level | Stepping A | Stepping B |
+|---|---|---|
+| `ptu_part` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `ptu_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+
+Open at release 1.0, each with its figure:
+
+- The DRC deck ran on the sign-off's sample of windows at each level (0 violations), not on the whole die.
+- The sign-off's `--release` mode was not run, and the partition's extra bench, which catches the `ctl_first`
+  mutant, does not count there (the partition would stand at 18 of 20 control mutants, over the bar of 14).
+- Mutant survivors: partition `up_read_0` stuck at 1 (the memories' half proved, the lanes' half not); in the B
+  partition also a bit of the negative clamp constant (`16'h8000`) of the half-to-even requantizer, which the B
+  bench does not reach; at the top three mutants that the sign-off leaves undecided and that are proved unable to
+  change a port, one of them (the normalizer's busy term) under a rule of the layer control that is argued and
+  not proved (runs/mutants.rst).
+- The flow reads hold on the weight inputs 4 to 10 ps better than the sign-off, and 22 of them keep less than the
+  flow's target after the hold repair, since their window between setup and hold has no room for another step;
+  the sign-off's worst hold at FF is +7.4 ps there.
+- The SRAM timing views are typical only, and the SRAM power is the specification's assumption.
+- Scan capture has not been simulated; scan shift has.
 
 ## What is closed and what is open
 
-Both levels of both steppings are signed off: SIGNOFF PASS for `ptu_part` in part_signoff_4, `ptu_top` in
-top_signoff_3, `ptu_part_b` in part_b_signoff_1 and `ptu_top_b` in top_b_signoff_1, the A levels on layouts that the flow rebuilds byte for byte from the committed sources (checked at 9d926f2).
-Every own check passes on them (own_checks_5, and the IR sum of both runs), and `signoff/pending` is empty.
+Both steppings of both levels are signed off in `release_1_0`: SIGNOFF PASS for `ptu_part`, `ptu_part_b`,
+`ptu_top` and `ptu_top_b`, from one `make signoff` on an empty build folder, with every own check passing on both
+steppings and `signoff/pending` empty.
 
-Closed: the specification, the review table, the bit-exact reference model and its cases, the full RTL at 32
-lanes and its freeze, the top-level testbench (eleven runs, all passing at both levels, with mutants and coverage
-over their bars), the unit, smoke and latency tests, constraints in both modes at both levels with the reset
-release's multicycle proved, both levels built from their sources to GDS by one make command, the flow's port
-budgets read as the sign-off reads them, the top's clock trunk and the port-register window, the top's power grid
-derived from the partitions' load, the timing ECO stage, both B-stepping changes as make stages on the routed A
-levels with their spare counts and base-layer XOR, the B bench, the hand-off views (`make handoff`) and the
-integration notes (`doc/integration.rst`), the scan shift, four-state, flat timing, target and IR-sum checks, and
-CI.
+Closed: the specification, the review table, the bit-exact reference model and its cases for both steppings, the
+full RTL at 32 lanes and its freeze, the top-level testbench (twelve runs on B, eleven on A, all passing at both
+levels, with mutants and coverage over their bars) and the partition's own testbench as an extra bench, the unit,
+smoke and latency tests, constraints in both modes at both levels with the reset release's multicycle proved,
+both levels of both steppings built from their sources to GDS by one make command, the flow's port budgets read as
+the sign-off reads them, the top's clock trunk and the port-register window, the top's power grid derived from
+the partitions' load, the timing ECO and the top's hold repair after routing, both B changes as metal-only make
+stages with their spare counts and base-layer XOR at zero, the hand-off views of both steppings (`make handoff`)
+and the integration notes (`doc/integration.rst`), the scan shift, four-state, flat timing, target and IR-sum
+checks on both steppings, and CI.
 
-Open: the top's hold margin at FF is +2.2 ps, down from +7.2 ps, since the flow reads hold on the weight inputs up
-to 7.9 ps better than the sign-off and two trials to raise the flow's margin were not taken into the flow
-(runs/flow_correlation.rst). Stepping B passes the whole sign-off at both levels (part_b_signoff_1,
-top_b_signoff_1), but `make signoff` has not been run from a clean checkout, and release 1.0 is not declared. Three mutant survivors have neither a test nor a proof, and the partition's ctl_first
-mutant is caught only by the partition's own bench (runs/mutants.rst). The proof that the output stage's mutant
-cannot change a port was not seen to fail on a bad input. The DRC deck runs on a sample of windows, as the
-sign-off draws them.
+Open: the items listed under Release 1.0.
+
+## RTL freeze
+
+The RTL is frozen at commit e096e0b, the last change under `rtl/`. The B stepping's changes are made as patches in
+`eco/` and as ECO scripts on the routed A databases. The outline proposed with the freeze (die 106.380 x 181.980 um
+for `ptu_part`, 281.880 x 779.220 um for `ptu_top`) and its derivation are in the plan, section Outline at RTL
+freeze, and both levels close inside it.
 
 ## Building and testing
 
