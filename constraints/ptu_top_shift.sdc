@@ -17,6 +17,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk cfg_clk
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
+# At most 64 loads on a net. The kit's Liberty sets no fanout limit, and its
+# tables for the smallest drivers end at 46 fF: 64 inputs of about 0.5 fF take
+# 32 fF of that, and leave the rest to the wire. The lane broadcasts, the reset
+# and the scan enable are built as buffer trees within it.
+set_max_fanout 64 [current_design]
+
 source /opt/signoff/sdc.tcl
 # every port takes half the shift period
 set core_outside [at_mean_arrival core_clk]

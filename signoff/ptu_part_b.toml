@@ -6,6 +6,10 @@ synth = "build/ptu_part_b/synth/synth.v"
 def = "build/ptu_part_b/final.def"
 gds = "build/ptu_part_b/final.gds"
 
+# the constraints' fanout limit, which the electrical check then holds every net to
+[timing]
+max_fanout = 64
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ptu_part_func.sdc"]

@@ -10,6 +10,10 @@ synth = "build/ptu_top/synth.v"
 def = "build/ptu_top/final.def"
 gds = "build/ptu_top/final.gds"
 
+# the constraints' fanout limit, which the electrical check then holds every net to
+[timing]
+max_fanout = 64
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ptu_top_func.sdc"]

@@ -10,6 +10,10 @@ synth = "build/ptu_top_b/synth/synth.v"
 def = "build/ptu_top_b/final.def"
 gds = "build/ptu_top_b/final.gds"
 
+# the constraints' fanout limit, which the electrical check then holds every net to
+[timing]
+max_fanout = 64
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ptu_top_func.sdc"]
