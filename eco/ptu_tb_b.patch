@@ -8,16 +8,17 @@
    localparam logic [31:0] REUSE = 32'h100;
  
    // clocks
-@@ -136,6 +137,8 @@
+@@ -136,6 +137,9 @@
    logic [259:0] expect_file [MAX_OUT];
    logic [35:0] config_file [5];
    logic [35:0] count_file [3];
 +  logic [131:0] saturation_file [MAX_OUT / 8];
 +  logic [59:0] tie_file [64];
++  logic [59:0] clamp_file [1024];
  
    logic [127:0] weight_mem [2][WEIGHT_BEATS];
    logic [259:0] input_mem [2][MAX_IN];
-@@ -145,6 +148,8 @@
+@@ -145,6 +149,8 @@
    int case_inputs [2];
    int case_outputs [2];
    string case_name [2];
@@ -26,22 +27,24 @@
  
    function automatic bit file_ok(string path);
      int fd;
-@@ -154,10 +159,12 @@
+@@ -154,10 +160,14 @@
      return 1'b1;
    endfunction
  
 -  task automatic load_case(int which, string name);
-+  task automatic load_case(int which, string name, string source = "");
++  task automatic load_case(int which, string name, string source = "", bit own_weights = 1'b0);
      string dir;
 +    string results;
++    string weights;
      bit ok;
 -    dir = {"tests/cases/", name, "/"};
 +    dir = {"tests/cases/", source == "" ? name : source, "/"};
 +    results = {"tests/cases_b/", name, "/"};
++    weights = own_weights ? results : dir;
      case_name[which] = name;
      ok = 1'b1;
      foreach (weight_file[i]) weight_file[i] = {4'hF, 128'd0};
-@@ -165,16 +172,21 @@
+@@ -165,16 +175,21 @@
      foreach (expect_file[i]) expect_file[i] = {1'b1, 259'd0};
      foreach (config_file[i]) config_file[i] = {4'hF, 32'd0};
      foreach (count_file[i]) count_file[i] = {4'hF, 32'd0};
@@ -50,7 +53,7 @@
 -      fail($sformatf("case %s: a case file is missing in %s", name, dir));
 +    foreach (saturation_file[i]) saturation_file[i] = {4'hF, 128'd0};
 +    foreach (tie_file[i]) tie_file[i] = {4'hF, 56'd0};
-+    if (!file_ok({results, "config.hex"}) || !file_ok({dir, "counts.hex"}) || !file_ok({dir, "weights.hex"})
++    if (!file_ok({results, "config.hex"}) || !file_ok({dir, "counts.hex"}) || !file_ok({weights, "weights.hex"})
 +        || !file_ok({dir, "input.hex"}) || !file_ok({results, "expected.hex"})
 +        || !file_ok({results, "saturation.hex"}) || !file_ok({results, "ties.hex"})) begin
 +      fail($sformatf("case %s: a case file is missing in %s or %s", name, dir, results));
@@ -59,7 +62,8 @@
 -    $readmemh({dir, "config.hex"}, config_file);
 +    $readmemh({results, "config.hex"}, config_file);
      $readmemh({dir, "counts.hex"}, count_file);
-     $readmemh({dir, "weights.hex"}, weight_file);
+-    $readmemh({dir, "weights.hex"}, weight_file);
++    $readmemh({weights, "weights.hex"}, weight_file);
      $readmemh({dir, "input.hex"}, input_file);
 -    $readmemh({dir, "expected.hex"}, expect_file);
 +    $readmemh({results, "expected.hex"}, expect_file);
@@ -68,7 +72,7 @@
  
      foreach (config_file[i]) if (config_file[i][35:32] != 0) ok = 1'b0;
      foreach (count_file[i]) if (count_file[i][35:32] != 0) ok = 1'b0;
-@@ -204,6 +216,22 @@
+@@ -204,6 +219,22 @@
        fail($sformatf("case %s: weights.hex, input.hex or expected.hex does not match counts.hex", name));
        finish_bench();
      end
@@ -91,7 +95,7 @@
      foreach (weight_file[i]) weight_mem[which][i] = weight_file[i][127:0];
      foreach (input_file[i]) input_mem[which][i] = input_file[i];
      foreach (expect_file[i]) expect_mem[which][i] = expect_file[i];
-@@ -466,6 +494,9 @@
+@@ -466,6 +497,9 @@
    int slot_end_edge = 0;
    int last_slot_bound = -1;
    bit wt_ready_seen = 1'b0;
@@ -101,7 +105,7 @@
  
    always @(posedge core_clk) begin
      core_cycle++;
-@@ -487,6 +518,11 @@
+@@ -487,6 +521,11 @@
        out_held_data = pair_out_data;
        out_held_last = pair_out_last;
  
@@ -113,7 +117,7 @@
        if (pair_out_valid && pair_out_ready) begin
          if (out_layer >= plan_layers) begin
            fail("output beat with no layer running");
-@@ -686,7 +722,7 @@
+@@ -686,7 +725,7 @@
  
    task automatic read_status(output logic [31:0] status);
      reg_read_word(STATUS, status);
@@ -122,7 +126,7 @@
    endtask
  
    task automatic expect_status(logic [31:0] mask, logic [31:0] value, string what);
-@@ -1579,6 +1615,159 @@
+@@ -1579,6 +1618,200 @@
        fail("the core reset sweep did not reach every part of the handshake");
    endtask
  
@@ -162,7 +166,8 @@
 +  endtask
 +
 +  // The B stepping's rounding and saturation flag, on the corners layer at an OUT_SCALE whose first saturated
-+  // result lies in token 22, so that the flag is seen clear over the results before it.
++  // result lies in token 22, so that the flag is seen clear over the results before it, and then the
++  // requantizer's clamps on a layer of their own.
 +  task automatic test_stepping();
 +    int first;
 +    int mismatches;
@@ -277,12 +282,52 @@
 +    plan_clear();
 +    wait_cfg(4);
 +    expect_status(32'hFFFFFFFF, 32'h0, "core reset after a saturated result");
++
++    // Units 8k + 3 of the clamps case clamp v from below to -32768 and meet ties next to both clamps of h(j).
++    // clamps.hex lists each such value whose alternative alone changes a beat: v taken as -32767 (kind 0),
++    // and half up at a tie next to -128 (kind 1) or next to 127 (kind 2).
++    load_case(0, "clamps", "tiny", 1'b1);
++    foreach (clamp_file[i]) clamp_file[i] = {4'hF, 56'd0};
++    if (!file_ok("tests/cases_b/clamps/clamps.hex")) begin
++      fail("case clamps: clamps.hex is missing");
++      finish_bench();
++    end
++    $readmemh("tests/cases_b/clamps/clamps.hex", clamp_file);
++    run_layer(200000);
++    for (int kind = 0; kind < 3; kind++) begin
++      int listed;
++      int wrong;
++      int at;
++      listed = 0;
++      wrong = 0;
++      at = -1;
++      foreach (clamp_file[i])
++        if (clamp_file[i][59:52] == 8'(kind) && clamp_file[i][7:0] != 0) begin
++          int token;
++          bit bad;
++          token = int'(clamp_file[i][51:36]);
++          bad = 1'b0;
++          for (int b = 0; b < 8; b++)
++            if (clamp_file[i][b] && got_mem[8 * token + b] != expect_mem[0][8 * token + b][256:0]) bad = 1'b1;
++          if (at < 0) at = i;
++          listed++;
++          wrong += bad;
++        end
++      if (listed == 0) fail($sformatf("case clamps lists no value of kind %0d that changes a beat", kind));
++      else begin
++        if (wrong > 0)
++          fail($sformatf("case clamps: %0d of %0d values of kind %0d with wrong beats", wrong, listed, kind));
++        $display("clamps kind %0d: %0d values, first in token %0d, partition %0d, unit %0d: %0d, else %0d, beats %b",
++                 kind, listed, clamp_file[at][51:36], clamp_file[at][35:32], clamp_file[at][31:24],
++                 $signed(clamp_file[at][23:16]), $signed(clamp_file[at][15:8]), clamp_file[at][7:0]);
++      end
++    end
 +  endtask
 +
    initial begin
      int seed;
      int watchdog;
-@@ -1605,6 +1794,7 @@
+@@ -1605,6 +1838,7 @@
        "resets_both": test_resets_both();
        "resets_sweep": test_resets_sweep();
        "specials": test_specials();

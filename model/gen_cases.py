@@ -374,6 +374,104 @@ def stepping_b_case(directory, name, out_scale=None):
           f"{signs.count(1)} negative ties that alone change a token's output")
 
 
+# The clamps case is tiny with new P words for units 8k + 3 of every partition. Such a unit has a constant g
+# (GS = 0), and v clamps from below to -32768 whenever av(j) <= -2 (VS = 32767, VB = -2^31), so that
+# prod = -2^15 s M there. The units are given as g and M, and prod / 2^17 at v = -32768 is -127.5, -63.5,
+# 125.5, 126.5, 127.5, -128.5, -1000 and 1000 in turn.
+CLAMP_UNITS = {3: (4, 255), 11: (4, 127), 19: (-5, 251), 27: (-5, 253), 35: (-5, 255), 43: (4, 257),
+               51: (7, 1000), 59: (-20, 1000)}
+CLAMP_SOURCE = "tiny"
+TIE_LOW = -255 << 16
+TIE_HIGH = 253 << 16
+CLAMP_VALUE = 0
+CLAMP_TIE_LOW = 1
+CLAMP_TIE_HIGH = 2
+CLAMP_LINES = 1024
+
+
+def clamp_weights(weights):
+    params = {name: getattr(weights, name).copy() for name in
+              ("gate_scale", "gate_bias", "value_scale", "value_bias", "multiplier")}
+    for j, (g, multiplier) in CLAMP_UNITS.items():
+        params["gate_scale"][:, j] = 0
+        params["gate_bias"][:, j] = g << 16
+        params["value_scale"][:, j] = 32767
+        params["value_bias"][:, j] = -(1 << 31)
+        params["multiplier"][:, j] = multiplier
+    return ptu.Weights(weights.gate, weights.value, weights.down, spare=weights.spare, **params)
+
+
+def beat_mask(unit, tokens, token, partition, change, out_scale):
+    """Output beats of a token that change when the partition's hidden values change by `change`."""
+    weights = unit.layer
+    delta = weights.down[partition].astype(np.int64) @ np.array(change, dtype=np.int64)
+    z = [sum(column) for column in zip(*unit.trace.partial_sums[token])]
+    residual = tokens[token]
+    mask = 0
+    for o in np.flatnonzero(delta):
+        if ptu.output_channel(z[o] + int(delta[o]), residual[o], out_scale)[0] != unit.trace.outputs[token][o]:
+            mask |= 1 << (o // ptu.CHANNELS_PER_BEAT)
+    return mask
+
+
+def clamp_case(directory):
+    case, weights, tokens, out_scale = layer_inputs(CLAMP_SOURCE)
+    weights = clamp_weights(weights)
+    half_up = run_layer(case, weights, tokens, out_scale)[0]
+    unit = run_layer(case, weights, tokens, out_scale, stepping="B")[0]
+    assert not any(unit.trace.saturated)
+    write_hex(directory / "config.hex", [case.in_scale, out_scale, case.epsilon, case.tiles, case.layer], 8, HEADER_B)
+    write_hex(directory / "weights.hex", ptu.encode_weights(weights), 32, HEADER_B)
+    write_results(directory, unit, HEADER_B)
+    ties = single_ties(half_up, unit)
+    write_lines(directory / "ties.hex", [f"{sign:x}{token:04x}{p:x}{j:02x}{a & 0xFF:02x}{b & 0xFF:02x}{beats:02x}"
+                                         for sign, token, p, j, a, b, beats in ties], HEADER_B)
+
+    entries = []
+    figures = np.zeros((ptu.PARTITIONS, 7), dtype=np.int64)
+    for token, (up_a, up_b) in enumerate(zip(half_up.trace.up, unit.trace.up)):
+        for p, (result_a, result) in enumerate(zip(up_a, up_b)):
+            # v clamped from below, and h with -32767 in its place
+            stepped = list(result.hidden)
+            for j in range(ptu.UNITS):
+                raw = (result.value_sum[j] * int(weights.value_scale[p, j]) + int(weights.value_bias[p, j])
+                       + (1 << 15)) >> 16
+                if raw >= -32768:
+                    continue
+                figures[p, 0] += 1
+                product = ptu.SILU[result.g[j]] * -32767 * int(weights.multiplier[p, j])
+                stepped[j] = ptu.requantize(product, "B")
+                if stepped[j] != result.hidden[j]:
+                    change = [0] * ptu.UNITS
+                    change[j] = stepped[j] - result.hidden[j]
+                    mask = beat_mask(unit, tokens, token, p, change, out_scale)
+                    entries.append((CLAMP_VALUE, token, p, j, result.hidden[j], stepped[j], mask))
+            mask = beat_mask(unit, tokens, token, p, [b - a for a, b in zip(result.hidden, stepped)], out_scale)
+            figures[p, 1] += mask != 0
+
+            # ties next to the clamps, and at them
+            for j, product in enumerate(result.products):
+                if product in (TIE_LOW, TIE_HIGH):
+                    change = [0] * ptu.UNITS
+                    change[j] = result_a.hidden[j] - result.hidden[j]
+                    mask = beat_mask(unit, tokens, token, p, change, out_scale)
+                    kind = CLAMP_TIE_LOW if product == TIE_LOW else CLAMP_TIE_HIGH
+                    entries.append((kind, token, p, j, result.hidden[j], result_a.hidden[j], mask))
+                    figures[p, 1 + kind] += mask != 0
+            figures[p, 4] += sum(product == 255 << 16 for product in result.products)
+            figures[p, 5] += sum(product == -257 << 16 for product in result.products)
+            figures[p, 6] += sum(product < -(1 << 24) for product in result.products)
+    entries.sort()
+    assert len(entries) <= CLAMP_LINES, len(entries)
+    write_lines(directory / "clamps.hex", [f"{kind:x}{token:04x}{p:x}{j:02x}{a & 0xFF:02x}{b & 0xFF:02x}{beats:02x}"
+                                           for kind, token, p, j, a, b, beats in entries], HEADER_B)
+    names = ["v clamped from below", "tokens changed by v = -32767", "ties at -127.5 seen alone",
+             "ties at 126.5 seen alone", "ties at 127.5", "ties at -128.5", "products below -2^24"]
+    print(f"{directory.name}: " + ", ".join(f"{name} {total} ({first} in partition 0)" for name, total, first in
+                                            zip(names, figures.sum(axis=0), figures[0])))
+    assert figures.min() > 0, figures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stepping", choices=ptu.STEPPINGS, default="A", help="stepping of the results (default: A)")
@@ -387,6 +485,7 @@ def main():
     else:
         writers = {name: partial(stepping_b_case, name=name) for name in LAYER_CASES}
         writers["corners_late"] = partial(stepping_b_case, name="corners", out_scale=LATE_OUT_SCALE)
+        writers["clamps"] = clamp_case
         root = args.root or ROOT / "tests/cases_b"
     for name in args.cases or writers:
         if name not in writers:

@@ -164,7 +164,8 @@ def test_silu_table():
 def test_requantizer_rounding():
     half = 1 << 16
     cases = [(half, 1, 0), (3 * half, 2, 2), (-half, 0, 0), (-3 * half, -1, -2), (half + 1, 1, 1),
-             (-half - 1, -1, -1), (300 << 17, 127, 127), (-300 << 17, -128, -128), (5 * half, 3, 2)]
+             (-half - 1, -1, -1), (300 << 17, 127, 127), (-300 << 17, -128, -128), (5 * half, 3, 2),
+             (253 * half, 127, 126), (255 * half, 127, 127), (-255 * half, -127, -128), (-257 * half, -128, -128)]
     for product, up, even in cases:
         assert ptu.requantize(product) == up, product
         assert ptu.requantize(product, stepping="B") == even, product
@@ -388,9 +389,25 @@ def test_b_case_files_agree_with_the_stages():
     assert read_hex(CASES_B / "tiny" / "config.hex") == read_hex(CASES / "tiny" / "config.hex")
 
 
-def check_case_files(case, results, stepping):
+def test_b_clamp_case_files():
+    """The clamps case over the tokens of tiny, and the values that clamps.hex lists at their places."""
+    clamps = CASES_B / "clamps"
+    check_case_files(CASES / "tiny", clamps, "B", clamps)
+    assert read_hex(clamps / "config.hex") == read_hex(CASES / "tiny" / "config.hex")
+    hidden = read_hex(clamps / "hidden.hex")
+    kinds = set()
+    for line in read_hex(clamps / "clamps.hex"):
+        kind, token, p, j = line >> 52, (line >> 36) & 0xFFFF, (line >> 32) & 0xF, (line >> 24) & 0xFF
+        h, other = ptu.signed(line >> 16, 8), ptu.signed(line >> 8, 8)
+        assert ptu.signed(hidden[(token * 8 + p) * 64 + j], 8) == h
+        assert (h, other) in {0: {(-128, -127), (-64, -63), (126, 125)}, 1: {(-128, -127)}, 2: {(126, 127)}}[kind]
+        kinds.add(kind)
+    assert kinds == {0, 1, 2}
+
+
+def check_case_files(case, results, stepping, weights_folder=None):
     in_scale, out_scale, epsilon, tiles, _ = read_hex(case / "config.hex")
-    weights = ptu.decode_weights(read_hex(case / "weights.hex"))
+    weights = ptu.decode_weights(read_hex((weights_folder or case) / "weights.hex"))
     beats = read_hex(case / "input.hex")
     counts = read_hex(case / "counts.hex")
     assert counts == [len(beats), 8 * 32 * tiles, 32 * tiles]
