@@ -126,9 +126,10 @@ $(B)/%.odb: $(B)/%.sig
 # timing ECO between detailed route and finish: one session chooses hold cell
 # swaps on extracted parasitics, a second applies them to the routed database
 ECO_STAGES = $(B)/ptu_part/10_eco $(B)/ptu_top/10_eco
+HOLD_PASSES = 1 2
 $(ECO_STAGES:=.sig): $(B)/%/10_eco.sig: $(B)/%/10_route.sig FORCE
 	@mkdir -p $(@D)/logs
-	@STAMP_TEXT="$(KIT_TEXT) $(LAYOUT)" scripts/stamp.sh $@ $(filter %.sig,$^) flow/timing_eco.tcl flow/eco_cells.tcl \
+	@STAMP_TEXT="$(KIT_TEXT) $(LAYOUT) hold passes $(HOLD_PASSES)" scripts/stamp.sh $@ $(filter %.sig,$^) flow/timing_eco.tcl flow/eco_cells.tcl \
 	  flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC_FILES) $(EXTRA_LEFS) $(EXTRA_LIBS) $(STAGE_EXTRA)
 
 $(ECO_STAGES:=.odb): $(B)/%/10_eco.odb: $(B)/%/10_eco.sig | $(B)/%/10_route.odb
@@ -137,13 +138,22 @@ $(ECO_STAGES:=.odb): $(B)/%/10_eco.odb: $(B)/%/10_eco.sig | $(B)/%/10_route.odb
 	  || { tail -30 $(@D)/logs/10_eco_choose.log; exit 1; }
 	@ECO_STEP=apply $(call layout_session,flow/timing_eco.tcl) > $(@D)/logs/10_eco.log 2>&1 \
 	  || { tail -30 $(@D)/logs/10_eco.log; exit 1; }
-	$(if $(HOLD_ECO),@for step in choose apply; do \
-	  log=$(@D)/logs/10_hold_$$step.log; \
-	  echo "layout $(notdir $(HOLD_ECO)) -> $$log"; \
-	  HOLD_STEP=$$step $(call layout_session,$(HOLD_ECO)) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	$(if $(HOLD_ECO),@for pass in $(HOLD_PASSES); do \
+	  for step in choose apply; do \
+	    log=$(@D)/logs/10_hold_$${step}_$$pass.log; \
+	    echo "layout $(notdir $(HOLD_ECO)) -> $$log"; \
+	    HOLD_STEP=$$step $(call layout_session,$(HOLD_ECO)) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	  done; \
+	  for report in choice swaps cells summary; do \
+	    cp $(@D)/reports/hold_eco_$$report.txt $(@D)/reports/hold_eco_$${report}_$$pass.txt; \
+	  done; \
 	done)
 
-# the top repairs hold after the timing ECO, in two sessions of its own
+# The top repairs hold after the timing ECO, in two sessions of its own, and
+# then once more: the first sessions judge a changed net by its global route,
+# which for a port's net can lie tens of ps from its detailed route (fan_64 with
+# 147 spare clusters: scan_in_stage[15] read +19.9 ps at the choice and -8.0 ps
+# once routed).
 $(B)/ptu_top/10_eco.odb: HOLD_ECO = flow/ptu_top/hold_eco.tcl
 $(B)/ptu_top/10_eco.sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_top/backend.tcl \
   tools/hooks/ptu_top.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib flow/ptu_top/hold_eco.tcl

@@ -118,7 +118,8 @@ if {$step eq "choose"} {
 
         # a step stays where setup gains and hold keeps its margin at both corners
         if {$setup_after <= $setup_before || min($hold_fast, $hold_slow) < $HOLD_MARGIN} {
-          swap_cell $inst $master
+          # back to the old cell, which a box check would refuse after a narrower one
+          replace_cell $name $master
           puts [format "timing ECO: %s %s -> %s refused, setup %.1f -> %.1f, hold %.1f fast %.1f slow" $name \
             $master $smaller $setup_before $setup_after $hold_fast $hold_slow]
           continue

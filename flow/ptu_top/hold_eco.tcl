@@ -146,7 +146,8 @@ if {$step eq "choose"} {
         puts [format "hold ECO: %s %s -> %s for %s, hold %.1f setup %.1f" $name $master $slower $pin_name \
           $hold_after $setup_through]
         if {$hold_after <= $hold || $setup_through < $setup_floor} {
-          swap_cell $inst $master
+          # back to the old cell, which a box check would refuse after a narrower one
+          replace_cell $name $master
           break
         }
         lappend swaps [list $name $master $slower]

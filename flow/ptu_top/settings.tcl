@@ -68,8 +68,10 @@ set SPARE_SHARE 0.03
 # growth of the cell area after global placement: in top_route_1 (2e34d13) the spare
 # step expected 7,653 um2 of cells after repair and the routed top had 8,504 um2, so
 # its 230 um2 of spares came to 2.70%; repair, the clock tree and hold cells grow the
-# top more than the partition
-set BUFFER_SHARE 0.22
+# top more than the partition. With the fanout limit (fan_64) the step expected
+# 9,093 um2 and the routed top had 9,486 um2, a growth of 27% and 2.88% of spares,
+# so the share now holds 3% up to 9,700 um2.
+set BUFFER_SHARE 0.30
 set SPARE_GATES {NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 INVx1 INVx1 AOI21x1 OAI21x1 XOR2x1 AO22x1}
 set SPARE_FLOPS 2
 set SPARE_FLOP SDFHx1
