@@ -264,3 +264,494 @@ The runs were ``signoff run signoff/LEVEL.toml --only bench,coverage,mutants -j 
 /var/cache/ptu/NAME`` on the work tree with each change. The partition's bench check lists only the eleven
 runs of the top-level testbench, and the extra bench ran in the mutant check (1.25 s and 1.35 s without a
 mutant). No whole sign-off was run.
+
+Survivors at the release bars
+-----------------------------
+
+At a release the sign-off counts only the top-level testbench, so the partition's own bench no longer catches
+``ctl_first``, and nothing may be left open. Every mutant that survived at any of the four levels now has a
+catching test or a proof that it cannot change a port of the top in functional operation, each proof seen to
+fail on a bad copy or without its rule. The testbench, the model and the case files grew; no run, check or
+expected value was removed, and the RTL is unchanged. The sign-off's own analysis takes none of these proofs,
+so its mutant check still lists the proved mutants as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Outcome
+     - Shown by
+   * - B partition, 19
+     - bit 0 of ``value_clamped = 16'h8000`` in the half-to-even requantizer
+     - caught by ``+test=stepping`` with the new B case ``clamps``
+     - ``signoff run signoff/ptu_part_b.toml --only bench,coverage,mutants`` (``clamps_mut_b``), and the sign-off
+       of the B partition in the 1.0.1 record run
+   * - partition (A and B), 94
+     - ``u_control.up_read_0`` stuck at 1
+     - proved at the partition's ports, 32 lanes and full memories, ``scan_en`` low
+     - ``tests/mutants/prove_up_read.sh``, in CI
+   * - partition (A and B), 109
+     - the registered ``first`` stuck at 0
+     - proved unable to change a port of the top
+     - ``tests/mutants/prove_first.sh``, in CI
+   * - top (A and B), 30
+     - OUT_SCALE saturation stuck off for channel 0
+     - proved at ``ptu_out_arith`` (unchanged since release 1.0)
+     - ``tests/mutants/prove.sh``, in CI
+   * - top (A and B), 96
+     - ``!rst_n`` stuck at 0 in the drain state's clear
+     - proved to the output store's outputs; the store link, argued at release 1.0, is now proved
+     - ``tests/mutants/prove.sh`` and ``tests/mutants/prove_rules.sh``, in CI
+   * - top (A and B), 102
+     - the normalizer's busy term stuck at 0
+     - proved; the rule of the layer control, argued at release 1.0, is now proved at the top
+     - ``tests/mutants/prove.sh`` and ``tests/mutants/prove_rules.sh``, in CI
+
+No top-level test can catch 94, 109, 30, 96 or 102, since each is proved unable to change a port in functional
+operation. Scan shift (``scan_en`` high) lies outside every proof. The B top's mutant draw gave the same three
+top survivors as A in release 1.0.
+
+Value clamp of the half-to-even requantizer (B partition, 19)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The B partition's mutant 19 inverts bit 0 of the constant in ``value_clamped = 16'h8000`` (line 115 of the patched
+``ptu_requant.v``), so a v clamped from below reads -32767 in place of -32768. The product then moves by s M,
+which is below 2^9 wherever h(j) is in range and never reaches bit 16 by itself. The mutant therefore changes
+h(j) only where prod = -2^15 s M is an exact tie (s M twice an odd number), and only at the ties that rounding
+half to even takes to the other side, because the moved low bits act as the sticky term. No earlier B case
+clamped v from below at such a product.
+
+The B case ``clamps`` takes the input beats and register values of ``tiny`` with new P words for units 8k + 3
+of every partition. These units have a constant g, and VS = 32767 with VB = -2^31, so v clamps from below
+whenever av(j) is -2 or less, and prod / 2^17 is then -127.5, -63.5, 125.5, 126.5, 127.5 or -128.5, or far
+beyond either clamp. The generator fails unless every partition has a token whose output changes with -32767 in
+place of each v clamped from below, ties at -127.5 and at 126.5 that alone change a beat, ties at 127.5 and at
+-128.5, and products that h(j) clamps to -128. In partition 0 v clamps from below 115 times and the output of
+25 of the 32 tokens changes, and the case has 16 ties at -127.5 and 16 at 126.5 there. The run
+``+test=stepping`` runs the layer after its core reset and compares every output beat. With the mutant it fails
+from the first beat:
+
+.. code-block:: text
+
+   case clamps: TILES 1, 768 input beats, 256 output beats
+   BENCH FAIL cycle 127036: layer 0 token 0 beat 0: got 0 c7c34681477cc5e64583c77cc764479bc70a46914793476a47654690c7104671, expected 0 c7c34681477cc5e94575c77cc764479cc70a46914792476a4765468fc7114673
+
+.. list-table::
+   :header-rows: 1
+
+   * - B partition
+     - Bench of 8d4c5bc
+     - With ``clamps``
+   * - mutant 19
+     - survived
+     - caught by ``test=stepping``
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - run ``stepping``
+     - 88,862 cycles
+     - 151,112 cycles, 3.5 s
+   * - the twelve runs of the top-level testbench
+     - not timed here
+     - 21.8 s (22.9 s in the B top's bench check)
+
+The figures after come from ``signoff run signoff/ptu_part_b.toml --only bench,coverage,mutants -j 3``
+(``clamps_mut_b``: bench 15 of 15, lines and branches 100%, mutants in 490 s) and ``signoff run
+signoff/ptu_top_b.toml --only bench -j 3`` (``clamps_bench_top_b``, 16 of 16). The figures before come from the same
+mutant check on an export of 8d4c5bc with B copies of its own (``clamps_mut_b_before``, 324 s). Both runs drew the
+same 50 mutants with the same changes, and only the verdict of mutant 19 differs. The partition's ``up_read_0``
+stuck at 1 (94) survives as before. The B top's mutant check and the B bench on netlists were not run. The
+CI's check of generated files covers ``tests/cases`` alone, so ``tests/cases_b`` was regenerated separately and
+came out byte for byte.
+
+Memory read enable (partition, 94), proof at the partition's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No legal use of ``ptu_top`` shows the mutant, so no run was added to the top-level testbench. The slot schedule
+raises ``tok_valid`` towards the partitions for exactly the 512 cycles from 256 to 767 after a slot start, and a
+core reset takes ``tok_valid`` low one cycle before the partitions' reset, which abandons the round. Every hold
+load therefore takes a sum whose elements came on consecutive cycles, each with a weight loaded in the cycle
+before. The mutant only changes ``g0_word`` and ``v0_word`` in cycles after no read, and a lane uses such a value
+only between rounds, in bank 1 or in the down phase, where the next round's first element restarts the sum. At
+the partition a gap between token bytes inside a bank 0 round would show it, with a nonzero ``tok_data`` in the
+gap, but the partition's protocol allows no gap.
+
+``tests/mutants/prove_up_read.sh`` now proves that the mutant cannot change ``psum_valid`` or ``psum_data`` in any
+cycle, at the ports of the full partition (32 lanes, every memory at full size), from a start of zeros, with
+``scan_en`` low and every other input free except as the partition's protocol says. The proof has three steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Logic
+     - Property
+     - Engine
+   * - clock gate
+     - ``ptu_clock_gate`` with the cell model whose latch follows the library's state table, a register behind
+       it, and the same register with the gate's enable, under a free clock in every half cycle
+     - both registers hold the same value in every step
+     - ``clk2fflogic``, ``pdr``
+   * - control
+     - the frozen partition, its gated registers on ``core_clk`` with their gate's enable as the first step
+       allows, with a count of the protocol's cycles (next ``ctl_start`` no earlier than S + 768, token bytes
+       exactly at S + 256 to S + 767 of an up slot, ``rst_n`` free)
+     - in every group a hold load takes a sum whose products all came from weights that the mutant shares
+       (windows of ``tests/mutants/up_read_window.v``), with ten helper properties that tie the slot counters to
+       the protocol's count
+     - ``pdr``
+   * - step
+     - the frozen partition and the mutant, both converted as above, side by side, the windows of the control
+       step
+     - one induction step: with every register pair equal except ``capture_up_0``, the outputs of
+       ``u_g0`` and ``u_v0``, ``g0_word``, ``v0_word`` and the lanes' weight, product and sum registers, which
+       agree where their window says, and with the control step's property, all of this holds one cycle later
+       and the partial sums are equal
+     - ``iprove``
+
+The script took 10 min 21 s, with the two pair models built side by side (about 10 GB each in Yosys). The step is built by ``tests/mutants/up_read_step.py`` from the two copies' AIG, in which synthesis has already
+merged the registers that are equal by structure. It gives each shared pair one value, lets a register that may
+differ take any value outside its window, and checks each window's update case by case with the window's
+registers set, so that the two copies become the same logic wherever they must agree. It also checks that the
+cases cover the window's own update, and that the windows and registers agree at the start of zeros. Together
+with the control step, which holds in every reachable state under the protocol, the step makes the pair
+equality an invariant of every trace that the protocol allows.
+
+``tests/mutants/prove_up_read.sh /var/cache/ptu/up_read_1`` printed::
+
+   clock gate as an enable: Property proved.  Time =     0.03 sec
+   clock gate, bad copy: Output 0 of miter "/var/cache/ptu/up_read_1/gate_bad" was asserted in frame 1.  Time =     0.01 sec
+   hold loads inside their windows: Property proved.  Time =    14.96 sec
+   hold load of an up round reached: Output 0 of miter "/var/cache/ptu/up_read_1/reach" was asserted in frame 390.  Time =     2.27 sec
+   gaps between token bytes: Output 0 of miter "/var/cache/ptu/up_read_1/gap" was asserted in frame 391. Time =    11.88 sec
+   mutant, 240051 register pairs shared, 2561 bits that may differ, 2057925 gates in the step: UNSATISFIABLE  Time =   158.24 sec
+   mutant, bad copy: SATISFIABLE (output = 0) Time =     2.60 sec
+
+Each step fails on a bad input:
+
+* a clock gate cell whose latch opens on the high phase, a counterexample in frame 1,
+* the control step with gaps allowed between token bytes and without its helper properties, a hold load outside
+  its window in frame 391 (``bmc3``), and the same model reaches a hold load of an up round in frame 390, so
+  the protocol does not hold the slot back,
+* the step with a bad copy of the mutant that also never reads G1 and V1 (``up_read_1`` stuck at 0), which
+  gives a satisfying assignment.
+
+The conversion of the twelve gated registers is a text change on a copy of the RTL, checked by count. A copy
+without it fails the check that every register of the pair model takes ``core_clk``. Constants that the
+frontend leaves undefined are set to 0 in both copies, as in the other proofs.
+
+What is not proved. The step script is the project's own and is not itself proved, beyond the bad copy above.
+Scan shift (``scan_en`` high) is outside the proof, since the gates then load every cycle and the mutant can show.
+The sign-off's own mutant check was not run again, and it still lists the mutant as a survivor, because its
+analysis does not take these proofs.
+
+``ctl_first`` at the top (partition, 109)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No legal use of ``ptu_top`` was found that shows the mutant at a port, so no run of the top-level testbench
+changed. The registered ``first`` only resets the slot control's ``token``, and ``token`` only forms the
+token field of the hidden read address and, through ``write_token``, of the hidden write address. With
+``first`` stuck at 0 both fields move by the same offset, and the offset changes only at a slot with
+``ctl_first``. Over a layer every hidden read then returns the word that the frozen design reads, if the word
+was written in that layer with a write address taken in that layer. This holds when:
+
+- a layer starts only with no slot running, and TILES holds while slots run, so the first tile of every layer
+  has up phases only, each later tile reads the words of the tile before it, and the last tile has down
+  phases only;
+- a core reset clears every valid of the partition's pipelines, and no slot starts after it before the next
+  layer start.
+
+A core reset in mid-layer, a commit while a layer runs (held as PENDING), REUSE, misordered beats and any
+tile count therefore all leave the mutant hidden. A change of TILES while slots run, or a layer start right
+after an up slot, would show it, and neither can happen through the register port.
+
+``tests/mutants/prove_first.sh`` holds the proof, in four steps, and all four are proved. The mutant cannot
+change a port of ``ptu_top`` in functional operation, within the limits listed at the end of this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Logic
+     - Property
+     - Outcome
+   * - layer control
+     - reset synchronizer, ``ptu_layer_ctl`` with its two clock gates turned into enables (``scan_en`` low),
+       slot schedule, output store, all other inputs free
+     - TILES equal to its value of the cycle before, and no ``layer_start``, while ``run`` is set
+     - proved, by induction of length 1 with nine helper invariants (counts of claimed and sent tokens)
+   * - schedule
+     - reset synchronizer, slot schedule, row 0, partition 0 with its memories and clock gates cut out, under
+       the property of the first step, with a tracked hidden word (any constant)
+     - every hidden write has a write address taken after the latest slot with ``ctl_first``, and every
+       read of the tracked word follows such a write to it
+     - proved, by induction of length 11 with 37 helper invariants (slot, round and write timing against
+       the cycles since the slot start)
+   * - hidden words
+     - frozen partition and the mutant side by side, memories cut out, with a tracked word in each (any
+       constants) and a free data bit, under the property of the second step on the frozen partition
+     - read and write cycles equal, and both tracked words read at one cycle were last written by the same
+       write
+     - proved, by induction of length 1 with helper invariants (equal control, token fields at one offset)
+   * - cone
+     - frozen ``ptu_part``, hidden memories removed
+     - the fanout of ``first`` holds only the registers ``token``, ``write_token`` and
+       ``write_address``, and reaches no port, no other macro or clock gate, and no chip enable, write
+       enable or write data of a hidden memory
+     - proved (Yosys cone selection)
+
+Schedule step
+^^^^^^^^^^^^^
+
+The property of the schedule step is not inductive by itself. Its state spans slots of 768 cycles, the wait
+between slots and the last round of each up slot, whose hidden words are written in the next slot. The
+model therefore keeps a few monitor registers beside the design, and the helper invariants tie every
+counter to them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Monitor
+     - Content
+   * - ``slot_tile``, ``slot_token``, ``layer_tiles``, ``in_layer``
+     - slot of the schedule taken at its start, TILES of the layer, cleared by a core reset
+   * - ``part_slot``, ``part_tiles``, ``part_layer``
+     - the same slot and TILES as the partition takes them, three register stages later
+   * - ``age``, ``whole``
+     - cycles since the partition's latest slot start, and no core reset in the partition since then
+   * - ``round_age``, ``round_slot``, ``round_index``, ``round_clean``
+     - cycles since the last byte of the latest up round, its slot and round, cleared by a core reset or a
+       slot with ``ctl_first``
+
+The invariants state that the schedule's cycle runs three cycles ahead of ``age`` while no start or reset is
+in flight, that the down and up counters follow ``age``, that the feed counter, the writer's value count and
+its pending write follow ``round_age``, that ``write_token``, ``write_select``, ``write_round`` and the
+latched write address belong to ``round_slot``, and that the tracked word is marked written once the
+partition's slot has passed the up phase that writes it. The short register chains (schedule to partition,
+requantizer valids) are left to the induction length of 11 instead of being stated.
+
+Without the helper invariants the same induction still fails at length 16 (3.7 s). With them, ABC's ``ind``
+on the AIGER output of the same model also proves the property in 12 frames (2.7 s), while ``pdr`` stays
+undecided after 300 s. The script runs only the Yosys induction, which checks the base case from a start of
+zeros as well.
+
+Bad inputs
+^^^^^^^^^^
+
+Each step fails on a bad input. A layer control that applies a commit while a layer runs fails in step 8,
+a slot schedule with a down phase in every slot fails in step 10, the hidden words without the rule of the
+schedule step fail in step 3, and a slot control whose parameter address also takes two token bits fails
+the cone check. The bad schedule is checked on the rule alone, without the helper invariants, so that its
+counterexample is a read before a fresh write and not a broken helper. With the helper invariants of the
+schedule step removed, the script prints a failure for that step and exits 1.
+
+Run
+^^^
+
+``tests/mutants/prove_first.sh /var/cache/ptu/first_2`` took 32 s, exited 0 and printed::
+
+   layer control: Induction step proven: SUCCESS!
+   layer control, bad copy: SAT temporal induction proof finished - model found for base case: FAIL!
+   hidden reads after a first slot: Induction step proven: SUCCESS!
+   slot schedule, bad copy: SAT temporal induction proof finished - model found for base case: FAIL!
+   hidden words of the mutant: Induction step proven: SUCCESS!
+   hidden words without the rule: SAT temporal induction proof finished - model found for base case: FAIL!
+   cone of the registered first: $driver$u_control.token $driver$u_control.write_token $driver$u_writer.write_address
+   cone, bad copy: ERROR: Assertion failed: selection is not empty: @first_cone @hidden_control %i
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Schedule step
+     - Time
+     - Exit
+   * - ``/var/cache/ptu/first_1``
+     - ``pdr`` undecided after 900 s
+     - 15 min 10 s
+     - 1
+   * - ``/var/cache/ptu/first_2``
+     - induction of length 11 proved
+     - 32 s
+     - 0
+
+Initial values in the proof flows
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A register with no initial value that only loads a constant can be replaced by that constant when
+``opt -fast`` runs before ``setundef -init -zero``, which hides its first cycle. The flows of this proof set
+every initial value to zero right after flattening. The flows of the other proofs were rebuilt with
+``setundef -init -zero`` moved ahead of their first ``opt -fast`` and compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Order in the flow
+     - Result with zero values first
+   * - ``drain_source``, ``norm_order`` (busy term), ``drain_tree``, ``memory_read``
+     - ``opt -fast`` first
+     - AIGER output identical byte for byte
+   * - ``out_scale``
+     - ``opt -fast`` first, then ``sat -set-init-zero``
+     - same four register bits set to constant 0, induction proved in both orders
+   * - ``first_schedule``, ``first_layer``, ``first_equal``
+     - zero values after flattening, registers of ``memory_map`` after ``opt -fast``
+     - AIGER output identical byte for byte
+   * - ``up_read_gate``, ``up_read_control``, ``up_read_pair``
+     - zero values before every ``opt -fast``
+     - not rebuilt, no pass before the zero values folds a register
+
+Every register bit that ``opt -fast`` made constant before the zero values loads a constant 0, the value it
+also takes from zero. These are four bits in ``drain_source`` and four in ``out_scale``, each bit 0 of a
+carry register in carry-save form. No register in the cone of a property is removed or changed by the order.
+
+Limits
+^^^^^^
+
+- The proofs hold for ``u_part0``. Every row registers the same control once and every partition takes it
+  from its row, so the other seven see the same sequence. This was read in ``ptu_top``, not proved.
+- Functional mode only, with ``scan_en`` low. Clock gates are cut out only where no register in the cone of
+  the properties is gated, which the scripts check with a cone selection in Yosys.
+- The hidden memories are replaced by a tracked word at any constant address. The partition's memory words,
+  the writer's ``word`` and the lanes do not enter the properties. Equal write data at equal write cycles
+  follows from the cone step, because the write data lie outside the fanout of ``first``.
+- The sign-off was not rerun. A proof is not a test, so at the release bars, where the partition's own bench
+  does not count, the mutant is still reported as surviving. This section gives the reason no top-level
+  test can kill it.
+
+Layer start rule and output store (top, 102 and 96)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/mutants/prove_rules.sh`` completes the proofs of mutants 96 and 102 with Yosys, SymbiYosys
+(``smtbmc yices`` and ``abc bmc3``) and ABC. It prints one line per result and exits non-zero when a proof is
+missing or a bad copy passes. ``prove.sh`` is unchanged. ``tests/mutants/prove_rules.sh
+/var/cache/ptu/rules_1`` took 381 s and printed::
+
+   rule block, clock gates as enables: Networks are equivalent.  Time =     0.16 sec
+   rule block, bad gate cell: Networks are not equivalent.
+   store block, clock gates as enables: Networks are equivalent.  Time =     4.12 sec
+   store block, bad gate cell: Networks are not equivalent.
+   rule cone: cut at ptu_top/u_layer_ctl.u_apply_gate ptu_top/u_layer_ctl.u_capture_gate ptu_top/u_part0 ptu_top/u_regs , clocks ptu_top/core_clk ptu_top/u_layer_ctl.apply_clk ptu_top/u_layer_ctl.capture_clk
+   rule cone, bad copy: other cells: ptu_top/u_layer_ctl.u_apply_gate ptu_top/u_layer_ctl.u_capture_gate ptu_top/u_part0 ptu_top/u_part1 ptu_top/u_regs
+   layer start only with the input sequence stopped: engine_0 (smtbmc yices) returned pass for basecase engine_0 (smtbmc yices) returned pass for induction engine_0 did not produce any traces 0:00:03 (3)
+   layer control, bad copy: failed assertion rule_layer._witness_.check_assert_rule_layer_v_68_1311 at rule_layer.v:68.5-68.34 step 7
+   output stage, four stages: 28 24 24 28 registers, 3 inputs
+   output stage, bad copy: ERROR: Assertion failed: selection is not empty: @stage1 @st
+   output store with the drain mutant: engine_0 (smtbmc yices) returned pass for basecase engine_0 (smtbmc yices) returned pass for induction engine_0 did not produce any traces 0:04:44 (284)
+   output store, no_rule: failed assertion store_link._witness_.check_assert_store_link_v_169_492 at store_link.v:169.5-171.83 step 11
+   output store, free_result: failed assertion store_link._witness_.check_assert_store_link_v_169_493 at store_link.v:169.5-171.83 step 8
+
+Clock gates as enables. Both proofs below take the two clock gates of the layer control and the 32 write
+gates of the output store as enables on ``core_clk``. This is now proved for scan_en low. Each block as
+written, with ``ptu_clock_gate`` and the project's model of its cell (``models/ICGx1_ASAP7_75t_R.v``, a latch
+open while the clock is low and an AND), is compared against its copy with enables. Every input, the clock
+included, is free in each step (``clk2fflogic``), and the start state is all zeros. ABC's ``dprove`` proves every
+output of the two equal, in 0.2 s for the layer control and 4.1 s for the store. With a cell whose latch opens on
+the high phase, the layer control differs in frame 5 and the store in frame 1. The project's model was read against the
+kit's model of the cell, which has the same function, but the two were not compared by a tool. Scan shift
+(scan_en high) is not covered.
+
+Layer start rule (102). The rule under which the normalizer's busy term was proved, that a layer starts only
+while the input sequence has stopped (``!(layer_start && run)`` in ``ptu_in_seq``), is proved at the top.
+The model is ``ptu_top`` in function (``scan_en`` low) with three cuts, each a free input in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Signals that enter the cone
+     - Reason
+   * - ``u_part0`` to ``u_part7``
+     - ``psum_valid`` of ``u_part0``
+     - partitions out of scope
+   * - ``u_regs``
+     - ``commit_req`` and the staged values
+     - a free value in every ``core_clk`` cycle covers any register traffic, any ``cfg_clk`` and any
+       ``cfg_rst_n``, so the register block and its reset synchronizer are left out
+   * - ``u_capture_gate``, ``u_apply_gate``
+     - the gated clocks of the held and applied layer values
+     - each gate is replaced by an enable on ``core_clk``, as proved above
+
+A cone selection in Yosys from ``u_in_seq.run`` and ``layer_start``, stopped at the partitions, the register
+block and the clock gates, meets exactly those four cells, and its registers are clocked by ``core_clk``,
+``apply_clk`` and ``capture_clk`` only. The script fails on any other outcome. On a copy of the RTL in which
+a bit of partition 1's partial sums is ORed into the adder tree's ``psum_valid``, the same check meets
+``u_part1`` as well and reports it. Every other block of the top is in the model as written. The core reset
+goes through the reset synchronizer as in ``drain_source.v`` (asynchronous reset taken as synchronous) and is
+low for at least the specified 5 cycles once it falls. The start state is all zeros.
+
+Bit-level PDR did not find the invariant (ABC's ``pdr`` ended undecided after 600 s in frame 274), so the proof
+states it, and k-induction of depth 8 proves it together with the rule in 3 s. While a layer runs, the
+residual beats that the input sequence has taken equal eight times ``tokens_out`` plus the output store's
+``head`` plus its occupied entries. Between layers the input sequence has stopped and every entry is free.
+With the sequence running fewer than 256 beats per tile have been taken. The remaining terms bound the
+sequencer's state (``tile`` against ``tiles``, and the slot phases). So ``tokens_out`` can reach 32 per tile,
+and the layer end, only after the last residual beat has stopped the input sequence. With a layer control that
+applies a commit while a layer is active (``apply = pending``) the rule fails in step 7.
+
+Output store (96). The last link is now proved. The model holds the frozen tree and the mutant, each with
+``ptu_res_store`` as connected in the top, under the property of the first step in ``prove.sh`` (no partial
+sum from the release of a core reset up to the next layer start). Every other input of the tree and the store
+is free, and the two resets are free and independent. The output stage is replaced by a window of its last
+four cycles of inputs and a free 64-bit result on each side, with the two results equal whenever the two
+windows are. The miter asserts that every output of the two stores is equal (``pair_out_valid``,
+``pair_out_data``, ``pair_out_last``, ``entry_free``, ``res_held``, ``token_out``). These are the only
+signals through which the tree reaches the rest of the top.
+
+The window is justified by a structural check of ``ptu_out_arith`` in Yosys (``tests/mutants/store_arith.ys``).
+After flattening, every register is a plain ``$dff`` on ``core_clk`` without an initial value, there is no
+latch, memory or combinational loop, and the registers fall into four disjoint stages of 28, 24, 24 and 28
+cells. The outputs read only the last stage, each stage reads only the one before, and the inputs
+(``out_scale``, ``in_sum``, ``in_res``) feed only the first. So the output in cycle t is a function of the
+inputs in cycle t - 4 alone, and from a start of zeros it is the same constant in both copies for t < 4. A copy
+in which ``out_sat`` holds its value fails the check, since that register then falls into two stages. A SAT
+check of the same fact, two copies from free initial states with shared inputs compared after four cycles,
+had not finished after 900 s.
+
+With the terms below the store miter is inductive at depth 1, and ``smtbmc yices`` proves it in 284 s:
+
+- equal store contents, states and heads, equal row and sum registers, and equal valid stages
+- no valid stage while the quiet flag of the first step is set, and equal drain counts while it is clear
+- equal read positions, windows and delayed result positions when the quiet flag was clear one to five cycles
+  before, and every set valid stage preceded by enough cycles with the flag clear
+
+Without the first step's property the same miter fails in step 11 (``abc bmc3``, 27 s). Without the pairing
+of the two results it fails in step 8 (8 s). Both fail at the assertion on the store's outputs.
+
+Together with the two steps in ``prove.sh``, mutant 96 is proved unable to change a port of the top. Mutant
+102 is proved in the same sense by the rule and the earlier proof under it. Both proofs hold within the cuts
+above and with scan_en low. The sign-off's own mutant check still lists both as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - clock gates of the layer control and of the store as enables
+     - proved (``dprove``), and a cell with its latch open on the high phase differs
+     - under 25 s in all
+   * - rule cone
+     - cut at ``u_part0``, ``u_regs``, ``u_apply_gate``, ``u_capture_gate``, and ``u_part1`` reported on the
+       bad copy
+     - under 10 s
+   * - rule at the top
+     - proved (basecase and induction, depth 8)
+     - 3 s
+   * - rule, bad layer control
+     - fails in step 7
+     - 2 s
+   * - output stage as a four-stage pipeline
+     - proved (28, 24, 24 and 28 registers), and the copy with a held ``out_sat`` fails
+     - under 5 s
+   * - output store with the drain mutant
+     - proved (basecase and induction, depth 1)
+     - 284 s
+   * - output store without the first step's property
+     - fails in step 11
+     - 27 s
+   * - output store without the pairing of results
+     - fails in step 8
+     - 8 s
