@@ -3,34 +3,34 @@ ptu_part,bench_cycles,86922
 ptu_part,bench_steady_from_ns,38472
 ptu_part,bench_steady_to_ns,62280
 ptu_part,bench_token_cycles,768
-ptu_part,cell_area_um2,4243.1
+ptu_part,cell_area_um2,4248.03
 ptu_part,core_area_um2,19048.8
 ptu_part,die_area_um2,19359
 ptu_part,excepted_endpoints,0
 ptu_part,exceptions,2
-ptu_part,hold_slack_ns,0.011404
+ptu_part,hold_slack_ns,0.01031
 ptu_part,period_ns,1
-ptu_part,power_mw,65.9655
-ptu_part,setup_slack_ns,0.043741
-ptu_part,synth_cells,22773
+ptu_part,power_mw,65.962
+ptu_part,setup_slack_ns,0.047065
+ptu_part,synth_cells,22779
 ptu_part,timed_endpoints,24536
-ptu_part,wire_length_um,242176
+ptu_part,wire_length_um,245813
 ptu_part_b,bench_cycles,86922
 ptu_part_b,bench_steady_from_ns,38472
 ptu_part_b,bench_steady_to_ns,62280
 ptu_part_b,bench_token_cycles,768
-ptu_part_b,cell_area_um2,4243.1
+ptu_part_b,cell_area_um2,4248.03
 ptu_part_b,core_area_um2,19048.8
 ptu_part_b,die_area_um2,19359
 ptu_part_b,excepted_endpoints,0
 ptu_part_b,exceptions,2
-ptu_part_b,hold_slack_ns,0.0114
+ptu_part_b,hold_slack_ns,0.010756
 ptu_part_b,period_ns,1
-ptu_part_b,power_mw,65.9654
-ptu_part_b,setup_slack_ns,0.043741
+ptu_part_b,power_mw,65.962
+ptu_part_b,setup_slack_ns,0.047065
 ptu_part_b,synth_cells,22698
 ptu_part_b,timed_endpoints,24536
-ptu_part_b,wire_length_um,242306
+ptu_part_b,wire_length_um,245964
 ptu_top,bench_cycles,86922
 ptu_top,bench_steady_from_ns,38472
 ptu_top,bench_steady_to_ns,62280
