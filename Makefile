@@ -419,31 +419,40 @@ signoff: all b-sources
 # The release: the same builds, the whole sign-off of each level at the release
 # bars, then the own checks. The two partitions run side by side and then the
 # two tops, each on half the cores but one, since a top's check of its levels
-# reads its partition's run.
+# reads its partition's run. A release run compares its figures with the record
+# (runs/signoff.csv) and cannot write it: `make record` renews the record by the
+# same runs at the ordinary bars, and its rows are committed before the release.
 RELEASE_JOBS ?= $(shell echo $$(( ($$(nproc) - 1) / 2 > 0 ? ($$(nproc) - 1) / 2 : 1 )))
-release: all b-sources
-	@mkdir -p $(B)/signoff; \
-	status=0; \
-	release_start=$$(date +%s); \
-	for pair in "ptu_part ptu_part_b" "ptu_top ptu_top_b"; do \
-	  pids=""; \
-	  for level in $$pair; do \
-	    echo "signoff --release $$level, $(RELEASE_JOBS) threads -> $(B)/signoff/$$level.log"; \
-	    ( start=$$(date +%s); \
-	      signoff run signoff/$$level.toml --release --record -j $(RELEASE_JOBS) --out $(B)/signoff/$$level \
-	        > $(B)/signoff/$$level.log 2>&1; \
-	      result=$$?; \
-	      echo "$$level: $$(tail -n 1 $(B)/signoff/$$level.log), $$(( ($$(date +%s) - start + 30) / 60 )) minutes"; \
-	      exit $$result ) & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	echo "release: $$(( ($$(date +%s) - release_start + 30) / 60 )) minutes after the layouts, status $$status"; \
-	exit $$status
+define signoff_pairs
+@mkdir -p $(B)/signoff; \
+status=0; \
+pairs_start=$$(date +%s); \
+for pair in "ptu_part ptu_part_b" "ptu_top ptu_top_b"; do \
+  pids=""; \
+  for level in $$pair; do \
+    echo "signoff $(1) $$level, $(RELEASE_JOBS) threads -> $(B)/signoff/$$level.log"; \
+    ( start=$$(date +%s); \
+      signoff run signoff/$$level.toml $(1) -j $(RELEASE_JOBS) --out $(B)/signoff/$$level \
+        > $(B)/signoff/$$level.log 2>&1; \
+      result=$$?; \
+      echo "$$level: $$(tail -n 1 $(B)/signoff/$$level.log), $$(( ($$(date +%s) - start + 30) / 60 )) minutes"; \
+      exit $$result ) & \
+    pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || status=1; done; \
+done; \
+$(MAKE) --no-print-directory own-checks || status=1; \
+echo "$(2): $$(( ($$(date +%s) - pairs_start + 30) / 60 )) minutes after the layouts, status $$status"; \
+exit $$status
+endef
 
-.PHONY: release
+release: all b-sources
+	$(call signoff_pairs,--release,release)
+
+record: all b-sources
+	$(call signoff_pairs,--record,record)
+
+.PHONY: release record
 
 # the B stepping: its patched sources and its metal-only changes as stages on
 # the routed A databases
