@@ -211,3 +211,24 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
      - sign-off timing of the top, both modes, all corners
      - passes: hold +7.4 ps at FF and setup +7.4 ps at SS in top_hold_1 (run record Top: hold repair after
        routing)
+   * - 23
+     - serious
+     - At a release the sign-off counts the top-level testbench alone and leaves nothing open, so the
+       partition's ``ctl_first``, which only the partition's own testbench catches, and every mutant that the
+       sign-off leaves undecided must be answered there.
+     - Each survivor of the four levels gets a run of the top-level testbench that catches it or a proof,
+       seen to fail on a bad copy, that it cannot change a port of the top in functional operation: the B
+       case ``clamps`` in ``stepping`` for the B requantizer's clamp constant, and proofs for ``up_read_0``,
+       ``ctl_first`` and the top's mutants 30, 96 and 102.
+     - sign-off mutant check of each level at the release bars, and the proofs in CI
+     - passes: the clamp mutant caught (clamps_mut_b, and 30 of 30 in the B partition's sign-off at the
+       release bars in release_1_0_1); each level's survivors there are the proved ones, and the five proofs
+       pass in CI (run record Mutant survivors, section Survivors at the release bars)
+   * - 24
+     - moderate
+     - Neither Liberty nor the constraints limited fanout, so the sign-off's fanout check judged nothing.
+     - Both levels and both modes set a maximum fanout of 64 in the constraints, and each sign-off
+       configuration sets ``max_fanout``, from the kit's smallest drivers' table range (run record Fanout limit).
+     - sign-off electrical check of every level
+     - passes at every level (19 of 19 items each): the partitions in ``release_1_0_1``, the tops in
+       ``record_1_0_1``

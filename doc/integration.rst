@@ -83,8 +83,8 @@ synchronized request qualifies, and each such path is bounded to 1 ns with clock
 check. The chip needs no relation between the two clocks and must not time paths between them.
 
 Each clock port feeds its own tree inside the macro. With the flow's extraction at the slow corner, the
-``core_clk`` registers of the top level are clocked 852.5 ps after the port on average and the ``cfg_clk``
-registers 192.6 ps after it (own checks of ``release_1_0``), since the top's tree is delayed to meet the partitions' port
+``core_clk`` registers of the top level are clocked 839.1 ps after the port on average and the ``cfg_clk``
+registers 196.4 ps after it (own checks of ``release_1_0_1``), since the top's tree is delayed to meet the partitions' port
 registers, which a trunk of their own clocks. The Liberty views contain the clock tree delays, so the chip's timer sees them at each corner.
 
 Resets
@@ -152,7 +152,7 @@ clocked at that arrival, about 0.8 ns after the edge at ``core_clk`` at the slow
 clock-to-output time and wire must fit in the budget. The written constraints name the reference register of
 each clock by ``-reference_pin``. The register is chosen on the extracted wires at the slow corner and can change
 with a new layout, so the chip must take it from the constraints of the same hand-off. The sign-off checks the
-budgets at every corner, and ``release_1_0`` passed all of its slack items in both modes at SS, TT and FF.
+budgets at every corner, and ``record_1_0_1`` passed all of its slack items in both modes at SS, TT and FF.
 
 Outputs are timed into a load of 4 fF and inputs are driven by a ``BUFx4_ASAP7_75t_R`` in the constraints. The
 timing views leave the driving cells out, so the chip's own drivers and loads count in their place.
@@ -174,22 +174,49 @@ grid on M4 and M5.
      - Value
      - Run
    * - power of one partition, bench workload, func at TT
-     - 65.97 mW (estimate, with the SRAM power that the specification assumes)
-     - ``release_1_0``
+     - 65.96 mW (estimate, SRAMs counted by their views and by the specification's figure)
+     - ``release_1_0_1``
    * - power of the macro, the same workload
-     - 542.1 mW (estimate, the same assumption)
-     - ``release_1_0``
+     - 541.9 mW (estimate, SRAMs counted the same way)
+     - ``record_1_0_1``
    * - static drop in the partition, share 2.0%
-     - 0.59%
-     - ``release_1_0``
+     - 0.72% (5.05 mV)
+     - ``release_1_0_1``
    * - static drop in the top, share 1.0%
-     - 0.73% (5.08 mV), worst of both nets
-     - ``release_1_0``
+     - 0.65% (4.53 mV), worst of both nets
+     - ``record_1_0_1``
 
 The specification allows 3% of static drop per rail for the unit, shared as 2.0% in the partition and 1.0% in the
 top, since the drops of the two levels add. The drop is measured with every M7 strap held at the supply, so the
-chip's drop to the straps comes on top of it. The SRAMs are taken at 4 mW per 256x128, 2.5 mW per 256x64 and
-2 mW per 64x256 macro, 31 mW per partition.
+chip's drop to the straps comes on top of it.
+
+The power figures are estimates, and they count the SRAMs twice over. The sign-off takes each SRAM's power from
+its Liberty view (2.82 to 2.83 mW for each of the nine macros of a partition, nearly all of it internal power)
+and adds the specification's figure on top (4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per 64x256 macro,
+31 mW per partition). A partition's macros therefore count 56.5 mW, of which 31 mW is the specification's and
+25.5 mW the views'. The static drop is computed from the same currents, so the IR figures are the more
+conservative for it. A partition's power in ``release_1_0_1`` splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power
+   * - SRAM macros, specification's figure
+     - 31.00 mW
+   * - SRAM macros, Liberty views
+     - 25.49 mW
+   * - clock tree and clock gates
+     - 2.13 mW
+   * - sequential cells
+     - 5.15 mW
+   * - combinational cells
+     - 2.19 mW
+   * - total
+     - 65.96 mW
+
+Of the 34.96 mW that Liberty gives (every group but the specification's SRAM figure), 30.39 mW is internal
+power, 3.39 mW switching power and 1.18 mW leakage.
 
 Scan
 ----
@@ -281,9 +308,9 @@ The top's view leaves out the exceptions with ``-through`` or ``-to`` (the bound
 can be tighter than the macro.
 
 Every slack figure inside the partitions that involves an SRAM rests on the typical-only view and is an estimate.
-The partition's sign-off slack of +43.7 ps at SS and +11.4 ps at FF (``release_1_0``) covers such paths and is an
+The partition's sign-off slack of +47.1 ps at SS and +10.3 ps at FF (``release_1_0_1``) covers such paths and is an
 estimate for that reason. The top level holds no SRAM, and the port arcs of the partition's views start and end at
-port registers and pass no SRAM, so the top's slack of +7.4 ps at SS and +7.4 ps at FF (``release_1_0``) does not
+port registers and pass no SRAM, so the top's slack of +28.8 ps at SS and +0.8 ps at FF (``record_1_0_1``) does not
 rest on that view.
 
 Steppings A and B
@@ -292,7 +319,7 @@ Steppings A and B
 The B stepping is the A stepping with two metal-only changes made from spare cells, which the interface
 specification gives to the bit (section B stepping). No cell is added, moved or
 resized, and the layers below M1 are those of A (an XOR of the two layouts found no difference on 17 layers
-at either level in the own checks of ``release_1_0``). The outline, the pins, the supplies and the scan chains are therefore the
+at either level in the own checks of ``release_1_0_1``). The outline, the pins, the supplies and the scan chains are therefore the
 same, and the chip can take either stepping without a change.
 
 .. list-table::
@@ -305,13 +332,13 @@ same, and the chip can take either stepping without a change.
    * - half-to-even rounding of the hidden requantization
      - every partition
      - the hidden requantization rounds half to even where A rounds half up, so results differ at exact ties
-     - 6 spare gates, the rounding stage keeps 415.2 ps at SS (``release_1_0``, runs/b_layout.rst)
+     - 6 spare gates, the rounding stage keeps 407.6 ps at SS (the B stage's summary in the build of ``release_1_0_1``)
    * - sticky saturation flag
      - top
      - STATUS bit 5 (SATURATED) sets when a result channel saturates and stays set until a commit is applied
        or the core is reset; in A it reads 0
-     - 15 spare gates and 3 spare flops, 386.4 ps at SS and 21.8 ps of hold at FF on the changed paths
-       (``release_1_0``, runs/b_layout.rst)
+     - 13 spare gates and 3 spare flops, 487.6 ps at SS and 23.5 ps of hold at FF on the changed paths
+       (the B stage's summary in the build of ``release_1_0_1``)
 
 The B stepping's files are built by the same rules from its own routed databases and carry their own manifests
 and checks.
@@ -319,8 +346,12 @@ and checks.
 Open items
 ----------
 
-- All four levels pass the whole sign-off in ``release_1_0``: setup +7.4 ps at SS and hold +7.4 ps at FF at the
-  A top (+4.9 ps and +7.4 ps at the B top), static drop 0.73% in the top and 1.31% for both levels.
+- The partitions pass the whole sign-off at the release bars in ``release_1_0_1``; the tops' release runs are
+  still to end or to be run. At the ordinary bars (``record_1_0_1``) the A top passes with setup +28.8 ps at SS
+  and hold +0.8 ps at FF, static drop 0.65% in the top and 1.37% for both levels; the B top's slack items
+  pass in its record run. The top's thinnest hold end is a weight input of a partition, ``u_row0/part_wt_data[75]``
+  to ``u_part1/wt_data[75]`` at +0.8 ps, which the flow's hold repair read at 29.0 ps or more, so the chip
+  should not count on hold margin at the partitions' weight inputs beyond the sign-off's figure.
 - The DRC deck was run on a sample of windows at each level.
-- The SRAM views are typical only, and the SRAM power is the specification's assumption.
+- The SRAM views are typical only, and the SRAM power adds the specification's figure to the views' own (section Supplies).
 - Scan capture has not been simulated.

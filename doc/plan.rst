@@ -389,7 +389,10 @@ Partitions use M1 and M2 rails, M5 and M6 straps, with M6 as the supply pins. Ma
 pins on M4 to the M5 straps. The top adds M7 straps over the whole die, joined to the partitions' M6, and those
 straps are its supply pins. The 3% static drop is shared as 2.0% in the partition and 1.0% in the top, since the
 drops of the two levels add. The SRAMs are taken at 4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per 64x256,
-31 mW per partition. The top's analysis loads each partition instance with its measured power, SRAMs included.
+31 mW per partition, which the sign-off adds to each SRAM's power from its Liberty view (25.5 mW per
+partition), so a partition's SRAMs count 56.5 mW of its 65.96 mW (``release_1_0_1``) and the drop is computed on
+the more conservative side. The top's analysis loads each partition instance with its measured power, SRAMs
+included.
 
 The top's M7 straps are placed from the partitions' load. The sign-off draws each partition's power (65.96 mW
 in part_signoff_3, about 94 mA at 0.7 V) as one current at the partition's middle, on the partition's M6 supply

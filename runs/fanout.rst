@@ -89,3 +89,12 @@ The sign-off's electrical check passed on both ``fan_64`` levels, 19 of 19 items
 signoff/LEVEL.toml --only electrical``, 142 s for the partition and 1,098 s for the top), and the flow's own
 electrical reports of both routed levels list no violation. Every layout differs from release 1.0, since synthesis already takes the limit, so the release run
 of 1.0.1 is the sign-off of the new layouts.
+
+The top of ``fan_64`` kept 2.88% of its cell area as spares, against the bar of 3%, because its cells grew 27%
+after placement where the spare step planned for 22%. The spare step now plans for 30%, and the top's hold
+repair after routing runs a second pass (run record Top: hold repair after routing). The layouts of release
+1.0.1 come from that flow: top setup +29.8 ps slow and hold +8.6 ps fast by the flow, 8,881.7 um2 of cells, spares
+3.28% of the top's cell area and 3.02% of the partition's, with 6 and 16 spare cells taken by B (own checks of
+``release_1_0_1``). Their ``final.def`` digests are ``ptu_part`` eabc6bf9, ``ptu_part_b`` 3a523377, ``ptu_top``
+9775cc84 and ``ptu_top_b`` 05ee9386, against fd1fa7f9, cce0b27d, 86d8029f and 336f5158 in release 1.0; two
+builds from empty folders gave the same digests.

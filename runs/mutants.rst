@@ -285,8 +285,8 @@ so its mutant check still lists the proved mutants as survivors.
    * - B partition, 19
      - bit 0 of ``value_clamped = 16'h8000`` in the half-to-even requantizer
      - caught by ``+test=stepping`` with the new B case ``clamps``
-     - ``signoff run signoff/ptu_part_b.toml --only bench,coverage,mutants`` (``clamps_mut_b``), and the sign-off
-       of the B partition in the 1.0.1 record run
+     - ``signoff run signoff/ptu_part_b.toml --only bench,coverage,mutants`` (``clamps_mut_b``), and the whole
+       sign-off of the B partition in ``record_1_0_1`` and at the release bars in ``release_1_0_1`` (30 of 30)
    * - partition (A and B), 94
      - ``u_control.up_read_0`` stuck at 1
      - proved at the partition's ports, 32 lanes and full memories, ``scan_en`` low
@@ -755,3 +755,13 @@ above and with scan_en low. The sign-off's own mutant check still lists both as 
    * - output store without the pairing of results
      - fails in step 8
      - 8 s
+
+At the release run
+~~~~~~~~~~~~~~~~~~
+
+The whole sign-off at the release bars (``release_1_0_1``) counted the top-level testbench alone. The partition
+and the B partition caught 30 of 30 mutants and 18 of 20 control mutants each, with the survivors 94
+(``up_read_0``) and 109 (``ctl_first``), both proved above; the B partition's clamp constant (19) was caught.
+The tops' release runs had not ended; at the ordinary bars the A top caught 29 of 30 and 18 of 20
+(``record_1_0_1``), with the survivors 30, 96 and 102, and the top has no extra bench to leave out. No survivor
+seen at any level is without a catching test or a proof.

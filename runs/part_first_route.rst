@@ -70,7 +70,7 @@ at eb7244b from the global route of ``part_route_2``) is the viewer's own global
 adjustments, because the viewer cannot read the layout tool's routes. Over the memories
 it shows the lower layers that their obstructions take. The layout picture
 (``runs/part_routed.png``) was made by ``flow/picture_routed.tcl`` from the ``final.def``
-of ``part_route_2``.
+of ``part_route_2``; the file now holds the same picture of the release run ``release_1_0_1``.
 
 Results
 -------

@@ -142,3 +142,137 @@ Not run
 The sign-off's ``--release`` mode was not run. Its bars leave extra benches out, and the partition's mutant
 figures then rest on the top-level testbench alone (18 of 20 control mutants in the runs before the extra bench).
 The DRC deck ran on the sign-off's sample of windows at each level.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is to be judged by the whole sign-off of ``ptu_part``, ``ptu_part_b``, ``ptu_top`` and
+``ptu_top_b`` at the release bars (``signoff run --release``), in a clean clone with its build folder an empty
+link to a cache folder (run ``release_1_0_1``), and the own checks on both steppings. At the release bars only
+the top-level testbench counts towards the function checks, nothing may be open, and each level's main figures
+must lie within 2% of the record (``runs/signoff.csv``). The partitions passed; the A top's run had not ended
+at this commit; the B top's run was ended by the machine running out of memory and was not run again. Release
+1.0.1 is therefore not declared and not tagged. This section gives the run as it went.
+
+Record
+------
+
+A release run compares with the record and cannot write it, so the record was renewed first on the same
+layouts by whole runs at the ordinary bars with ``--record`` (``make record THREADS=4 RELEASE_JOBS=7`` in the
+main checkout at 80ceaa5, run ``record_1_0_1``):
+
+- ``ptu_part`` and ``ptu_part_b``: SIGNOFF PASS (28 and 29 checks, 29 and 32 minutes side by side), their rows
+  the same as the committed ones (7ddd60d);
+- ``ptu_top``: SIGNOFF PASS (29 checks, 165 minutes), its rows in d8d722f: setup +28.8 ps at SS, hold +0.8 ps
+  at FF, static drop 0.65% (4.53 mV), 541.9 mW, mutants 29 of 30 and 18 of 20 (survivors 30, 96 and 102), 100%
+  of lines and branches, port skew 23.0 ps, DRC 0 in 453 of 2,262 windows;
+- ``ptu_top_b``: the machine's out-of-memory killer ended the run after 92 minutes, when the release's two
+  partition runs started beside the two top runs (the B top's sign-off process then held 14 GB). Every check
+  that had ended passed except crossings, which failed on an unlisted crossing from ``spare_78_f1``
+  (core_clk) to ``spare_7_f0`` (cfg_clk): the B top's configuration named the spare flop of the release 1.0
+  layout, ``spare_72_f0``, and now names ``spare_78_f1`` (a4955de). The record was then renewed by
+  ``signoff run signoff/ptu_top_b.toml --record --only
+  bench,size,placement,routing,power,slack,constrained,exceptions,crossings -j 7``, the checks whose figures
+  the record holds, with crossings. Bench, size, crossings (10 of 10 items), placement, power, slack (42 of 42) and routing had
+  passed when this record was written, and the run had not ended.
+
+The own checks at the end of ``make record`` passed on both steppings but the B IR sum, which had no B top
+report; the A IR sum on the record's reports is 1.37% of 3.0% (0.72% in the partition and 0.65% in the top).
+
+Run
+---
+
+The clone was made from 80ceaa5 and built by ``make all b-sources THREADS=4`` into an empty folder in 31 minutes;
+the four ``final.def`` digests equal those of the main checkout's build (``ptu_part`` eabc6bf9, ``ptu_part_b``
+3a523377, ``ptu_top`` 9775cc84, ``ptu_top_b`` 05ee9386). ``make release THREADS=4 RELEASE_JOBS=7`` then started
+the two partitions' release runs side by side. The make process was stopped while they ran, so that the tops'
+runs would not start before their record was renewed; the partitions' runs went on to their end. The clone
+was then fast-forwarded by commits that change only ``runs/signoff.csv`` and the B top's crossing name, and the
+tops' release runs were started by hand with the target's command (``signoff run signoff/LEVEL.toml --release
+-j 7 --out build/signoff/LEVEL``): ``ptu_top`` at d8d722f, and ``ptu_top_b`` at d8d722f four minutes later, to
+take its record rows before its record check, which reads the record at the end of a run (seen by tracing a
+partial run). The B top's run was ended after 27 minutes by the out-of-memory killer (its process held 19 GB
+beside the A top's release run, the B top's record run and CI), with every check that had ended passing. The
+time left before this commit was shorter than a top's run, and it was not started again.
+
+``make handoff HANDOFF_RUN=release_1_0_1 THREADS=2``, started in the release's build folder, re-ran the
+partition's flow and the top's up to the clock tree, since each stage's stamp holds the thread count. It was
+stopped at the top's clock tree. The partition's ``final.def``, ``final.gds``, netlist, LEF and three Liberty
+views, and the top's synthesized netlist and placed DEF, came out byte for byte as before, and the top's final
+files were not written. The hand-off views of the new layouts were not written.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict at the release bars
+     - Time
+   * - ``ptu_part``
+     - SIGNOFF PASS, 29 checks; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 33 minutes
+   * - ``ptu_part_b``
+     - SIGNOFF PASS, 30 checks (frozen against A: no cell added, removed, moved or resized); not applicable:
+       antenna, rebuilt, levels, faults
+     - 37 minutes (side by side with ``ptu_part``)
+   * - ``ptu_top``
+     - not ended at this commit
+     - started 22:42
+   * - ``ptu_top_b``
+     - not run to its end (out of memory after 27 minutes)
+     - none
+
+Both partitions met all 18 record items and caught 30 of 30 mutants and 18 of 20 control mutants by the top-level
+testbench alone, with the survivors 94 (``up_read_0``) and 109 (``ctl_first``); the B partition caught its clamp
+constant (19). Their figures equal those of ``record_1_0_1``: setup +47.1 ps at SS, hold +10.3 ps (A) and
++10.8 ps (B) at FF, static drop 0.72% (5.05 mV), 65.96 mW, 4,248.0 um2 of cells, port skew 14.5 ps, DRC 0.
+
+Mutants before and after
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - release 1.0 (ordinary bars, extra bench counted)
+     - release 1.0.1
+     - survivors in 1.0.1 and their answer
+   * - ``ptu_part``
+     - 30 of 30, 19 of 20
+     - 30 of 30, 18 of 20 (release bars)
+     - 94 (``up_read_0``) and 109 (``ctl_first``), both proved unable to change a port
+   * - ``ptu_part_b``
+     - 29 of 30, 19 of 20
+     - 30 of 30, 18 of 20 (release bars)
+     - 94 and 109 as in A; 19 (the clamp constant) caught by the B case ``clamps``
+   * - ``ptu_top``
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20 (``record_1_0_1``; the top has no extra bench, so the release bars count the same)
+     - 30, 96 and 102, each proved unable to change a port
+   * - ``ptu_top_b``
+     - 29 of 30, 18 of 20
+     - not measured in 1.0.1
+     - 30, 96 and 102 in release 1.0, each proved
+
+The sign-off's own analysis decides none of the proved mutants, so its mutant check lists them as survivors;
+the proofs run in CI (run record Mutant survivors, section Survivors at the release bars).
+
+Own checks
+----------
+
+``make own-checks`` in the release's build folder (16 minutes) passed on both steppings except the IR sums,
+which need the tops' release reports: scan shift through 4 partition and 37 top chains, the four-state reset
+simulation, flat timing in 4 of 4 mode-corner sessions (A: func slow setup +29.8 ps, hold +14.0 ps; B: +29.7
+ps, +12.9 ps; port registers within 33.8 ps of their mean), the targets (partition utilization 56.5%, spares
+3.02% and 3.28%, SLVT 6.6% and 22.1%, widest channel 9.97 um), the spare counts (6 gates; 13 gates and 3 flops)
+and the base-layer XOR (0 differences on 17 layers at both levels). The own checks ran while the hand-off's
+rebuild of the partition ran, whose results were byte for byte the same.
+
+Not run
+-------
+
+The release runs of ``ptu_top`` (not ended at this commit) and ``ptu_top_b``; the IR sums on their reports; the
+hand-off views of the new layouts; ``make release`` as one command to its end. The DRC deck ran on the
+sign-off's sample of windows at each level, not on the whole die.

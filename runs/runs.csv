@@ -35,3 +35,8 @@ release_1_0 ptu_part,0488562,ptu_part,"make signoff from a clean checkout: whole
 release_1_0 ptu_part_b,0488562,ptu_part_b,"make signoff from a clean checkout: whole sign-off (SIGNOFF PASS)",43.7,0.0,11.4,0,0 (sampled windows),4243.1,106.380 x 181.980,Release 1.0
 release_1_0 ptu_top,0488562,ptu_top,"make signoff from a clean checkout: whole sign-off (SIGNOFF PASS)",7.4,0.0,7.4,3 at global route,0 (sampled windows),8432.8,281.880 x 779.220,Release 1.0
 release_1_0 ptu_top_b,0488562,ptu_top_b,"make signoff from a clean checkout: whole sign-off (SIGNOFF PASS)",4.9,0.0,7.4,3 at global route,0 (sampled windows),8432.8,281.880 x 779.220,Release 1.0
+record_1_0_1 ptu_part,80ceaa5,ptu_part,"make record: whole sign-off with --record (SIGNOFF PASS)",47.1,0.0,10.3,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
+record_1_0_1 ptu_part_b,80ceaa5,ptu_part_b,"make record: whole sign-off with --record (SIGNOFF PASS)",47.1,0.0,10.8,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
+record_1_0_1 ptu_top,80ceaa5,ptu_top,"make record: whole sign-off with --record (SIGNOFF PASS)",28.8,0.0,0.8,1 at global route,0 (sampled windows),8330.3,281.880 x 779.220,Release 1.0.1
+release_1_0_1 ptu_part,80ceaa5,ptu_part,"make release in a clean clone: whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.3,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
+release_1_0_1 ptu_part_b,80ceaa5,ptu_part_b,"make release in a clean clone: whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.8,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1

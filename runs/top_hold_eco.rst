@@ -72,3 +72,37 @@ three corners; in shift mode hold +7.4 ps at FF and setup +599.2 ps at SS):
 The hold margin of the top at FF is back to +7.4 ps, above the +7.2 ps of ``top_signoff_2``, with setup
 unchanged. The other sign-off checks were not run on ``top_hold_1``. The stage is in the flow from the commit
 that brings this record, and the release run judges the layout that it makes.
+
+Second pass (release 1.0.1)
+---------------------------
+
+With the layouts of the fanout limit (run record Fanout limit), one pass of the stage left
+``scan_in_stage[15]`` at -8.0 ps of hold at FF by the flow once routed, though the choice had read it at
++19.9 ps. The stage now runs twice (``HOLD_PASSES = 1 2`` in the make file): the second pass chooses again on
+the routed result of the first. A swap is undone by restoring the old cell directly, since a narrower cell's
+box refused the way back and the apply session then named a swap from a cell that it did not hold. In the
+build of ``release_1_0_1`` (reports ``hold_eco_summary_1.txt`` and ``hold_eco_summary_2.txt`` of the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - after pass 1
+     - after pass 2
+   * - swaps, hold cells
+     - 504, 190
+     - 11, 5
+   * - flow's hold at FF, worst
+     - -8.0 ps
+     - +8.6 ps
+   * - flow's setup at SS, worst
+     - +29.8 ps
+     - +29.8 ps
+   * - cell area
+     - 8,881.3 um2
+     - 8,881.7 um2
+   * - router markers
+     - 0
+     - 0
+
+The sign-off's figures of that layout are in the run record Release 1.0.1.

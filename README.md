@@ -8,7 +8,7 @@ every 768 cycles in steady state. Stepping A is the frozen design. Stepping B (`
 with two metal-only changes made from spare cells: the partition's hidden requantization rounds half to even, and
 the top's STATUS bit 5 holds a sticky saturation flag.
 
-![Routed top with its eight partitions, release run release_1_0](runs/top_routed.png)
+![Routed top with its eight partitions, release run release_1_0_1](runs/top_routed.png)
 
 The specification is in [doc/](doc/): the implementation plan with its floorplan, clocking and budgets
 (`doc/plan.rst`), the ports, registers and arithmetic (`doc/interface.rst`), the design review
@@ -16,87 +16,131 @@ The specification is in [doc/](doc/): the implementation plan with its floorplan
 
 ## Targets and results
 
-Every figure names the run that made it and the commit of the sources it was built from. `release_1_0` is the
-release run, one `make signoff` in a clean checkout of 0488562 (run record Release 1.0). Runs are listed in
-`runs/runs.csv`, with a record of each run that decided something under `runs/`. Where B has no figure of its
-own, the B column says why.
+Every figure names the run that made it and the commit of the sources it was built from. `release_1_0_1` is the
+release run of release 1.0.1: the whole sign-off of the four levels at the release bars, `signoff run --release`,
+in a clean clone built from an empty folder (run record Release 1.0.1 in `runs/release.rst`). It is not complete:
+the partitions passed, the A top's run had not ended at this commit, and the B top's run was ended by the
+machine running out of memory and has not been run again. `record_1_0_1` holds the runs at the ordinary bars
+that renewed the record on the same layouts; where the release run has no figure yet, the table gives theirs.
+`release_1_0` was the release run of 1.0. Runs are listed in `runs/runs.csv`, with a
+record of each run that decided something under `runs/`. Where B has no figure of its own, the B column says
+why.
 
 | Target | Limit | Stepping A | Stepping B | Run |
 |---|---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks, frozen against A | release_1_0 |
-| Whole sign-off, top | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, frozen against A | release_1_0 |
-| core_clk, partition routed | slack >= 0 in both modes at every corner | setup +43.7 ps (SS), hold +11.4 ps (FF) | setup +43.7 ps (SS), hold +11.4 ps (FF) | release_1_0 |
-| core_clk, top routed | slack >= 0 in both modes at every corner | setup +7.4 ps (SS), hold +7.4 ps (FF) | setup +4.9 ps (SS), hold +7.4 ps (FF) | release_1_0 |
-| Die outline, partition | 19,360 um2 (106.380 x 181.980 um) | 19,359 um2 | 19,359 um2, frozen against A | release_1_0 |
-| Die outline, top | 219,650 um2 (281.880 x 779.220 um) | 219,647 um2 | 219,647 um2, frozen against A | release_1_0 |
-| Static IR drop, partition | 2.0% | 0.59% | 0.59% | release_1_0 |
-| Static IR drop, top | 1.0% | 0.73% (5.08 mV) | 0.73% (5.08 mV) | release_1_0 |
-| Static IR drop, both levels | 3.0% | 1.31% | 1.31% | own checks of release_1_0 |
-| Power, workload | none | 65.97 mW a partition, 542.1 mW in all | 542.1 mW | release_1_0 |
-| Throughput | 768 cycles per token | 768 | 768 | bench `workload`, release_1_0 |
+| Whole sign-off at the release bars, partition | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, frozen against A | release_1_0_1 |
+| Whole sign-off at the release bars, top | SIGNOFF PASS | open: not ended at this commit; at the ordinary bars PASS, 29 checks (record_1_0_1) | open: not run to its end; at the ordinary bars every check that ran passed (its record run at the ordinary bars had passed bench, size, crossings, placement, power, slack and routing and not ended at this commit) | release_1_0_1, record_1_0_1 |
+| core_clk, partition routed | slack >= 0 in both modes at every corner | setup +47.1 ps (SS), hold +10.3 ps (FF) | setup +47.1 ps (SS), hold +10.8 ps (FF) | release_1_0_1 |
+| core_clk, top routed | slack >= 0 in both modes at every corner | setup +28.8 ps (SS), hold +0.8 ps (FF) | passes in its record run (42 of 42 slack items); figures not kept at this commit | record_1_0_1 |
+| Fanout | 64 loads a net (constraints, both modes) | 19 of 19 electrical items at both levels | 19 of 19 at both levels | release_1_0_1 (partitions), record_1_0_1 (tops) |
+| Die outline, partition | 19,360 um2 (106.380 x 181.980 um) | 19,359 um2 | 19,359 um2, frozen against A | release_1_0_1 |
+| Die outline, top | 219,650 um2 (281.880 x 779.220 um) | 219,647 um2 | 219,647 um2, frozen against A | release_1_0_1 |
+| Static IR drop, partition | 2.0% | 0.72% (5.05 mV) | 0.72% (5.05 mV) | release_1_0_1 |
+| Static IR drop, top | 1.0% | 0.65% (4.53 mV) | not measured on the B top in 1.0.1 (the same grid and currents as A) | record_1_0_1 |
+| Static IR drop, both levels | 3.0% | 1.37% | not measured (no B top IR in 1.0.1) | own check on record_1_0_1 |
+| Power, workload (estimate, SRAMs counted twice, see below) | none | 65.96 mW a partition, 541.9 mW in all | not kept at this commit (power passed, 4 of 4 items, in its record run) | release_1_0_1 (partitions), record_1_0_1 (tops) |
+| Throughput | 768 cycles per token | 768 | 768 | bench `workload`, release_1_0_1 |
 | Partial sum to pair_out_valid | 12 cycles | 11 | not measured (the change is outside that path) | tests/latency in CI, 435d918 |
-| Partition utilization, routed | 56% | 56.4% | 56.4% (no cell added) | own checks of release_1_0 |
-| Spare cells, routed | 3% of cell area | partition 3.03%, top 3.05% | partition 3.03%, top 3.05% (the cells that the changes take still counted) | own checks of release_1_0 |
-| SLVT share | 35% of cells | partition 4.5%, top 19.8% | partition 4.5%, top 19.8% | own checks of release_1_0 |
-| Channels between partitions | 10 um | 9.97 um | 9.97 um | own checks of release_1_0 |
-| Flat timing across the hierarchy | slack >= 0, port registers within 50 ps of their mean | 4 of 4 sessions met; func slow setup +11.2 ps, hold +23.4 ps, port registers within 38.7 ps | 4 of 4 sessions met; func slow setup +11.8 ps, hold +24.0 ps, port registers within 38.7 ps | own checks of release_1_0 |
-| Clock at the eight partition pins | 5 ps (plan) | within 0.8 ps after the tree | the same clock tree (frozen against A) | flow of release_1_0 |
-| Scan shift through every chain | all chains | 4 partition and 37 top chains pass | 4 partition and 37 top chains pass | own checks of release_1_0 |
-| Four-state reset simulation | no unknown control output | passes | passes | own checks of release_1_0 |
-| Mutants caught (bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18, partition 30 and 19 | top 29 and 18, partition 29 and 19 | release_1_0 |
-| Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels | release_1_0 |
-| Spare cells a change takes | 30 gates | none | partition 6 gates, top 15 gates and 3 flops | own checks of release_1_0 |
-| Base layers below M1 against A | no difference | none | 0 differences on 17 layers at both levels | own checks of release_1_0 |
-| Hand-off views | every file built and read back | 39 checks pass at each level | 39 checks pass at each level | make handoff on release_1_0 |
+| Partition utilization, routed | 56% | 56.5% | 56.5% (no cell added) | own checks of release_1_0_1 |
+| Spare cells, routed | 3% of cell area | partition 3.02%, top 3.28% | partition 3.02%, top 3.28% (the cells that the changes take still counted) | own checks of release_1_0_1 |
+| SLVT share | 35% of cells | partition 6.6%, top 22.1% | partition 6.6%, top 22.1% | own checks of release_1_0_1 |
+| Channels between partitions | 10 um | 9.97 um | 9.97 um | own checks of release_1_0_1 |
+| Flat timing across the hierarchy | slack >= 0, port registers within 50 ps of their mean | 4 of 4 sessions met; func slow setup +29.8 ps, hold +14.0 ps, port registers within 33.8 ps | 4 of 4 sessions met; func slow setup +29.7 ps, hold +12.9 ps, port registers within 33.8 ps | own checks of release_1_0_1 |
+| Clock at the eight partition pins | 5 ps (plan) | within 0.9 ps after the tree | the same clock tree (frozen against A) | flow of release_1_0_1 |
+| Scan shift through every chain | all chains | 4 partition and 37 top chains pass | 4 partition and 37 top chains pass | own checks of release_1_0_1 |
+| Four-state reset simulation | no unknown control output | passes | passes | own checks of release_1_0_1 |
+| Mutants caught by the top-level testbench alone (release bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18 (the top has no extra bench), partition 30 and 18 | top 29 and 18 (release 1.0; not run in 1.0.1), partition 30 and 18 | release_1_0_1, top A record_1_0_1 |
+| Mutants left alive at the release bars | a test or a proof for each | each has one | each has one | runs/mutants.rst, CI at a4955de |
+| Coverage, lines and branches | 90% | 100% at both levels | partition 100%; top passed (3 of 3 items) in the release run before it ended | release_1_0_1, top A record_1_0_1 |
+| Spare cells a change takes | 30 gates | none | partition 6 gates, top 13 gates and 3 flops | own checks of release_1_0_1 |
+| Base layers below M1 against A | no difference | none | 0 differences on 17 layers at both levels | own checks of release_1_0_1 |
+| Hand-off views | every file built and read back | 39 checks pass at each level in release 1.0; not rebuilt for 1.0.1 | the same | make handoff on release_1_0 |
 | Partition cells, first synthesis | plan 28,000 | 22,782 | | runs/synthesis.rst, 1f84f29 |
 | Top cells of its own, first synthesis | plan 16,000, sign-off bar 48,000 | 38,866 | | runs/synthesis.rst, 4d2538e |
 
-## Release 1.0
+The power figures count each SRAM twice over: the sign-off takes its power from the macro's Liberty view and
+adds the specification's figure on top. Of a partition's 65.96 mW, the nine SRAMs count 56.5 mW, 31.0 mW of it
+the specification's figure and 25.5 mW the views'; the clock takes 2.13 mW, the other sequential cells 5.15 mW
+and the combinational cells 2.19 mW. Of the 34.96 mW that Liberty gives, 30.39 mW is internal power, 3.39 mW
+switching and 1.18 mW leakage. The IR figures rest on the same currents and are the more conservative for it
+(`doc/integration.rst`, section Supplies).
 
-Release 1.0 is tagged `v1.0`. Its figures come from `release_1_0`: the flow built both levels of both steppings
-from the sources into an empty build folder, the whole sign-off ran on each, the partition's before its top, and
-the own checks ran on both steppings. The commits after 0488562 up to the tag change only the README, `doc/` and
-`runs/` (records, pictures and `runs/signoff.csv` from that run).
+## Release 1.0.1
+
+Release 1.0.1 is not yet declared, and `v1.0.1` is not tagged: two of its four release runs have not passed yet.
+Its run, `release_1_0_1`, is in a clean clone with an empty build folder at four flow threads and seven
+sign-off threads a level. The flow built both levels of both steppings in 31 minutes, with the four `final.def`
+digests of the main build. The record that release runs compare with was renewed first, by runs at the ordinary
+bars with `--record` on the same layouts (`record_1_0_1`: the partitions' rows unchanged, `ptu_top` in d8d722f,
+`ptu_top_b` by a run of the checks that hold record figures, not ended at this commit). The two partitions were then signed off side by side at the release bars. The two
+tops' release runs were started by hand with the target's command once their record was renewed; the B top's
+run was ended after 27 minutes by the machine running out of memory (its sign-off process held 19 GB beside
+the A top's run, the B top's record run and CI), and there was no time left to run it again.
 
 | Level | Stepping A | Stepping B |
 |---|---|---|
-| `ptu_part` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| `ptu_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `ptu_part` | SIGNOFF PASS, 29 checks, 33 minutes | SIGNOFF PASS, 30 checks, 37 minutes |
+| `ptu_top` | not ended at this commit (started at d8d722f); SIGNOFF PASS, 29 checks at the ordinary bars in `record_1_0_1` | not run to its end: out of memory after 27 minutes, every check ended by then passing |
 
-Open at release 1.0, each with its figure:
+What changed from release 1.0, with the RTL under `rtl/` unchanged:
 
-- The DRC deck ran on the sign-off's sample of windows at each level (0 violations), not on the whole die.
-- The sign-off's `--release` mode was not run, and the partition's extra bench, which catches the `ctl_first`
-  mutant, does not count there (the partition would stand at 18 of 20 control mutants, over the bar of 14).
-- Mutant survivors: partition `up_read_0` stuck at 1 (the memories' half proved, the lanes' half not); in the B
-  partition also a bit of the negative clamp constant (`16'h8000`) of the half-to-even requantizer, which the B
-  bench does not reach; at the top three mutants that the sign-off leaves undecided and that are proved unable to
-  change a port, one of them (the normalizer's busy term) under a rule of the layer control that is argued and
-  not proved (runs/mutants.rst).
-- The flow reads hold on the weight inputs 4 to 10 ps better than the sign-off, and 22 of them keep less than the
-  flow's target after the hold repair, since their window between setup and hold has no room for another step;
-  the sign-off's worst hold at FF is +7.4 ps there.
-- The SRAM timing views are typical only, and the SRAM power is the specification's assumption.
-- Scan capture has not been simulated; scan shift has.
+- The constraints of both levels and both modes limit fanout to 64 loads a net, and each sign-off configuration
+  judges the same limit. Synthesis takes the limit, so every layout changed (run record Fanout limit, with the
+  figures before and after and a trial of 32): `final.def` of `ptu_part` eabc6bf9, `ptu_part_b` 3a523377,
+  `ptu_top` 9775cc84 and `ptu_top_b` 05ee9386, against fd1fa7f9, cce0b27d, 86d8029f and 336f5158 in release 1.0.
+  The top's spare step now plans for 30% growth after placement and its hold repair after routing runs twice.
+- The B top's configuration names the spare flop that holds the saturation flag in the new layout
+  (`spare_78_f1`); the crossing check had failed on the old name.
+- Every mutant that survives at the release bars has a catching test or a proof that fails on a bad copy
+  (`tb/README.rst`, run record Mutant survivors): the B case `clamps` catches the B requantizer's clamp constant;
+  `up_read_0` (94) and `ctl_first` (109) of the partition and the top's 30, 96 and 102 are proved unable to
+  change a port in functional operation, in CI. The sign-off's own analysis decides none of them, so it still
+  lists them as survivors.
+- `make release` runs the whole sign-off of the four levels at the release bars, two levels side by side, and
+  the own checks; `make record` renews the record by the same runs at the ordinary bars.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`: one `make signoff` in a clean checkout of 0488562 (`release_1_0`), SIGNOFF PASS for
+the four levels at the ordinary bars (run record Release 1.0). Its open items on the mutant survivors and fanout
+are answered in 1.0.1 as above; its open item on the release mode is answered for the partitions and not yet
+for the tops.
 
 ## What is closed and what is open
 
-Both steppings of both levels are signed off in `release_1_0`: SIGNOFF PASS for `ptu_part`, `ptu_part_b`,
-`ptu_top` and `ptu_top_b`, from one `make signoff` on an empty build folder, with every own check passing on both
-steppings and `signoff/pending` empty.
+Release 1.0 (`release_1_0`) signs off all four levels at the ordinary bars on the layouts before the fanout
+limit. At the release bars, `release_1_0_1` signs off `ptu_part` and `ptu_part_b` (SIGNOFF PASS); `ptu_top`'s
+run had not ended at this commit, and `ptu_top_b`'s has still to be run. Every own check passed on both
+steppings in `release_1_0_1` but the IR sum, which waits for the tops' release runs (1.0.1's A figure from the
+record run: 1.37% of 3.0%); the B sum cannot run until the B top has a whole run. `signoff/pending` is empty; there is no `tb/pending`.
 
 Closed: the specification, the review table, the bit-exact reference model and its cases for both steppings, the
 full RTL at 32 lanes and its freeze, the top-level testbench (twelve runs on B, eleven on A, all passing at both
-levels, with mutants and coverage over their bars) and the partition's own testbench as an extra bench, the unit,
-smoke and latency tests, constraints in both modes at both levels with the reset release's multicycle proved,
-both levels of both steppings built from their sources to GDS by one make command, the flow's port budgets read as
-the sign-off reads them, the top's clock trunk and the port-register window, the top's power grid derived from
-the partitions' load, the timing ECO and the top's hold repair after routing, both B changes as metal-only make
-stages with their spare counts and base-layer XOR at zero, the hand-off views of both steppings (`make handoff`)
-and the integration notes (`doc/integration.rst`), the scan shift, four-state, flat timing, target and IR-sum
-checks on both steppings, and CI.
+levels, with mutants and coverage over their bars at the release bars) and the partition's own testbench as an
+extra bench, the proofs for the mutants that no test can reach, the unit, smoke and latency tests, constraints in
+both modes at both levels with the reset release's multicycle proved and a fanout limit, both levels of both
+steppings built from their sources to GDS by one make command, the flow's port budgets read as the sign-off reads
+them, the top's clock trunk and the port-register window, the top's power grid derived from the partitions'
+load, the timing ECO and the top's hold repair after routing, both B changes as metal-only make stages with their
+spare counts and base-layer XOR at zero, the hand-off views of both steppings (`make handoff`) and the
+integration notes (`doc/integration.rst`), the scan shift, four-state, flat timing, target and IR-sum checks on
+both steppings, and CI.
 
-Open: the items listed under Release 1.0.
+Open, each with its figure:
+
+- Release 1.0.1: the release runs of `ptu_top` and `ptu_top_b` (section Release 1.0.1), the IR sum on their
+  reports, the hand-off views of the new layouts, and the tag.
+- DRC: the sign-off runs the deck on its sample of windows, its rule for ASAP7 dies (453 of the top's 2,262
+  windows, 0 violations at every level); the whole die was not run.
+- The SRAM timing views are typical only, so every slack through an SRAM is an estimate (the partition's +47.1 ps
+  at SS and +10.3 ps at FF cover such paths; the top's slack passes no SRAM).
+- Scan capture has not been simulated; scan shift has, through every chain.
+- The flow reads hold on the partitions' weight inputs better than the sign-off. The top's thinnest hold end at
+  FF in `record_1_0_1` is `u_row0/part_wt_data[75]` to `u_part1/wt_data[75]` at +0.8 ps, where the flow's
+  hold repair read at least 29.0 ps after its first pass (its target of 10 ps margin and 19 ps allowance for
+  partition inputs, from the correlation run `top_corr_2`). The difference there is 28 ps or more, above the
+  allowance; the end passes, but with no margin.
+- The power and IR figures count each SRAM by its view and by the specification's figure (above).
 
 ## RTL freeze
 
@@ -116,7 +160,8 @@ The test command is `.ci/run`. It first runs the model's self-test and checks th
 tables are up to date. The other steps then run side by side in lanes, each sign-off run with its own number of
 cores, chosen for the machine's 15. They are the unit tests, the top's smoke test and the
 latency test, the formal proof of the reset release that the weight stream's constraints rest on, the proofs that
-three mutants which the sign-off leaves undecided cannot change a port (each beside a copy that must fail), the
+the mutants which the sign-off leaves alive (the top's 30, 96 and 102, the partition's 94 and 109) cannot change a
+port (each beside a copy that must fail), the
 sign-off's lock, design, bench, coverage and mutant checks at both levels, and the flow, which
 takes the partition through placement with its own checks and the equivalence proof, synthesizes the top and
 then runs the early sign-off of both levels. Each step leaves its log in `build/ci/`, and a failure in any lane
@@ -124,7 +169,17 @@ fails the run.
 
 `make` builds both levels from their sources to GDS, with the partition's views and the target checks, and the
 B stepping of both levels as metal-only changes on them. `make signoff` does the same and then runs the whole
-sign-off of `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b`, each recorded in `runs/signoff.csv`, and the
-project's own checks (`make own-checks`). `make handoff` writes the views for the chip team under
+sign-off of `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b` one after the other, each recorded in
+`runs/signoff.csv`, and the project's own checks (`make own-checks`). `make release` builds the same and runs the
+whole sign-off at the release bars (`--release`), the two partitions side by side and then the two tops, each on
+`RELEASE_JOBS` threads (half the cores but one), and then the own checks; a release run compares its figures
+with `runs/signoff.csv` and cannot write it, so `make record` renews the record first by the same runs at the
+ordinary bars. On this machine's 15 cores and 47 GB, with `THREADS=4 RELEASE_JOBS=7`, the build took 31
+minutes, and the two partitions' sign-offs 33 and 37 minutes side by side. A top's whole sign-off took 165
+minutes at the ordinary bars beside the B top's. Memory binds before the cores: an A top's sign-off process held
+11 to 13 GB, a B top's 14 GB at the ordinary bars and 19 GB at the release bars (its frozen check reads both
+layouts), and the machine ran out of memory twice with a third large job beside two tops, each time ending the
+B top's run. Run the two tops side by side only with nothing else on a 47 GB machine. The wall time of a whole
+`make release` has not been measured. `make handoff` writes the views for the chip team under
 `build/handoff/`. `make part-gds`, `make top-place` and the other stage targets build one step, and each stage is
 redone when the content of its inputs changes. Keep `build/` outside the checkout (a link to a cache folder).
