@@ -173,8 +173,8 @@ main checkout at 80ceaa5, run ``record_1_0_1``):
   layout, ``spare_72_f0``, and now names ``spare_78_f1`` (a4955de). The record was then renewed by
   ``signoff run signoff/ptu_top_b.toml --record --only
   bench,size,placement,routing,power,slack,constrained,exceptions,crossings -j 7``, the checks whose figures
-  the record holds, with crossings. Bench, size, crossings (10 of 10 items), placement, power, slack (42 of 42) and routing had
-  passed when this record was written, and the run had not ended.
+  the record holds, with crossings: 9 of 9 checks passed in 173 minutes (crossings 10 of 10 items, slack 42 of 42), setup +25.7 ps
+  at SS, hold +0.8 ps at FF, 541.9 mW, 8,330.3 um2 of cells (rows in e10e274).
 
 The own checks at the end of ``make record`` passed on both steppings but the B IR sum, which had no B top
 report; the A IR sum on the record's reports is 1.37% of 3.0% (0.72% in the partition and 0.65% in the top).

@@ -29,16 +29,16 @@ why.
 | Target | Limit | Stepping A | Stepping B | Run |
 |---|---|---|---|---|
 | Whole sign-off at the release bars, partition | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, frozen against A | release_1_0_1 |
-| Whole sign-off at the release bars, top | SIGNOFF PASS | open: not ended at this commit; at the ordinary bars PASS, 29 checks (record_1_0_1) | open: not run to its end; at the ordinary bars every check that ran passed (its record run at the ordinary bars had passed bench, size, crossings, placement, power, slack and routing and not ended at this commit) | release_1_0_1, record_1_0_1 |
+| Whole sign-off at the release bars, top | SIGNOFF PASS | open: not ended at this commit; at the ordinary bars PASS, 29 checks (record_1_0_1) | open: not run to its end; at the ordinary bars every check that ran passed (its record run of the checks that hold record figures passed 9 of 9, crossings among them) | release_1_0_1, record_1_0_1 |
 | core_clk, partition routed | slack >= 0 in both modes at every corner | setup +47.1 ps (SS), hold +10.3 ps (FF) | setup +47.1 ps (SS), hold +10.8 ps (FF) | release_1_0_1 |
-| core_clk, top routed | slack >= 0 in both modes at every corner | setup +28.8 ps (SS), hold +0.8 ps (FF) | passes in its record run (42 of 42 slack items); figures not kept at this commit | record_1_0_1 |
+| core_clk, top routed | slack >= 0 in both modes at every corner | setup +28.8 ps (SS), hold +0.8 ps (FF) | setup +25.7 ps (SS), hold +0.8 ps (FF) | record_1_0_1 |
 | Fanout | 64 loads a net (constraints, both modes) | 19 of 19 electrical items at both levels | 19 of 19 at both levels | release_1_0_1 (partitions), record_1_0_1 (tops) |
 | Die outline, partition | 19,360 um2 (106.380 x 181.980 um) | 19,359 um2 | 19,359 um2, frozen against A | release_1_0_1 |
 | Die outline, top | 219,650 um2 (281.880 x 779.220 um) | 219,647 um2 | 219,647 um2, frozen against A | release_1_0_1 |
 | Static IR drop, partition | 2.0% | 0.72% (5.05 mV) | 0.72% (5.05 mV) | release_1_0_1 |
 | Static IR drop, top | 1.0% | 0.65% (4.53 mV) | not measured on the B top in 1.0.1 (the same grid and currents as A) | record_1_0_1 |
 | Static IR drop, both levels | 3.0% | 1.37% | not measured (no B top IR in 1.0.1) | own check on record_1_0_1 |
-| Power, workload (estimate, SRAMs counted twice, see below) | none | 65.96 mW a partition, 541.9 mW in all | not kept at this commit (power passed, 4 of 4 items, in its record run) | release_1_0_1 (partitions), record_1_0_1 (tops) |
+| Power, workload (estimate, SRAMs counted twice, see below) | none | 65.96 mW a partition, 541.9 mW in all | 541.9 mW in all | release_1_0_1 (partitions), record_1_0_1 (tops) |
 | Throughput | 768 cycles per token | 768 | 768 | bench `workload`, release_1_0_1 |
 | Partial sum to pair_out_valid | 12 cycles | 11 | not measured (the change is outside that path) | tests/latency in CI, 435d918 |
 | Partition utilization, routed | 56% | 56.5% | 56.5% (no cell added) | own checks of release_1_0_1 |
@@ -72,7 +72,7 @@ Its run, `release_1_0_1`, is in a clean clone with an empty build folder at four
 sign-off threads a level. The flow built both levels of both steppings in 31 minutes, with the four `final.def`
 digests of the main build. The record that release runs compare with was renewed first, by runs at the ordinary
 bars with `--record` on the same layouts (`record_1_0_1`: the partitions' rows unchanged, `ptu_top` in d8d722f,
-`ptu_top_b` by a run of the checks that hold record figures, not ended at this commit). The two partitions were then signed off side by side at the release bars. The two
+`ptu_top_b` in e10e274 by a run of the checks that hold record figures). The two partitions were then signed off side by side at the release bars. The two
 tops' release runs were started by hand with the target's command once their record was renewed; the B top's
 run was ended after 27 minutes by the machine running out of memory (its sign-off process held 19 GB beside
 the A top's run, the B top's record run and CI), and there was no time left to run it again.
