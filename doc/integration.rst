@@ -346,8 +346,8 @@ and checks.
 Open items
 ----------
 
-- The partitions pass the whole sign-off at the release bars in ``release_1_0_1``; the tops' release runs are
-  still to end or to be run. At the ordinary bars (``record_1_0_1``) the A top passes with setup +28.8 ps at SS
+- The partitions and the A top pass the whole sign-off at the release bars in ``release_1_0_1``; the B top's
+  release run is still to be run. At the ordinary bars (``record_1_0_1``) the A top passes with setup +28.8 ps at SS
   and hold +0.8 ps at FF, static drop 0.65% in the top and 1.37% for both levels; the B top has setup
   +25.7 ps at SS and hold +0.8 ps at FF in its record run. The top's thinnest hold end is a weight input of a partition, ``u_row0/part_wt_data[75]``
   to ``u_part1/wt_data[75]`` at +0.8 ps, which the flow's hold repair read at 29.0 ps or more, so the chip

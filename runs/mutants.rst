@@ -762,6 +762,6 @@ At the release run
 The whole sign-off at the release bars (``release_1_0_1``) counted the top-level testbench alone. The partition
 and the B partition caught 30 of 30 mutants and 18 of 20 control mutants each, with the survivors 94
 (``up_read_0``) and 109 (``ctl_first``), both proved above; the B partition's clamp constant (19) was caught.
-The tops' release runs had not ended; at the ordinary bars the A top caught 29 of 30 and 18 of 20
-(``record_1_0_1``), with the survivors 30, 96 and 102, and the top has no extra bench to leave out. No survivor
+The A top caught 29 of 30, 18 of 20 at the release bars, with the survivors 30, 96, 102; the B top's release run
+has not been run to its end. No survivor
 seen at any level is without a catching test or a proof.

@@ -150,8 +150,7 @@ Release 1.0.1 is to be judged by the whole sign-off of ``ptu_part``, ``ptu_part_
 ``ptu_top_b`` at the release bars (``signoff run --release``), in a clean clone with its build folder an empty
 link to a cache folder (run ``release_1_0_1``), and the own checks on both steppings. At the release bars only
 the top-level testbench counts towards the function checks, nothing may be open, and each level's main figures
-must lie within 2% of the record (``runs/signoff.csv``). The partitions passed; the A top's run had not ended
-at this commit; the B top's run was ended by the machine running out of memory and was not run again. Release
+must lie within 2% of the record (``runs/signoff.csv``). The partitions and the A top passed; the B top's run was ended by the machine running out of memory and was not run again. Release
 1.0.1 is therefore not declared and not tagged. This section gives the run as it went.
 
 Record
@@ -218,8 +217,8 @@ Verdicts
        antenna, rebuilt, levels, faults
      - 37 minutes (side by side with ``ptu_part``)
    * - ``ptu_top``
-     - not ended at this commit
-     - started 22:42
+     - SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, rebuilt, faults; record 20 of 20 items
+     - 203 minutes (beside the B top's record run)
    * - ``ptu_top_b``
      - not run to its end (out of memory after 27 minutes)
      - none
@@ -249,7 +248,7 @@ Mutants before and after
      - 94 and 109 as in A; 19 (the clamp constant) caught by the B case ``clamps``
    * - ``ptu_top``
      - 29 of 30, 18 of 20
-     - 29 of 30, 18 of 20 (``record_1_0_1``; the top has no extra bench, so the release bars count the same)
+     - 29 of 30, 18 of 20 (release bars)
      - 30, 96 and 102, each proved unable to change a port
    * - ``ptu_top_b``
      - 29 of 30, 18 of 20
@@ -263,7 +262,9 @@ Own checks
 ----------
 
 ``make own-checks`` in the release's build folder (16 minutes) passed on both steppings except the IR sums,
-which need the tops' release reports: scan shift through 4 partition and 37 top chains, the four-state reset
+which need the tops' release reports. The A sum, run afterwards by hand with the make file's command on the
+release reports, met: 0.72% of 2.0% in the partition and 0.65% of 1.0% in the top, 1.37% of 3.0%. The other own
+checks: scan shift through 4 partition and 37 top chains, the four-state reset
 simulation, flat timing in 4 of 4 mode-corner sessions (A: func slow setup +29.8 ps, hold +14.0 ps; B: +29.7
 ps, +12.9 ps; port registers within 33.8 ps of their mean), the targets (partition utilization 56.5%, spares
 3.02% and 3.28%, SLVT 6.6% and 22.1%, widest channel 9.97 um), the spare counts (6 gates; 13 gates and 3 flops)
@@ -273,6 +274,6 @@ rebuild of the partition ran, whose results were byte for byte the same.
 Not run
 -------
 
-The release runs of ``ptu_top`` (not ended at this commit) and ``ptu_top_b``; the IR sums on their reports; the
+The release run of ``ptu_top_b`` and the B IR sum on its report; the
 hand-off views of the new layouts; ``make release`` as one command to its end. The DRC deck ran on the
 sign-off's sample of windows at each level, not on the whole die.

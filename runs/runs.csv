@@ -41,3 +41,4 @@ record_1_0_1 ptu_top,80ceaa5,ptu_top,"make record: whole sign-off with --record 
 release_1_0_1 ptu_part,80ceaa5,ptu_part,"make release in a clean clone: whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.3,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
 release_1_0_1 ptu_part_b,80ceaa5,ptu_part_b,"make release in a clean clone: whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.8,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
 record_1_0_1 ptu_top_b,a4955de,ptu_top_b,"signoff --record --only of the checks that hold record figures, with crossings (9 of 9 passed)",25.7,0.0,0.8,1 at global route,not run,8330.3,281.880 x 779.220,Release 1.0.1
+release_1_0_1 ptu_top,d8d722f,ptu_top,"signoff run --release in the release clone: whole sign-off at the release bars (SIGNOFF PASS)",28.8,0.0,0.8,1 at global route,0 (sampled windows),8330.3,281.880 x 779.220,Release 1.0.1

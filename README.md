@@ -19,8 +19,8 @@ The specification is in [doc/](doc/): the implementation plan with its floorplan
 Every figure names the run that made it and the commit of the sources it was built from. `release_1_0_1` is the
 release run of release 1.0.1: the whole sign-off of the four levels at the release bars, `signoff run --release`,
 in a clean clone built from an empty folder (run record Release 1.0.1 in `runs/release.rst`). It is not complete:
-the partitions passed, the A top's run had not ended at this commit, and the B top's run was ended by the
-machine running out of memory and has not been run again. `record_1_0_1` holds the runs at the ordinary bars
+the partitions and the A top passed, and the B top's run was ended by the machine running out of memory and
+has not been run again. `record_1_0_1` holds the runs at the ordinary bars
 that renewed the record on the same layouts; where the release run has no figure yet, the table gives theirs.
 `release_1_0` was the release run of 1.0. Runs are listed in `runs/runs.csv`, with a
 record of each run that decided something under `runs/`. Where B has no figure of its own, the B column says
@@ -29,16 +29,16 @@ why.
 | Target | Limit | Stepping A | Stepping B | Run |
 |---|---|---|---|---|
 | Whole sign-off at the release bars, partition | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, frozen against A | release_1_0_1 |
-| Whole sign-off at the release bars, top | SIGNOFF PASS | open: not ended at this commit; at the ordinary bars PASS, 29 checks (record_1_0_1) | open: not run to its end; at the ordinary bars every check that ran passed (its record run of the checks that hold record figures passed 9 of 9, crossings among them) | release_1_0_1, record_1_0_1 |
+| Whole sign-off at the release bars, top | SIGNOFF PASS | PASS, 30 checks | open: not run to its end; at the ordinary bars every check that ran passed (its record run of the checks that hold record figures passed 9 of 9, crossings among them) | release_1_0_1, record_1_0_1 |
 | core_clk, partition routed | slack >= 0 in both modes at every corner | setup +47.1 ps (SS), hold +10.3 ps (FF) | setup +47.1 ps (SS), hold +10.8 ps (FF) | release_1_0_1 |
-| core_clk, top routed | slack >= 0 in both modes at every corner | setup +28.8 ps (SS), hold +0.8 ps (FF) | setup +25.7 ps (SS), hold +0.8 ps (FF) | record_1_0_1 |
-| Fanout | 64 loads a net (constraints, both modes) | 19 of 19 electrical items at both levels | 19 of 19 at both levels | release_1_0_1 (partitions), record_1_0_1 (tops) |
+| core_clk, top routed | slack >= 0 in both modes at every corner | setup +28.8 ps (SS), hold +0.8 ps (FF) | setup +25.7 ps (SS), hold +0.8 ps (FF) | release_1_0_1 (A), record_1_0_1 (B) |
+| Fanout | 64 loads a net (constraints, both modes) | 19 of 19 electrical items at both levels | 19 of 19 at both levels | release_1_0_1 (A), record_1_0_1 (B top) |
 | Die outline, partition | 19,360 um2 (106.380 x 181.980 um) | 19,359 um2 | 19,359 um2, frozen against A | release_1_0_1 |
 | Die outline, top | 219,650 um2 (281.880 x 779.220 um) | 219,647 um2 | 219,647 um2, frozen against A | release_1_0_1 |
 | Static IR drop, partition | 2.0% | 0.72% (5.05 mV) | 0.72% (5.05 mV) | release_1_0_1 |
-| Static IR drop, top | 1.0% | 0.65% (4.53 mV) | not measured on the B top in 1.0.1 (the same grid and currents as A) | record_1_0_1 |
-| Static IR drop, both levels | 3.0% | 1.37% | not measured (no B top IR in 1.0.1) | own check on record_1_0_1 |
-| Power, workload (estimate, SRAMs counted twice, see below) | none | 65.96 mW a partition, 541.9 mW in all | 541.9 mW in all | release_1_0_1 (partitions), record_1_0_1 (tops) |
+| Static IR drop, top | 1.0% | 0.65% (4.53 mV) | not measured on the B top in 1.0.1 (the same grid and currents as A) | release_1_0_1 |
+| Static IR drop, both levels | 3.0% | 1.37% | not measured (no B top IR in 1.0.1) | own check on release_1_0_1 |
+| Power, workload (estimate, SRAMs counted twice, see below) | none | 65.96 mW a partition, 541.9 mW in all | 541.9 mW in all | release_1_0_1 (A), record_1_0_1 (B top) |
 | Throughput | 768 cycles per token | 768 | 768 | bench `workload`, release_1_0_1 |
 | Partial sum to pair_out_valid | 12 cycles | 11 | not measured (the change is outside that path) | tests/latency in CI, 435d918 |
 | Partition utilization, routed | 56% | 56.5% | 56.5% (no cell added) | own checks of release_1_0_1 |
@@ -49,7 +49,7 @@ why.
 | Clock at the eight partition pins | 5 ps (plan) | within 0.9 ps after the tree | the same clock tree (frozen against A) | flow of release_1_0_1 |
 | Scan shift through every chain | all chains | 4 partition and 37 top chains pass | 4 partition and 37 top chains pass | own checks of release_1_0_1 |
 | Four-state reset simulation | no unknown control output | passes | passes | own checks of release_1_0_1 |
-| Mutants caught by the top-level testbench alone (release bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18 (the top has no extra bench), partition 30 and 18 | top 29 and 18 (release 1.0; not run in 1.0.1), partition 30 and 18 | release_1_0_1, top A record_1_0_1 |
+| Mutants caught by the top-level testbench alone (release bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18, partition 30 and 18 | top 29 and 18 (release 1.0; not run in 1.0.1), partition 30 and 18 | release_1_0_1 |
 | Mutants left alive at the release bars | a test or a proof for each | each has one | each has one | runs/mutants.rst, CI at a4955de |
 | Coverage, lines and branches | 90% | 100% at both levels | partition 100%; top passed (3 of 3 items) in the release run before it ended | release_1_0_1, top A record_1_0_1 |
 | Spare cells a change takes | 30 gates | none | partition 6 gates, top 13 gates and 3 flops | own checks of release_1_0_1 |
@@ -67,7 +67,7 @@ switching and 1.18 mW leakage. The IR figures rest on the same currents and are 
 
 ## Release 1.0.1
 
-Release 1.0.1 is not yet declared, and `v1.0.1` is not tagged: two of its four release runs have not passed yet.
+Release 1.0.1 is not yet declared, and `v1.0.1` is not tagged: one of its four release runs, the B top's, has not been run to its end.
 Its run, `release_1_0_1`, is in a clean clone with an empty build folder at four flow threads and seven
 sign-off threads a level. The flow built both levels of both steppings in 31 minutes, with the four `final.def`
 digests of the main build. The record that release runs compare with was renewed first, by runs at the ordinary
@@ -80,7 +80,7 @@ the A top's run, the B top's record run and CI), and there was no time left to r
 | Level | Stepping A | Stepping B |
 |---|---|---|
 | `ptu_part` | SIGNOFF PASS, 29 checks, 33 minutes | SIGNOFF PASS, 30 checks, 37 minutes |
-| `ptu_top` | not ended at this commit (started at d8d722f); SIGNOFF PASS, 29 checks at the ordinary bars in `record_1_0_1` | not run to its end: out of memory after 27 minutes, every check ended by then passing |
+| `ptu_top` | SIGNOFF PASS, 30 checks, 203 minutes (at d8d722f) | not run to its end: out of memory after 27 minutes, every check ended by then passing |
 
 What changed from release 1.0, with the RTL under `rtl/` unchanged:
 
@@ -109,10 +109,10 @@ for the tops.
 ## What is closed and what is open
 
 Release 1.0 (`release_1_0`) signs off all four levels at the ordinary bars on the layouts before the fanout
-limit. At the release bars, `release_1_0_1` signs off `ptu_part` and `ptu_part_b` (SIGNOFF PASS); `ptu_top`'s
-run had not ended at this commit, and `ptu_top_b`'s has still to be run. Every own check passed on both
-steppings in `release_1_0_1` but the IR sum, which waits for the tops' release runs (1.0.1's A figure from the
-record run: 1.37% of 3.0%); the B sum cannot run until the B top has a whole run. `signoff/pending` is empty; there is no `tb/pending`.
+limit. At the release bars, `release_1_0_1` signs off `ptu_part` and `ptu_part_b` and `ptu_top`
+(SIGNOFF PASS); `ptu_top_b`'s release run has still to be run. Every own check passed on both
+steppings in `release_1_0_1` but the B IR sum, which cannot run until the B top has a whole run; the A IR sum
+on the release reports, run by hand with the make file's command, is 1.37% of 3.0%. `signoff/pending` is empty; there is no `tb/pending`.
 
 Closed: the specification, the review table, the bit-exact reference model and its cases for both steppings, the
 full RTL at 32 lanes and its freeze, the top-level testbench (twelve runs on B, eleven on A, all passing at both
@@ -128,8 +128,7 @@ both steppings, and CI.
 
 Open, each with its figure:
 
-- Release 1.0.1: the release runs of `ptu_top` and `ptu_top_b` (section Release 1.0.1), the IR sum on their
-  reports, the hand-off views of the new layouts, and the tag.
+- Release 1.0.1: the release run of `ptu_top_b` (section Release 1.0.1), the B IR sum on its report, the hand-off views of the new layouts, and the tag.
 - DRC: the sign-off runs the deck on its sample of windows, its rule for ASAP7 dies (453 of the top's 2,262
   windows, 0 violations at every level); the whole die was not run.
 - The SRAM timing views are typical only, so every slack through an SRAM is an estimate (the partition's +47.1 ps
