@@ -176,3 +176,102 @@ two classes to the margin plus 8 ps and 19 ps, and the sign-off's hold at FF ros
 with setup unchanged. The
 difference on the partitions' inputs was not traced to its wires (the sign-off's via resistances against the
 flow's extraction rules were not compared net by net).
+
+Extraction as the cause (layout of release 1.0.1)
+-------------------------------------------------
+
+The hold difference on the partitions' inputs was traced on the top of release 1.0.1 (``final.def`` 9775cc84),
+against the sign-off at the release bars of the same layout in ``release_1_0_1_try1``. ``top_corr_3`` is the
+script as before, with the flow's extraction. ``top_corr_4`` reads the sign-off's own parasitics of SS and FF
+(``CORRELATION_SPEF``, ``read_spef -corner`` for each) in place of the flow's extraction, after the budgets are
+read, with the flow's libraries, corners and constraints unchanged. Both ran by ``make top-run
+SCRIPT=scripts/flow_correlation.tcl THREADS=4`` with ``SIGNOFF_TIMING`` and ``CORRELATION_OUT`` as before, in
+about 15 s each. The script stops when a parasitics file is missing (seen with an empty folder: ``FLOW ERROR:
+no sign-off parasitics``, exit 2) and when the pin of ``CORRELATION_PATH`` does not exist (``FLOW ERROR: no pin
+u_part1/nothing``, exit 2).
+
+Differences in ps, the flow's slack less the sign-off's, with the near ends' p99:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Class
+     - Ends
+     - ``top_corr_3``: worst, flow / sign-off
+     - mean, max, p99
+     - ``top_corr_4``: worst, flow / sign-off
+     - mean, max, p99
+   * - SS setup
+     - register to register
+     - 15,377
+     - 29.8 / 38.1
+     - -2.4, -45.4, -4.0
+     - 37.4 / 38.1
+     - -0.3, -17.0, -0.1
+   * - SS setup
+     - port to register
+     - 2,708
+     - 34.1 / 28.8
+     - +0.5, +19.0, +16.8
+     - 27.4 / 28.8
+     - -1.4, -14.7, -1.2
+   * - SS setup
+     - partition to register
+     - 801
+     - 193.8 / 145.8
+     - +22.3, +53.9, none near
+     - 145.3 / 145.8
+     - -0.3, -0.7, none near
+   * - SS setup
+     - register to partition
+     - 1,192
+     - 166.4 / 182.3
+     - -23.5, -61.9, none near
+     - 182.4 / 182.3
+     - +0.1, +0.5, none near
+   * - FF hold
+     - register to register
+     - 15,362
+     - 8.6 / 8.6
+     - +0.3, -28.4, +3.9
+     - 8.6 / 8.6
+     - -0.3, -15.9, +0.1
+   * - FF hold
+     - port to register
+     - 2,604
+     - 13.3 / 14.1
+     - +3.5, -10.7, +5.7
+     - 16.6 / 14.1
+     - +2.3, -7.8, +2.6
+   * - FF hold
+     - register to partition
+     - 1,192
+     - 29.1 / 0.8
+     - +20.6, +38.0, +33.7
+     - 0.8 / 0.8
+     - +0.0, +0.3, +0.2
+   * - FF hold
+     - partition to register
+     - 800
+     - 46.7 / 70.4
+     - -15.4, -39.6, none near
+     - 70.4 / 70.4
+     - +0.1, +0.4, none near
+
+With the sign-off's parasitics the flow's session gives the sign-off's slack on the partitions' inputs to
+within 0.3 ps, and its worst hold end, ``u_row0/part_wt_data[75]`` to ``u_part1/wt_data[75]``, at +0.8 ps as
+the sign-off does. The whole difference there is the extraction: with its own, the flow reads +29.5 ps. The
+path (``CORRELATION_PATH``) shows where. The flow's extraction puts the capture clock at ``u_part1/core_clk``
+at 377.9 ps and the launching register's clock at 438.5 ps, the sign-off's parasitics at 425.9 ps and 458.0
+ps: the capture side runs through the top's clock trunk (``clock_trunk_root_1`` to ``clock_trunk_rows0_1``,
+wires of 31 to 197 um a stage, about 700 um in all), where each stage is 2 to 9 ps slower on the sign-off's
+parasitics, while the launching side runs mostly through short leaf wires of the tree. The loading of the
+two corners in one session changes nothing here: a scratch session of the fast corner alone (not committed)
+gave the same clock arrivals on either parasitics. The wire lengths were read from the database in another
+scratch session.
+
+The allowance of 19 ps for the partitions' inputs in the top's hold repair came from ``top_corr_2`` and lies
+below the 33.7 ps p99 of this layout. A repair that reads the sign-off's parasitics by ``read_spef -corner``,
+as ``top_corr_4`` does, needs no allowance for it. The layouts of release 1.0.1 stay as built, so this change
+is not in the flow.

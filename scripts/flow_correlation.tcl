@@ -12,6 +12,18 @@ set out $::env(CORRELATION_OUT)
 set ::clock_tree_built 1
 load_corners $stage extracted
 
+# With CORRELATION_SPEF, a folder of the sign-off's parasitics (SS.spef and FF.spef), those replace the
+# flow's extraction after the budgets are read, so that what is left of a difference is not the extraction's.
+if {[info exists ::env(CORRELATION_SPEF)]} {
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    set path $::env(CORRELATION_SPEF)/$file
+    if {![file exists $path]} {
+      flow_fail "no sign-off parasitics $path"
+    }
+    read_spef -corner $corner $path
+  }
+}
+
 # endpoint classes by the kinds of start and end
 proc endpoint_class {start end} {
   set from reg
@@ -99,3 +111,12 @@ foreach {corner min_max property} {SS max slack_max FF min slack_min} {
 }
 close $report
 puts [read [open $out]]
+
+# CORRELATION_PATH names an end pin whose worst hold path at the fast corner is printed with its clock paths
+if {[info exists ::env(CORRELATION_PATH)]} {
+  set pins [get_pins -quiet $::env(CORRELATION_PATH)]
+  if {![llength $pins]} {
+    flow_fail "no pin $::env(CORRELATION_PATH)"
+  }
+  report_checks -path_delay min -corner fast -to $pins -format full_clock_expanded -digits 1
+}
