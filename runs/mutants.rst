@@ -295,7 +295,7 @@ so its mutant check still lists the proved mutants as survivors.
      - the registered ``first`` stuck at 0
      - proved unable to change a port of the top
      - ``tests/mutants/prove_first.sh``, in CI
-   * - top (A and B), 30
+   * - top (A and B), 30 (31 in the B top's draw of ``release_1_0_1``)
      - OUT_SCALE saturation stuck off for channel 0
      - proved at ``ptu_out_arith`` (unchanged since release 1.0)
      - ``tests/mutants/prove.sh``, in CI
@@ -762,6 +762,43 @@ At the release run
 The whole sign-off at the release bars (``release_1_0_1``) counted the top-level testbench alone. The partition
 and the B partition caught 30 of 30 mutants and 18 of 20 control mutants each, with the survivors 94
 (``up_read_0``) and 109 (``ctl_first``), both proved above; the B partition's clamp constant (19) was caught.
-The A top caught 29 of 30, 18 of 20 at the release bars, with the survivors 30, 96, 102; the B top's release run
-has not been run to its end. No survivor
-seen at any level is without a catching test or a proof.
+The A top caught 29 of 30, 18 of 20 and the B top 29 of 30, 18 of 20, with the survivors 30, 96 and 102 (A) and
+31, 96 and 102 (B), each proved above. The first attempt at the release run (``release_1_0_1_try1``) gave the same
+figures at the three levels that it finished. The B top's 31 is the A top's 30: the same expression of
+``ptu_out_arith.v`` line 13 (``scale_special`` stuck at 0 in the exponent of channel 0), numbered one later in
+the B draw. No survivor seen at any level is without a catching test or a proof.
+
+On the B sources
+~~~~~~~~~~~~~~~~
+
+The proofs above read the A sources. The B stepping changes ``ptu_requant.v`` in the partition and
+``ptu_regs.v`` and ``ptu_top.v`` in the top; the modules of the survivors are unchanged, but the partition's
+proof of 94 takes its lanes, and the top's rule and store proofs take ``ptu_top.v``. ``tests/mutants/prove_b.sh``
+therefore runs the four proof scripts, each with its bad copies, in a copy of the tests, models and bench whose
+``rtl/`` is the B stepping's. It stops when there are no B sources or when they equal A's (both seen). Run on
+the B sources of the release build (``B_RTL`` set to them), side by side, the four passed in 21 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result on the B sources
+   * - ``prove.sh``
+     - passed: output stage proved and its bad copy refuted, normalizer busy term proved, partial sums after
+       a core reset proved and the slot schedule's bad copy refuted, drain state proved, memory read cone
+       equivalent
+   * - ``prove_rules.sh``
+     - passed: both blocks equivalent with their clock gates as enables and refuted with a bad gate cell, the
+       rule cone cut as on A, the layer rule proved and refuted on its bad copy, the output stage's four stages,
+       the output store with the drain mutant proved and refuted without the rule and with a free result
+   * - ``prove_first.sh``
+     - passed: layer control, hidden reads after a first slot and the mutant's hidden words proved, each
+       refuted on its bad copy, and the cone of the registered ``first`` limited to the hidden addresses
+   * - ``prove_up_read.sh``
+     - passed: the clock gate as an enable proved and refuted on its bad copy, the hold loads inside their
+       windows proved, the up round's hold load and the gaps between token bytes reached, and the mutant's
+       step unsatisfiable over 240,074 shared register pairs (2,561 bits that may differ), satisfiable on the
+       bad copy
+
+The script is not in CI, which runs the A proofs; it needs ``make b-sources`` and about 20 GB for the last
+proof.
