@@ -230,5 +230,4 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
      - Both levels and both modes set a maximum fanout of 64 in the constraints, and each sign-off
        configuration sets ``max_fanout``, from the kit's smallest drivers' table range (run record Fanout limit).
      - sign-off electrical check of every level
-     - passes at every level (19 of 19 items each): the partitions in ``release_1_0_1``, the tops in
-       ``record_1_0_1``
+     - passes at every level (19 of 19 items each) in ``release_1_0_1``

@@ -152,7 +152,8 @@ clocked at that arrival, about 0.8 ns after the edge at ``core_clk`` at the slow
 clock-to-output time and wire must fit in the budget. The written constraints name the reference register of
 each clock by ``-reference_pin``. The register is chosen on the extracted wires at the slow corner and can change
 with a new layout, so the chip must take it from the constraints of the same hand-off. The sign-off checks the
-budgets at every corner, and ``record_1_0_1`` passed all of its slack items in both modes at SS, TT and FF.
+budgets at every corner, and ``release_1_0_1`` passed all of its slack items in both modes at SS, TT and FF at
+both levels of both steppings.
 
 Outputs are timed into a load of 4 fF and inputs are driven by a ``BUFx4_ASAP7_75t_R`` in the constraints. The
 timing views leave the driving cells out, so the chip's own drivers and loads count in their place.
@@ -178,13 +179,13 @@ grid on M4 and M5.
      - ``release_1_0_1``
    * - power of the macro, the same workload
      - 541.9 mW (estimate, SRAMs counted the same way)
-     - ``record_1_0_1``
+     - ``release_1_0_1``
    * - static drop in the partition, share 2.0%
      - 0.72% (5.05 mV)
      - ``release_1_0_1``
    * - static drop in the top, share 1.0%
      - 0.65% (4.53 mV), worst of both nets
-     - ``record_1_0_1``
+     - ``release_1_0_1``
 
 The specification allows 3% of static drop per rail for the unit, shared as 2.0% in the partition and 1.0% in the
 top, since the drops of the two levels add. The drop is measured with every M7 strap held at the supply, so the
@@ -310,7 +311,7 @@ can be tighter than the macro.
 Every slack figure inside the partitions that involves an SRAM rests on the typical-only view and is an estimate.
 The partition's sign-off slack of +47.1 ps at SS and +10.3 ps at FF (``release_1_0_1``) covers such paths and is an
 estimate for that reason. The top level holds no SRAM, and the port arcs of the partition's views start and end at
-port registers and pass no SRAM, so the top's slack of +28.8 ps at SS and +0.8 ps at FF (``record_1_0_1``) does not
+port registers and pass no SRAM, so the top's slack of +28.8 ps at SS and +0.8 ps at FF (``release_1_0_1``) does not
 rest on that view.
 
 Steppings A and B
@@ -346,12 +347,12 @@ and checks.
 Open items
 ----------
 
-- The partitions and the A top pass the whole sign-off at the release bars in ``release_1_0_1``; the B top's
-  release run is still to be run. At the ordinary bars (``record_1_0_1``) the A top passes with setup +28.8 ps at SS
-  and hold +0.8 ps at FF, static drop 0.65% in the top and 1.37% for both levels; the B top has setup
-  +25.7 ps at SS and hold +0.8 ps at FF in its record run. The top's thinnest hold end is a weight input of a partition, ``u_row0/part_wt_data[75]``
-  to ``u_part1/wt_data[75]`` at +0.8 ps, which the flow's hold repair read at 29.0 ps or more, so the chip
-  should not count on hold margin at the partitions' weight inputs beyond the sign-off's figure.
+- The four levels pass the whole sign-off at the release bars in ``release_1_0_1``: the A top with setup
+  +28.8 ps at SS and hold +0.8 ps at FF, static drop 0.65% in the top and 1.37% for both
+  levels; the B top with setup +25.7 ps and hold +0.8 ps, 0.65% and 1.37%. The top's thinnest hold end is a weight input of a partition, ``u_row0/part_wt_data[75]``
+  to ``u_part1/wt_data[75]`` at +0.8 ps, which the flow's own extraction reads at +29.5 ps (the sign-off's
+  parasitics give the sign-off's figure in the flow's session too), so the chip should not count on hold margin
+  at the partitions' weight inputs beyond the sign-off's figure.
 - The DRC deck was run on a sample of windows at each level.
 - The SRAM views are typical only, and the SRAM power adds the specification's figure to the views' own (section Supplies).
 - Scan capture has not been simulated.

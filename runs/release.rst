@@ -146,12 +146,13 @@ The DRC deck ran on the sign-off's sample of windows at each level.
 Release 1.0.1
 =============
 
-Release 1.0.1 is to be judged by the whole sign-off of ``ptu_part``, ``ptu_part_b``, ``ptu_top`` and
-``ptu_top_b`` at the release bars (``signoff run --release``), in a clean clone with its build folder an empty
-link to a cache folder (run ``release_1_0_1``), and the own checks on both steppings. At the release bars only
-the top-level testbench counts towards the function checks, nothing may be open, and each level's main figures
-must lie within 2% of the record (``runs/signoff.csv``). The partitions and the A top passed; the B top's run was ended by the machine running out of memory and was not run again. Release
-1.0.1 is therefore not declared and not tagged. This section gives the run as it went.
+Release 1.0.1 is judged by the whole sign-off of ``ptu_part``, ``ptu_part_b``, ``ptu_top`` and ``ptu_top_b`` at
+the release bars (``signoff run --release``), in a clean clone with its build folder an empty link to a cache
+folder, and the own checks on both steppings. At the release bars only the top-level testbench counts towards
+the function checks, nothing may be open, and each level's main figures must lie within 2% of the record
+(``runs/signoff.csv``). The release run ``release_1_0_1`` passed at all four levels with every own check passing,
+and release 1.0.1 is declared. A first attempt (``release_1_0_1_try1``, below) passed three levels and lost the
+B top's run to the machine running out of memory.
 
 Record
 ------
@@ -165,7 +166,7 @@ main checkout at 80ceaa5, run ``record_1_0_1``):
 - ``ptu_top``: SIGNOFF PASS (29 checks, 165 minutes), its rows in d8d722f: setup +28.8 ps at SS, hold +0.8 ps
   at FF, static drop 0.65% (4.53 mV), 541.9 mW, mutants 29 of 30 and 18 of 20 (survivors 30, 96 and 102), 100%
   of lines and branches, port skew 23.0 ps, DRC 0 in 453 of 2,262 windows;
-- ``ptu_top_b``: the machine's out-of-memory killer ended the run after 92 minutes, when the release's two
+- ``ptu_top_b``: the machine's out-of-memory killer ended the run after 92 minutes, when the first attempt's two
   partition runs started beside the two top runs (the B top's sign-off process then held 14 GB). Every check
   that had ended passed except crossings, which failed on an unlisted crossing from ``spare_78_f1``
   (core_clk) to ``spare_7_f0`` (cfg_clk): the B top's configuration named the spare flop of the release 1.0
@@ -178,8 +179,209 @@ main checkout at 80ceaa5, run ``record_1_0_1``):
 The own checks at the end of ``make record`` passed on both steppings but the B IR sum, which had no B top
 report; the A IR sum on the record's reports is 1.37% of 3.0% (0.72% in the partition and 0.65% in the top).
 
-Run
----
+Release run
+-----------
+
+``release_1_0_1``: a clean clone of 047963f, whose build folder is a link to an empty cache folder, and one
+command, ``make release THREADS=4 RELEASE_JOBS=7``, started at 02:43 UTC at the opening of a session with
+nothing else of size on the machine (15 cores, 47 GB). The commits after 80ceaa5 up to 047963f change the B
+top's crossing name, the record and documents only. The command:
+
+- built both levels of both steppings from their sources in 25 minutes; the four ``final.def`` digests
+  equal those of the main checkout's build and of the first attempt (``ptu_part`` eabc6bf9, ``ptu_part_b``
+  3a523377, ``ptu_top`` 9775cc84, ``ptu_top_b`` 05ee9386);
+- ran the partitions' release runs side by side on seven threads each (35 minutes), then the tops'
+  (161 minutes), each with its own ``--out``;
+- ran ``make own-checks`` (11 minutes), and exited 0 after 232 minutes in all.
+
+The used memory of the machine, logged once a minute during the tops' runs, peaked at 43 GB.
+
+``make handoff HANDOFF_RUN=release_1_0_1 THREADS=4`` ran in the same build folder while the partitions' runs
+ran (11 minutes): it wrote the 14 files of each stepping and level with manifests that name 047963f and the run,
+and 39 read-back checks passed at each of the four levels.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict at the release bars
+     - Time
+   * - ``ptu_part``
+     - SIGNOFF PASS, 29 checks; not applicable: frozen, antenna, rebuilt, levels, faults; record 18 of 18 items
+     - 31 minutes
+   * - ``ptu_part_b``
+     - SIGNOFF PASS, 30 checks (frozen against A: no cell added, removed, moved or resized); not applicable:
+       antenna, rebuilt, levels, faults; record 18 of 18 items
+     - 35 minutes (side by side with ``ptu_part``)
+   * - ``ptu_top``
+     - SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, rebuilt, faults; record 20 of 20 items
+     - 161 minutes
+   * - ``ptu_top_b``
+     - SIGNOFF PASS, 31 checks (frozen against A: 7 of 7 items, 0 changes); not applicable: antenna, rebuilt, faults; record 20 of 20 items
+     - 159 minutes (side by side with ``ptu_top``)
+
+Excerpt of the B top's sign-off log in the release run: each check's verdict line, with the seconds from the
+run's start at which it ended.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 97 s
+   PASS  structure    7 of 7 items passed, 106 s
+   PASS  design       14 of 14 items passed, 107 s
+   PASS  bench        16 of 16 items passed, 336 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 487 s
+   PASS  coverage     3 of 3 items passed, 634 s
+   PASS  frozen       7 of 7 items passed, 672 s
+   PASS  rtl          6 of 6 items passed, 737 s
+   PASS  gatesim      24 of 24 items passed, 1060 s
+   PASS  mutants      2 of 2 items passed, 1606 s
+   PASS  placement    4 of 4 items passed, 1920 s
+   PASS  crossings    10 of 10 items passed, 2864 s
+   PASS  power        4 of 4 items passed, 3336 s
+   PASS  grid         7 of 7 items passed, 3503 s
+   PASS  lvs          7 of 7 items passed, 3818 s
+   PASS  electrical   19 of 19 items passed, 4220 s
+   PASS  parasitics   3 of 3 items passed, 4223 s
+   PASS  slack        42 of 42 items passed, 4226 s
+   PASS  corners      11 of 11 items passed, 4226 s
+   PASS  ir           2 of 2 items passed, 4722 s
+   PASS  macros       7 of 7 items passed, 6647 s
+   PASS  drc          3 of 3 items passed, 7233 s
+   PASS  constrained  19 of 19 items passed, 8718 s
+   PASS  exceptions   3 of 3 items passed, 8718 s
+   PASS  clocks       16 of 16 items passed, 8718 s
+   PASS  sdc          23 of 23 items passed, 8719 s
+   PASS  routing      6 of 6 items passed, 9506 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ptu_top_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ptu_part``
+     - ``ptu_part_b``
+     - ``ptu_top``
+     - ``ptu_top_b``
+   * - setup slack, SS
+     - +47.1 ps
+     - +47.1 ps
+     - +28.8 ps
+     - +25.7 ps
+   * - hold slack, FF
+     - +10.3 ps
+     - +10.8 ps
+     - +0.8 ps
+     - +0.8 ps
+   * - static drop
+     - 0.72% (5.05 mV)
+     - 0.72% (5.05 mV)
+     - 0.65% (4.53 mV)
+     - 0.65% (4.53 mV)
+   * - power, workload
+     - 65.96 mW
+     - 65.96 mW
+     - 541.9 mW
+     - 541.9 mW
+   * - cells
+     - 4,248.0 um2
+     - 4,248.0 um2
+     - 8,330.3 um2
+     - 8,330.3 um2
+   * - port skew
+     - 14.5 ps
+     - 14.5 ps
+     - 23.0 ps
+     - 23.0 ps
+   * - lines, branches
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants, control mutants (top-level testbench alone)
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - DRC in the sampled windows
+     - 0
+     - 0
+     - 0
+     - 0
+
+The partitions' figures equal those of ``record_1_0_1`` and of the first attempt. The tops' survivors are
+30, 96 and 102 (A) and 31, 96 and 102 (B), where the B top's 31 is the A top's 30 under another number; the
+partitions' are 94 (``up_read_0``) and 109 (``ctl_first``); the B partition catches its clamp constant (19).
+Each survivor is proved unable to change a port in functional operation: the proofs run in CI on the A
+sources, and ``tests/mutants/prove_b.sh`` ran them on the B sources of the release build, all four scripts
+passing (run record Mutant survivors, section On the B sources).
+
+Own checks
+~~~~~~~~~~
+
+``make own-checks`` at the end of the command passed on both steppings: the IR sums (A: 0.72% in the partition
+and 0.65% in the top, 1.37% of 3.0%; B: 0.72% and 0.65%, 1.37%), scan shift through 4
+partition and 37 top chains, the four-state reset simulation, flat timing in 4 of 4 mode-corner sessions
+(A: func slow setup +29.8 ps, hold +14.0 ps; B: +29.7 ps, +12.9 ps; port registers within 33.8 ps of their mean), the targets (partition utilization 56.5%, spares 3.02% and 3.28%, SLVT 6.6% and 22.1%, widest channel
+9.97 um), the spare counts (6 gates; 13 gates and 3 flops) and the base-layer XOR (0 differences on 17 layers at both levels). ``signoff/pending`` stayed
+empty.
+
+Mutants before and after
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - release 1.0 (ordinary bars, extra bench counted)
+     - release 1.0.1 (release bars, ``release_1_0_1``)
+     - survivors in 1.0.1 and their answer
+   * - ``ptu_part``
+     - 30 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+     - 94 (``up_read_0``) and 109 (``ctl_first``), both proved unable to change a port
+   * - ``ptu_part_b``
+     - 29 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+     - 94 and 109 as in A; 19 (the clamp constant) caught by the B case ``clamps``
+   * - ``ptu_top``
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 30, 96 and 102, each proved unable to change a port
+   * - ``ptu_top_b``
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 31, 96 and 102, each proved unable to change a port
+
+The sign-off's own analysis decides none of the proved mutants, so its mutant check lists them as survivors;
+the proofs run in CI (run record Mutant survivors, section Survivors at the release bars).
+
+Not run
+-------
+
+The DRC deck ran on the sign-off's sample of windows at each level, its rule for ASAP7 dies, not on the whole
+die. Scan capture was not simulated. CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed 21 of 21 steps
+in 2,007 s on 1a5ec5e; the commits after it add ``tests/mutants/prove_b.sh``, which CI does not run, and change
+``runs/`` and the documents. The survivors' proofs on the B sources ran once, by hand, on the release build.
+
+First attempt
+-------------
+
+The first attempt at the release run, ``release_1_0_1_try1`` (called ``release_1_0_1`` in the commits before
+the release run), is kept here as it went: its figures equal the release run's wherever both measured them.
 
 The clone was made from 80ceaa5 and built by ``make all b-sources THREADS=4`` into an empty folder in 31 minutes;
 the four ``final.def`` digests equal those of the main checkout's build (``ptu_part`` eabc6bf9, ``ptu_part_b``
@@ -192,16 +394,16 @@ tops' release runs were started by hand with the target's command (``signoff run
 take its record rows before its record check, which reads the record at the end of a run (seen by tracing a
 partial run). The B top's run was ended after 27 minutes by the out-of-memory killer (its process held 19 GB
 beside the A top's release run, the B top's record run and CI), with every check that had ended passing. The
-time left before this commit was shorter than a top's run, and it was not started again.
+time left in that session was shorter than a top's run, and it was not started again there.
 
 ``make handoff HANDOFF_RUN=release_1_0_1 THREADS=2``, started in the release's build folder, re-ran the
 partition's flow and the top's up to the clock tree, since each stage's stamp holds the thread count. It was
 stopped at the top's clock tree. The partition's ``final.def``, ``final.gds``, netlist, LEF and three Liberty
 views, and the top's synthesized netlist and placed DEF, came out byte for byte as before, and the top's final
-files were not written. The hand-off views of the new layouts were not written.
+files were not written. The hand-off views of the new layouts were written by the release run (above).
 
-Verdicts
---------
+Verdicts (first attempt)
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -228,38 +430,8 @@ testbench alone, with the survivors 94 (``up_read_0``) and 109 (``ctl_first``); 
 constant (19). Their figures equal those of ``record_1_0_1``: setup +47.1 ps at SS, hold +10.3 ps (A) and
 +10.8 ps (B) at FF, static drop 0.72% (5.05 mV), 65.96 mW, 4,248.0 um2 of cells, port skew 14.5 ps, DRC 0.
 
-Mutants before and after
-------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - release 1.0 (ordinary bars, extra bench counted)
-     - release 1.0.1
-     - survivors in 1.0.1 and their answer
-   * - ``ptu_part``
-     - 30 of 30, 19 of 20
-     - 30 of 30, 18 of 20 (release bars)
-     - 94 (``up_read_0``) and 109 (``ctl_first``), both proved unable to change a port
-   * - ``ptu_part_b``
-     - 29 of 30, 19 of 20
-     - 30 of 30, 18 of 20 (release bars)
-     - 94 and 109 as in A; 19 (the clamp constant) caught by the B case ``clamps``
-   * - ``ptu_top``
-     - 29 of 30, 18 of 20
-     - 29 of 30, 18 of 20 (release bars)
-     - 30, 96 and 102, each proved unable to change a port
-   * - ``ptu_top_b``
-     - 29 of 30, 18 of 20
-     - not measured in 1.0.1
-     - 30, 96 and 102 in release 1.0, each proved
-
-The sign-off's own analysis decides none of the proved mutants, so its mutant check lists them as survivors;
-the proofs run in CI (run record Mutant survivors, section Survivors at the release bars).
-
-Own checks
-----------
+Own checks (first attempt)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make own-checks`` in the release's build folder (16 minutes) passed on both steppings except the IR sums,
 which need the tops' release reports. The A sum, run afterwards by hand with the make file's command on the
@@ -270,10 +442,3 @@ ps, +12.9 ps; port registers within 33.8 ps of their mean), the targets (partiti
 3.02% and 3.28%, SLVT 6.6% and 22.1%, widest channel 9.97 um), the spare counts (6 gates; 13 gates and 3 flops)
 and the base-layer XOR (0 differences on 17 layers at both levels). The own checks ran while the hand-off's
 rebuild of the partition ran, whose results were byte for byte the same.
-
-Not run
--------
-
-The release run of ``ptu_top_b`` and the B IR sum on its report; the
-hand-off views of the new layouts; ``make release`` as one command to its end. The DRC deck ran on the
-sign-off's sample of windows at each level, not on the whole die.

@@ -38,7 +38,13 @@ release_1_0 ptu_top_b,0488562,ptu_top_b,"make signoff from a clean checkout: who
 record_1_0_1 ptu_part,80ceaa5,ptu_part,"make record: whole sign-off with --record (SIGNOFF PASS)",47.1,0.0,10.3,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
 record_1_0_1 ptu_part_b,80ceaa5,ptu_part_b,"make record: whole sign-off with --record (SIGNOFF PASS)",47.1,0.0,10.8,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
 record_1_0_1 ptu_top,80ceaa5,ptu_top,"make record: whole sign-off with --record (SIGNOFF PASS)",28.8,0.0,0.8,1 at global route,0 (sampled windows),8330.3,281.880 x 779.220,Release 1.0.1
-release_1_0_1 ptu_part,80ceaa5,ptu_part,"make release in a clean clone: whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.3,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
-release_1_0_1 ptu_part_b,80ceaa5,ptu_part_b,"make release in a clean clone: whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.8,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
+release_1_0_1_try1 ptu_part,80ceaa5,ptu_part,"first attempt at the release run: make release in a clean clone, whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.3,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
+release_1_0_1_try1 ptu_part_b,80ceaa5,ptu_part_b,"first attempt at the release run: make release in a clean clone, whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.8,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
 record_1_0_1 ptu_top_b,a4955de,ptu_top_b,"signoff --record --only of the checks that hold record figures, with crossings (9 of 9 passed)",25.7,0.0,0.8,1 at global route,not run,8330.3,281.880 x 779.220,Release 1.0.1
-release_1_0_1 ptu_top,d8d722f,ptu_top,"signoff run --release in the release clone: whole sign-off at the release bars (SIGNOFF PASS)",28.8,0.0,0.8,1 at global route,0 (sampled windows),8330.3,281.880 x 779.220,Release 1.0.1
+release_1_0_1_try1 ptu_top,d8d722f,ptu_top,"first attempt at the release run: signoff run --release in its clone, whole sign-off at the release bars (SIGNOFF PASS)",28.8,0.0,0.8,1 at global route,0 (sampled windows),8330.3,281.880 x 779.220,Release 1.0.1
+top_corr_3,047963f,ptu_top,"flow session with the flow's extraction against the sign-off of release_1_0_1_try1 (scripts/flow_correlation.tcl); flow's worst slacks",29.8,0.0,8.6,not read,not run,not recorded,281.880 x 779.220,Flow against sign-off timing on the routed top
+top_corr_4,047963f,ptu_top,"flow session with the sign-off's parasitics (CORRELATION_SPEF) against the same sign-off; flow's worst slacks",27.4,0.0,0.8,not read,not run,not recorded,281.880 x 779.220,Flow against sign-off timing on the routed top
+release_1_0_1 ptu_part,047963f,ptu_part,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.3,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
+release_1_0_1 ptu_part_b,047963f,ptu_part_b,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.8,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
+release_1_0_1 ptu_top,047963f,ptu_top,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS)",28.8,0.0,0.8,1 at global route,0 (sampled windows),8330.3,281.880 x 779.220,Release 1.0.1
+release_1_0_1 ptu_top_b,047963f,ptu_top_b,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS)",25.7,0.0,0.8,1 at global route,0 (sampled windows),8330.3,281.880 x 779.220,Release 1.0.1

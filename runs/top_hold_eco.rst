@@ -105,4 +105,7 @@ build of ``release_1_0_1`` (reports ``hold_eco_summary_1.txt`` and ``hold_eco_su
      - 0
      - 0
 
-The sign-off's figures of that layout are in the run record Release 1.0.1.
+The sign-off's figures of that layout are in the run record Release 1.0.1. Its worst hold end at FF,
+``u_row0/part_wt_data[75]`` to ``u_part1/wt_data[75]``, reads +0.8 ps at the sign-off and +29.5 ps on the
+flow's extraction, above the stage's 19 ps allowance for the partitions' inputs. The difference is the
+extraction's (run record Flow against sign-off timing, section Extraction as the cause).

@@ -17,28 +17,29 @@ The specification is in [doc/](doc/): the implementation plan with its floorplan
 ## Targets and results
 
 Every figure names the run that made it and the commit of the sources it was built from. `release_1_0_1` is the
-release run of release 1.0.1: the whole sign-off of the four levels at the release bars, `signoff run --release`,
-in a clean clone built from an empty folder (run record Release 1.0.1 in `runs/release.rst`). It is not complete:
-the partitions and the A top passed, and the B top's run was ended by the machine running out of memory and
-has not been run again. `record_1_0_1` holds the runs at the ordinary bars
-that renewed the record on the same layouts; where the release run has no figure yet, the table gives theirs.
-`release_1_0` was the release run of 1.0. Runs are listed in `runs/runs.csv`, with a
+release run of release 1.0.1: one `make release THREADS=4 RELEASE_JOBS=7` in a clean clone of 047963f with an
+empty build folder, which built both levels of both steppings, ran the whole sign-off of the four levels at the
+release bars (`signoff run --release`) and then the own checks on both steppings, in 232 minutes (run record
+Release 1.0.1 in `runs/release.rst`). All four levels passed, and every own check passed on both steppings.
+`record_1_0_1` holds the runs at the ordinary bars that renewed the record on the same layouts before it. A first
+attempt, `release_1_0_1_try1` (a clone of 80ceaa5), passed the partitions and the A top with the same figures,
+and the machine ran out of memory during its B top's run. `release_1_0` was the release run of 1.0. Runs are listed in `runs/runs.csv`, with a
 record of each run that decided something under `runs/`. Where B has no figure of its own, the B column says
 why.
 
 | Target | Limit | Stepping A | Stepping B | Run |
 |---|---|---|---|---|
 | Whole sign-off at the release bars, partition | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, frozen against A | release_1_0_1 |
-| Whole sign-off at the release bars, top | SIGNOFF PASS | PASS, 30 checks | open: not run to its end; at the ordinary bars every check that ran passed (its record run of the checks that hold record figures passed 9 of 9, crossings among them) | release_1_0_1, record_1_0_1 |
+| Whole sign-off at the release bars, top | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks, frozen against A | release_1_0_1 |
 | core_clk, partition routed | slack >= 0 in both modes at every corner | setup +47.1 ps (SS), hold +10.3 ps (FF) | setup +47.1 ps (SS), hold +10.8 ps (FF) | release_1_0_1 |
-| core_clk, top routed | slack >= 0 in both modes at every corner | setup +28.8 ps (SS), hold +0.8 ps (FF) | setup +25.7 ps (SS), hold +0.8 ps (FF) | release_1_0_1 (A), record_1_0_1 (B) |
-| Fanout | 64 loads a net (constraints, both modes) | 19 of 19 electrical items at both levels | 19 of 19 at both levels | release_1_0_1 (A), record_1_0_1 (B top) |
+| core_clk, top routed | slack >= 0 in both modes at every corner | setup +28.8 ps (SS), hold +0.8 ps (FF) | setup +25.7 ps (SS), hold +0.8 ps (FF) | release_1_0_1 |
+| Fanout | 64 loads a net (constraints, both modes) | 19 of 19 electrical items at both levels | 19 of 19 at both levels | release_1_0_1 |
 | Die outline, partition | 19,360 um2 (106.380 x 181.980 um) | 19,359 um2 | 19,359 um2, frozen against A | release_1_0_1 |
 | Die outline, top | 219,650 um2 (281.880 x 779.220 um) | 219,647 um2 | 219,647 um2, frozen against A | release_1_0_1 |
 | Static IR drop, partition | 2.0% | 0.72% (5.05 mV) | 0.72% (5.05 mV) | release_1_0_1 |
-| Static IR drop, top | 1.0% | 0.65% (4.53 mV) | not measured on the B top in 1.0.1 (the same grid and currents as A) | release_1_0_1 |
-| Static IR drop, both levels | 3.0% | 1.37% | not measured (no B top IR in 1.0.1) | own check on release_1_0_1 |
-| Power, workload (estimate, SRAMs counted twice, see below) | none | 65.96 mW a partition, 541.9 mW in all | 541.9 mW in all | release_1_0_1 (A), record_1_0_1 (B top) |
+| Static IR drop, top | 1.0% | 0.65% (4.53 mV) | 0.65% (4.53 mV) | release_1_0_1 |
+| Static IR drop, both levels | 3.0% | 1.37% | 1.37% | own check of release_1_0_1 |
+| Power, workload (estimate, SRAMs counted twice, see below) | none | 65.96 mW a partition, 541.9 mW in all | 65.96 mW a partition, 541.9 mW in all | release_1_0_1 |
 | Throughput | 768 cycles per token | 768 | 768 | bench `workload`, release_1_0_1 |
 | Partial sum to pair_out_valid | 12 cycles | 11 | not measured (the change is outside that path) | tests/latency in CI, 435d918 |
 | Partition utilization, routed | 56% | 56.5% | 56.5% (no cell added) | own checks of release_1_0_1 |
@@ -49,12 +50,12 @@ why.
 | Clock at the eight partition pins | 5 ps (plan) | within 0.9 ps after the tree | the same clock tree (frozen against A) | flow of release_1_0_1 |
 | Scan shift through every chain | all chains | 4 partition and 37 top chains pass | 4 partition and 37 top chains pass | own checks of release_1_0_1 |
 | Four-state reset simulation | no unknown control output | passes | passes | own checks of release_1_0_1 |
-| Mutants caught by the top-level testbench alone (release bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18, partition 30 and 18 | top 29 and 18 (release 1.0; not run in 1.0.1), partition 30 and 18 | release_1_0_1 |
-| Mutants left alive at the release bars | a test or a proof for each | each has one | each has one | runs/mutants.rst, CI at a4955de |
-| Coverage, lines and branches | 90% | 100% at both levels | partition 100%; top passed (3 of 3 items) in the release run before it ended | release_1_0_1, top A record_1_0_1 |
+| Mutants caught by the top-level testbench alone (release bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18, partition 30 and 18 | top 29 and 18, partition 30 and 18 | release_1_0_1 |
+| Mutants left alive at the release bars | a test or a proof for each | each has one | each has one | release_1_0_1, proofs in CI at 1a5ec5e and on the B sources by prove_b.sh |
+| Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels | release_1_0_1 |
 | Spare cells a change takes | 30 gates | none | partition 6 gates, top 13 gates and 3 flops | own checks of release_1_0_1 |
 | Base layers below M1 against A | no difference | none | 0 differences on 17 layers at both levels | own checks of release_1_0_1 |
-| Hand-off views | every file built and read back | 39 checks pass at each level in release 1.0; not rebuilt for 1.0.1 | the same | make handoff on release_1_0 |
+| Hand-off views | every file built and read back | 39 checks pass at each level | 39 checks pass at each level | make handoff HANDOFF_RUN=release_1_0_1 in the release build |
 | Partition cells, first synthesis | plan 28,000 | 22,782 | | runs/synthesis.rst, 1f84f29 |
 | Top cells of its own, first synthesis | plan 16,000, sign-off bar 48,000 | 38,866 | | runs/synthesis.rst, 4d2538e |
 
@@ -67,20 +68,29 @@ switching and 1.18 mW leakage. The IR figures rest on the same currents and are 
 
 ## Release 1.0.1
 
-Release 1.0.1 is not yet declared, and `v1.0.1` is not tagged: one of its four release runs, the B top's, has not been run to its end.
-Its run, `release_1_0_1`, is in a clean clone with an empty build folder at four flow threads and seven
-sign-off threads a level. The flow built both levels of both steppings in 31 minutes, with the four `final.def`
-digests of the main build. The record that release runs compare with was renewed first, by runs at the ordinary
-bars with `--record` on the same layouts (`record_1_0_1`: the partitions' rows unchanged, `ptu_top` in d8d722f,
-`ptu_top_b` in e10e274 by a run of the checks that hold record figures). The two partitions were then signed off side by side at the release bars. The two
-tops' release runs were started by hand with the target's command once their record was renewed; the B top's
-run was ended after 27 minutes by the machine running out of memory (its sign-off process held 19 GB beside
-the A top's run, the B top's record run and CI), and there was no time left to run it again.
+Release 1.0.1 is declared and tagged `v1.0.1`, on the commit that declares it. Every input of the build and of
+the sign-off there is that of 047963f, from which the release run was built: the later commits change `runs/`,
+the documents and the correlation script, and add the script that runs the survivors' proofs on the B sources
+(`tests/mutants/prove_b.sh`), none of which the build or the sign-off reads. Its run, `release_1_0_1`,
+is one `make release THREADS=4 RELEASE_JOBS=7` in a clean clone of 047963f with an empty build folder, started
+at the opening of a session: the flow built both levels of both steppings in 25 minutes with the four
+`final.def` digests of the main build, the two partitions were then signed off side by side at the release
+bars, then the two tops, and then the own checks ran on both steppings; the whole command took 232 minutes
+and exited 0. The record that a release run compares with was renewed before it by runs at the ordinary bars
+with `--record` on the same layouts (`record_1_0_1`: the partitions' rows unchanged, `ptu_top` in d8d722f,
+`ptu_top_b` in e10e274 by a run of the checks that hold record figures). `make handoff
+HANDOFF_RUN=release_1_0_1 THREADS=4`, run in the release's build folder while the partitions' sign-offs ran,
+wrote the hand-off views of both steppings, and 39 read-back checks passed at each of the four levels.
 
 | Level | Stepping A | Stepping B |
 |---|---|---|
-| `ptu_part` | SIGNOFF PASS, 29 checks, 33 minutes | SIGNOFF PASS, 30 checks, 37 minutes |
-| `ptu_top` | SIGNOFF PASS, 30 checks, 203 minutes (at d8d722f) | not run to its end: out of memory after 27 minutes, every check ended by then passing |
+| `ptu_part` | SIGNOFF PASS, 29 checks, 31 minutes | SIGNOFF PASS, 30 checks, 35 minutes (side by side) |
+| `ptu_top` | SIGNOFF PASS, 30 checks, 161 minutes | SIGNOFF PASS, 31 checks, 159 minutes (side by side) |
+| Own checks | pass | pass |
+
+A first attempt, `release_1_0_1_try1` in a clean clone of 80ceaa5, passed the partitions and the A top with the
+same figures (the tops' runs were started by hand there once their record was renewed), and its B top's run was
+ended after 27 minutes by the machine running out of memory beside three other large jobs.
 
 What changed from release 1.0, with the RTL under `rtl/` unchanged:
 
@@ -93,9 +103,10 @@ What changed from release 1.0, with the RTL under `rtl/` unchanged:
   (`spare_78_f1`); the crossing check had failed on the old name.
 - Every mutant that survives at the release bars has a catching test or a proof that fails on a bad copy
   (`tb/README.rst`, run record Mutant survivors): the B case `clamps` catches the B requantizer's clamp constant;
-  `up_read_0` (94) and `ctl_first` (109) of the partition and the top's 30, 96 and 102 are proved unable to
-  change a port in functional operation, in CI. The sign-off's own analysis decides none of them, so it still
-  lists them as survivors.
+  `up_read_0` (94) and `ctl_first` (109) of the partition and the top's 30, 96 and 102 (31, 96 and 102 in the
+  B top's draw) are proved unable to change a port in functional operation, in CI on the A sources and by
+  `tests/mutants/prove_b.sh` on the B sources of the release build. The sign-off's own analysis decides none
+  of them, so it still lists them as survivors.
 - `make release` runs the whole sign-off of the four levels at the release bars, two levels side by side, and
   the own checks; `make record` renews the record by the same runs at the ordinary bars.
 
@@ -103,16 +114,15 @@ What changed from release 1.0, with the RTL under `rtl/` unchanged:
 
 Release 1.0 is tagged `v1.0`: one `make signoff` in a clean checkout of 0488562 (`release_1_0`), SIGNOFF PASS for
 the four levels at the ordinary bars (run record Release 1.0). Its open items on the mutant survivors and fanout
-are answered in 1.0.1 as above; its open item on the release mode is answered for the partitions and not yet
-for the tops.
+are answered in 1.0.1 as above, and its open item on the release mode by `release_1_0_1`.
 
 ## What is closed and what is open
 
-Release 1.0 (`release_1_0`) signs off all four levels at the ordinary bars on the layouts before the fanout
-limit. At the release bars, `release_1_0_1` signs off `ptu_part` and `ptu_part_b` and `ptu_top`
-(SIGNOFF PASS); `ptu_top_b`'s release run has still to be run. Every own check passed on both
-steppings in `release_1_0_1` but the B IR sum, which cannot run until the B top has a whole run; the A IR sum
-on the release reports, run by hand with the make file's command, is 1.37% of 3.0%. `signoff/pending` is empty; there is no `tb/pending`.
+Release 1.0.1 (`release_1_0_1`, figures from 047963f) signs off all four levels at the release bars (SIGNOFF
+PASS for `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b`), and every own check passed on both steppings,
+the IR sums among them (1.37% of 3.0% on each stepping). Release 1.0 (`release_1_0`) signed off the four
+levels at the ordinary bars on the layouts before the fanout limit. `signoff/pending` is empty; there is no
+`tb/pending`.
 
 Closed: the specification, the review table, the bit-exact reference model and its cases for both steppings, the
 full RTL at 32 lanes and its freeze, the top-level testbench (twelve runs on B, eleven on A, all passing at both
@@ -128,18 +138,24 @@ both steppings, and CI.
 
 Open, each with its figure:
 
-- Release 1.0.1: the release run of `ptu_top_b` (section Release 1.0.1), the B IR sum on its report, the hand-off views of the new layouts, and the tag.
 - DRC: the sign-off runs the deck on its sample of windows, its rule for ASAP7 dies (453 of the top's 2,262
   windows, 0 violations at every level); the whole die was not run.
 - The SRAM timing views are typical only, so every slack through an SRAM is an estimate (the partition's +47.1 ps
   at SS and +10.3 ps at FF cover such paths; the top's slack passes no SRAM).
 - Scan capture has not been simulated; scan shift has, through every chain.
-- The flow reads hold on the partitions' weight inputs better than the sign-off. The top's thinnest hold end at
-  FF in `record_1_0_1` is `u_row0/part_wt_data[75]` to `u_part1/wt_data[75]` at +0.8 ps, where the flow's
-  hold repair read at least 29.0 ps after its first pass (its target of 10 ps margin and 19 ps allowance for
-  partition inputs, from the correlation run `top_corr_2`). The difference there is 28 ps or more, above the
-  allowance; the end passes, but with no margin.
+- The flow reads hold on the partitions' inputs up to 38 ps better than the sign-off (p99 of the near ends
+  33.7 ps, `top_corr_3`), above the 19 ps that its hold repair at the top allows for them, so the top's
+  thinnest hold end at FF in `release_1_0_1`, `u_row0/part_wt_data[75]` to `u_part1/wt_data[75]`, passes at
+  +0.8 ps with no margin (the flow reads +29.5 ps there). The cause is the flow's extraction: with the
+  sign-off's parasitics in its place, the flow's own session gives the sign-off's slack on those ends within
+  0.3 ps (`top_corr_4`); the top's clock trunk, on the capture side, is slower on the sign-off's parasitics
+  (run record Flow against sign-off timing, section Extraction as the cause). A hold repair that reads the
+  sign-off's parasitics would need no allowance; the layouts of 1.0.1 stay as built.
 - The power and IR figures count each SRAM by its view and by the specification's figure (above).
+- The survivors' proofs on the B sources (`tests/mutants/prove_b.sh`) ran by hand on the release build and
+  are not in CI, which proves them on the A sources; the script needs `make b-sources` and about 20 GB.
+- `make release` on a 47 GB machine: the two tops' release runs side by side took the used memory to 43 GB, so
+  nothing else of size may run beside them.
 
 ## RTL freeze
 
@@ -173,12 +189,15 @@ sign-off of `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b` one after the ot
 whole sign-off at the release bars (`--release`), the two partitions side by side and then the two tops, each on
 `RELEASE_JOBS` threads (half the cores but one), and then the own checks; a release run compares its figures
 with `runs/signoff.csv` and cannot write it, so `make record` renews the record first by the same runs at the
-ordinary bars. On this machine's 15 cores and 47 GB, with `THREADS=4 RELEASE_JOBS=7`, the build took 31
-minutes, and the two partitions' sign-offs 33 and 37 minutes side by side. A top's whole sign-off took 165
-minutes at the ordinary bars beside the B top's. Memory binds before the cores: an A top's sign-off process held
+ordinary bars. On this machine's 15 cores and 47 GB, with `THREADS=4 RELEASE_JOBS=7`, the build took 25
+minutes, the two partitions' sign-offs 31 and 35 minutes side by side, and the two tops'
+161 and 159 minutes side by side (`release_1_0_1`). Memory binds before the cores: an A top's sign-off process held
 11 to 13 GB, a B top's 14 GB at the ordinary bars and 19 GB at the release bars (its frozen check reads both
 layouts), and the machine ran out of memory twice with a third large job beside two tops, each time ending the
-B top's run. Run the two tops side by side only with nothing else on a 47 GB machine. The wall time of a whole
-`make release` has not been measured. `make handoff` writes the views for the chip team under
+B top's run. Run the two tops side by side only with nothing else on a 47 GB machine: with the two
+tops' release runs alone on it, its used memory, logged once a minute, peaked at 43 GB, which leaves little
+margin. A whole `make release` from an empty build
+folder took 232 minutes (`release_1_0_1`): 25 for the build, 35 for the partitions, 161 for
+the tops and 11 for the own checks. `make handoff` writes the views for the chip team under
 `build/handoff/`. `make part-gds`, `make top-place` and the other stage targets build one step, and each stage is
 redone when the content of its inputs changes. Keep `build/` outside the checkout (a link to a cache folder).
