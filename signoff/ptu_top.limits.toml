@@ -68,4 +68,4 @@ max = 768
 
 [[goal]]
 figure = "die_area_um2"
-max = 219650
+max = 200000
