@@ -5,6 +5,9 @@ SIMULATE = poppy
 EQUIVALENCE = eqcheck
 EQUIVALENCE_JOB = tools/equivalence.yaml
 VIEWER = openroad
+# the open tool's extraction is the sign-off's; the layout tool's read the top's
+# root clock nets up to a fifth lighter
+EXTRACTOR = openroad
 
 THREADS ?= 4
 
@@ -22,6 +25,9 @@ layout_script = @echo "layout $(notdir $(1)) -> $(2)"; \
 
 # the same in the foreground
 layout_session = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit $(1)
+
+# one extraction of a DEF by the open tool
+extract_session = $(EXTRACTOR) -threads $(THREADS) -no_init -no_splash -exit $(1)
 
 # pictures come from the open viewer, which reads DEF
 picture = @echo "picture -> $(2)"; QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
