@@ -66,6 +66,7 @@ $(B)/%/synth.sig: FORCE
 
 $(B)/ptu_top/synth.sig: $(PART_ABSTRACT_LIB)
 $(B)/ptu_top/1_floorplan.sig: $(PART_ABSTRACT_LEF)
+$(B)/ptu_top/1_floorplan.sig: private STAGE_EXTRA = flow/ptu_top/pair_pins.txt
 
 $(B)/%/synth.v: $(B)/%/synth.sig
 	$(call synthesize,$(LEVEL),$(@D),$(RTL),$(SDC),$(BLACKBOXES),$(EXTRA_LIBS))

@@ -1,4 +1,11 @@
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/7_place.odb"}]
+# a floorplan with its power grid is held to the outline, macros, pins and
+# supplies; scan chains and spares come with placement
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed floorplan}} {
+  puts "MISS: CHECK_STAGE is $stage, not placed or floorplan"
+  exit 1
+}
 source $::env(FLOW_DIR)/common.tcl
 
 set misses 0
@@ -326,7 +333,69 @@ if {$level eq "ptu_top"} {
   if {!$misplaced} {
     pass "[llength [$block getBTerms]] pins on the west and north edges"
   }
-  puts [format "note: die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+
+  # the pair pins where release 1.0.1 had them, against the buffer that abuts the edge
+  set pin_file [open flow/ptu_top/pair_pins.txt]
+  set listed {}
+  set moved 0
+  foreach line [split [read $pin_file] \n] {
+    if {[string match "#*" $line] || ![llength $line]} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      miss "unreadable line in flow/ptu_top/pair_pins.txt: $line"
+      continue
+    }
+    lassign $line name layer x y
+    lappend listed $name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+      miss "pair pin $name is missing or has more than one shape"
+      incr moved
+      continue
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [$bpin getBBox]
+    set found_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set found_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set found_layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+    if {abs($found_x - $x) > 0.0005 || abs($found_y - $y) > 0.0005 || [$found_layer getName] ne $layer} {
+      if {$moved < 10} {
+        miss [format "pair pin %s at %.3f %.3f on %s, planned at %.3f %.3f on %s" $name $found_x $found_y \
+          [$found_layer getName] $x $y $layer]
+      }
+      incr moved
+    }
+  }
+  close $pin_file
+  set pair_pins [lsearch -all -inline [lmap bterm [$block getBTerms] {$bterm getName}] pair_*]
+  if {[llength $listed] != [llength $pair_pins]} {
+    miss "[llength $pair_pins] pair pins in the design, [llength $listed] listed"
+  } elseif {$moved} {
+    miss "$moved pair pins moved"
+  } else {
+    pass "[llength $listed] pair pins at their places of release 1.0.1"
+  }
+
+  # the outline of release 1.1
+  set die_target {255.852 779.220}
+  set die_size [list [um [$die dx]] [um [$die dy]]]
+  if {abs([lindex $die_size 0] - [lindex $die_target 0]) > 0.0005 ||
+      abs([lindex $die_size 1] - [lindex $die_target 1]) > 0.0005} {
+    miss [format "die %.3f x %.3f um, the plan's is %.3f x %.3f um" {*}$die_size {*}$die_target]
+  } else {
+    pass [format "die %.3f x %.3f um" {*}$die_size]
+  }
+}
+
+if {$stage eq "floorplan"} {
+  puts "note: floorplan stage, so scan chains and spare cells are not checked"
+  if {$misses} {
+    puts "targets: $misses misses"
+    exit 1
+  }
+  puts "targets: all met"
+  exit
 }
 
 # scan chains, traced from each scan input through buffers and inverters

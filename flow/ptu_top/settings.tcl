@@ -4,13 +4,15 @@ set CELL_SUFFIX _ASAP7_75t_R
 
 # floorplan
 set CORE_MARGIN 0.54
-# the normalizer, output path, stores and register block take a strip along the
-# west edge, wide enough to hold them around mid-height at the placement density
-set WEST_STRIP 50.0
-# channels between the partitions, each row's channel below it
+# widths across the die in sites, so that both partition columns start on a
+# site and on the M5 and M6 track pitch (0.048 um), which meet every 8 sites;
+# the strip holds the normalizer, stores, output path and register block
+set WEST_STRIP_SITES 558
+set CHANNEL_SITES 182
+set EAST_STRIP_SITES 38
+# heights in um, each row's channel below it
 set CHANNEL 10.0
 set NORTH_STRIP 10.0
-set EAST_STRIP 8.0
 set MACRO_PLACE_HALO 2.0
 set MACRO_Y_STEP 0.048
 set TAP_DISTANCE 25
@@ -21,10 +23,14 @@ set BLOCK_QUERY {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 set IO_PLACER_H M4
 set IO_PLACER_V M5
 set PIN_WEST {pair_*}
-set PIN_WEST_SPAN 120.0
+set PIN_WEST_FILE $::env(FLOW_DIR)/ptu_top/pair_pins.txt
 set PIN_WEIGHT {wt_*}
 set PIN_WEIGHT_SPAN 80.0
-set PIN_NORTH {reg_* core_clk core_rst_n cfg_clk cfg_rst_n scan_*}
+set PIN_NORTH {reg_* core_rst_n cfg_clk cfg_rst_n scan_*}
+# core_clk over the east column, as far from its west edge as in release
+# 1.0.1, whose register tree and partition trunk were closed from there
+set CLOCK_PIN core_clk
+set CLOCK_PIN_OFFSET 96.540
 
 # power grid
 set PDN_M5_WIDTH 0.12
