@@ -139,25 +139,35 @@ $(ECO_STAGES:=.odb): $(B)/%/10_eco.odb: $(B)/%/10_eco.sig | $(B)/%/10_route.odb
 	  || { tail -30 $(@D)/logs/10_eco_choose.log; exit 1; }
 	@ECO_STEP=apply $(call layout_session,flow/timing_eco.tcl) > $(@D)/logs/10_eco.log 2>&1 \
 	  || { tail -30 $(@D)/logs/10_eco.log; exit 1; }
-	$(if $(HOLD_ECO),@for pass in $(HOLD_PASSES); do \
-	  for step in choose apply; do \
+	$(if $(HOLD_ECO),@for pass in recover $(HOLD_PASSES) last; do \
+	  steps="extract choose apply"; \
+	  [ $$pass = recover ] && steps="extract recover apply"; \
+	  [ $$pass = last ] && steps="extract report"; \
+	  for step in $$steps; do \
 	    log=$(@D)/logs/10_hold_$${step}_$$pass.log; \
 	    echo "layout $(notdir $(HOLD_ECO)) -> $$log"; \
 	    HOLD_STEP=$$step $(call layout_session,$(HOLD_ECO)) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	    [ $$step = extract ] || continue; \
+	    log=$(@D)/logs/10_hold_parasitics_$$pass.log; \
+	    echo "extraction -> $$log"; \
+	    EXTRACT_DEF=$(@D)/10_eco.def EXTRACT_SPEF=$(@D)/10_eco_signoff.spef \
+	      $(call extract_session,flow/extract.tcl) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	  done; \
-	  for report in choice swaps cells summary; do \
+	  [ $$pass = last ] || for report in $$([ $$pass = recover ] && echo recovery || echo choice) swaps cells applied; do \
 	    cp $(@D)/reports/hold_eco_$$report.txt $(@D)/reports/hold_eco_$${report}_$$pass.txt; \
 	  done; \
 	done)
 
-# The top repairs hold after the timing ECO, in two sessions of its own, and
-# then once more: the first sessions judge a changed net by its global route,
-# which for a port's net can lie tens of ps from its detailed route (fan_64 with
-# 147 spare clusters: scan_in_stage[15] read +19.9 ps at the choice and -8.0 ps
-# once routed).
+# After the timing ECO the top recovers setup and then repairs hold in two
+# passes. Each pass writes the routed top as DEF, which the open extractor
+# reads as the sign-off does, chooses on those parasitics and applies the
+# choice, and a last extraction times the result. A pass judges a changed net
+# by its global route, which for a port's net can lie tens of ps from its
+# detailed route (fan_64 with 147 spare clusters: scan_in_stage[15] read
+# +19.9 ps at the choice and -8.0 ps once routed), hence the second pass.
 $(B)/ptu_top/10_eco.odb: HOLD_ECO = flow/ptu_top/hold_eco.tcl
 $(B)/ptu_top/10_eco.sig: private STAGE_EXTRA = flow/corners.tcl flow/ptu_top/backend.tcl \
-  tools/hooks/ptu_top.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib flow/ptu_top/hold_eco.tcl
+  tools/hooks/ptu_top.tcl $(B)/ptu_part/abstract/ptu_part_fast.lib flow/ptu_top/hold_eco.tcl flow/extract.tcl
 
 # the routed partition in GDS, each cell drawn from the kit's libraries; the
 # memories have no drawing and stay as their LEF pins
