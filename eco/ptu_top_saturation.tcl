@@ -103,7 +103,9 @@ proc synchronizer_flop {point} {
 # Sticky flag on core_clk: set by a written beat whose channel saturated,
 # cleared by the core reset and as a layer starts. Each pair of channels is
 # ORed beside its registers, and the flop sits between them and the beat's
-# valid register.
+# valid register. A register's branch to its pair's gate is repeated too: in
+# the layout of release 1.1 channels 1 and 2 stand 225 um apart, and their
+# flops' own outputs broke the slew limit over that wire.
 set saturation_registers {}
 for {set channel 0} {$channel < 4} {incr channel} {
   lappend saturation_registers [find_register u_out_arith/g_channel\[$channel\].u_channel/out_sat]
@@ -113,7 +115,11 @@ set pair_points {}
 foreach {first second} {0 3 1 2} {
   set registers [list [lindex $saturation_registers $first] [lindex $saturation_registers $second]]
   set point [centre $registers]
-  set inputs [lmap register $registers {nearest_copy [inverted_output $register] 0 $point}]
+  set inputs {}
+  foreach register $registers index {0 1} {
+    lappend inputs [repeat [nearest_copy [inverted_output $register] 0 $point] [centre [list $register]] $point 0 \
+      eco_saturated_$first${second}_tap_$index]
+  }
   lappend pair_outputs [gate NAND2 $point eco_saturated_$first$second $inputs]
   lappend pair_points $point
 }

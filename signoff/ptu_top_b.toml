@@ -90,13 +90,14 @@ reason = "STATUS levels, each read on its own, into two-flop synchronizers on cf
 # The metal-only change holds the flag in the spare flop that it takes on
 # core_clk, named first among the flops in the change's summary
 # (build/ptu_top_b/eco_summary.txt), and synchronizes it in two spare flops on
-# cfg_clk. The name follows the A top's placement and changes with it: with the
-# layouts of the fanout limit the change takes spare_78_f1 (and spare_7_f0 and
-# spare_6_f0 for the synchronizer), and the crossing check failed on the old
-# name as an unlisted crossing.
+# cfg_clk. The name follows the A top's placement and changes with it: on the
+# outline of release 1.1 the change takes spare_76_f0 (and spare_7_f0 and
+# spare_7_f1 for the synchronizer), and with the layouts of the fanout limit
+# it took spare_78_f1, whose old name the crossing check failed as an unlisted
+# crossing.
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_78_f1"]
+from = ["spare_76_f0"]
 reason = "STATUS bit 5, the sticky saturation flag, a level read on its own, into a two-flop synchronizer on cfg_clk"
 
 # a metal-only change of the A stepping's routed top
