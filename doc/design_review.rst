@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below has a
 failing case that could be shown, the fix that went into the plan or the specification, and the test or run that
 must show the fix. Rows 1 to 11 come from the first review of the plan, rows 12 to 15 from a second reading of
-the plan and the requirements, rows 16 to 18 from the closure of the routed levels, and rows 19 to 21 from the B stepping. The status column says what has been run so far.
+the plan and the requirements, rows 16 to 18 from the closure of the routed levels, rows 19 to 21 from the B stepping, and rows 25 to 28 from a review of the outline of release 1.1 against the plan. The status column says what has been run so far.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +231,41 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
        configuration sets ``max_fanout``, from the kit's smallest drivers' table range (run record Fanout limit).
      - sign-off electrical check of every level
      - passes at every level (19 of 19 items each) in ``release_1_0_1``
+   * - 25
+     - serious
+     - Spreading the 520 pair pins from a span of 120 um to 240 um would move the outermost pins by about 60 um
+       against a buffer that abuts the west edge.
+     - The pair pins keep their places of release 1.0.1, which the floorplan reads from a list, and the pair port
+       registers and the residual and output store stay beside them.
+     - the target check of the pins' places against release 1.0.1, and flat timing of the pair ports
+     - passes: 520 pair pins at their places (``top_outline_3``, seen to fail on one pin moved by 0.96 um)
+   * - 26
+     - serious
+     - Removing the hold repair's allowances with no margin in their place stops the repair at about 0 ps on the
+       sign-off's parasitics, and the repair's own routing moves it a few ps either way.
+     - The 10 ps margin stays, at both corners, and each pass is extracted again after its routing, with a last
+       extraction that times the result.
+     - sign-off hold at FF of both tops in the release run, and the flow's reading of the thinnest ends against
+       the sign-off's
+     - passes on the A top: hold +10.2 ps at FF by the sign-off's timing group, the flow within 0.1 ps
+       (``top_outline_so_4``)
+   * - 27
+     - moderate
+     - A strip of 30 um and a channel of 10 um are not whole sites, so the partitions' origin falls off the site
+       grid or the channel grows to 10.04 um.
+     - Widths in sites. The partition columns must also start on the 0.048 um track pitch, which meets the site
+       grid every 8 sites, so the widths are 558, 182 and 38 sites (30.132, 9.828 and 2.052 um) in a core of
+       4,718 sites.
+     - the first trial's floorplan report and the channels check
+     - passes: core 254.772 by 778.140 um, columns at 30.672 and 146.880 um, channels of 10 um at most
+       (``top_outline_1``)
+   * - 28
+     - moderate
+     - Counting every partition's raw bus gives 900 wires through the strip, where the row sums make it about 460.
+     - The row channels sum their partitions, and the long vertical buses are left to M5 and M7 with M3 for
+       local routing.
+     - the first global routes' overflow and congestion map
+     - passes: the first route overflowed at the central channel's mouth, where the adder tree had spread, and
+       with the channel kept free the strip routed with no overflow (``top_outline_2``, ``top_outline_3``;
+       M3 at 21.9% and M5 at 19.8% of their tracks). The buses' layers were left to the global router and not
+       measured layer by layer.

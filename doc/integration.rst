@@ -13,9 +13,11 @@ estimates.
 Outline and pins
 ----------------
 
-The macro is a rectangle of 281.880 by 779.220 um with its origin at the lower left corner. The standard-cell
-core sits 0.540 um inside the outline on every side. The outline was fixed at RTL freeze from the routed layouts
-(plan, section Outline at RTL freeze) and is the ``SIZE`` of the abstract.
+The macro is a rectangle of 255.852 by 779.220 um (release 1.1) with its origin at the lower left corner. The
+standard-cell core sits 0.540 um inside the outline on every side. Release 1.1 narrowed the macro from 281.880 um
+by taking 26.028 um out of the west strip, the central channel and the east strip (plan, section Outline of
+release 1.1). Its height, the partitions and their places in y are those of release 1.0.1. The outline is the
+``SIZE`` of the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -24,36 +26,43 @@ core sits 0.540 um inside the outline on every side. The outline was fixed at RT
      - Edge
      - Layer
      - Place along the edge
+     - Against release 1.0.1
    * - ``pair_in_*``, ``pair_out_*``
      - west
      - M4
-     - around mid-height (y = 380.3 to 449.6 um)
+     - around mid-height (y = 363.7 to 449.6 um)
+     - every pin at its place of release 1.0.1
    * - ``wt_*``
      - north
      - M5
-     - above the central channel (x = 122.1 to 201.9 um)
+     - above the central channel (x = 102.1 to 181.9 um)
+     - 20 um west, with the central channel
    * - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``, ``core_rst_n``, ``scan_en``
      - north
      - M5
-     - near the west end (x = 29.9 to 39.4 um), except ``reg_addr[1:0]`` at the east end (x = 281.0 um),
+     - near the west end (x = 23.3 to 32.0 um), except ``reg_addr[1:0]`` at the east end (x = 254.9 um),
        which the logic does not read
+     - placed again (x = 26.8 to 44.7 um in release 1.0.1)
    * - ``core_clk``
      - north
      - M5
-     - x = 263.4 um
+     - x = 243.42 um, 96.54 um east of the east partition column's west edge
+     - 20 um west, with the east column
    * - ``scan_in``, ``scan_out``
      - north
      - M5
-     - spread along the edge (x = 0.8 to 270.8 um)
+     - spread along the edge (x = 0.8 to 250.5 um)
+     - placed again (x = 0.8 to 270.8 um in release 1.0.1)
    * - ``VDD``, ``VSS``
      - over the die
      - M7
      - vertical straps, see Supplies
+     - the grid follows the partitions' new places in x
 
-The places are those of the abstract written from the routed top of commit 15ceeff, which gives the same flow
-figures as ``top_route_3``. The pin placer keeps each group on its edge and within its span, but a rebuild can
-move single pins by a few micrometres along the edge (up to 4 um in a rebuild with the later flow), so the chip
-must take the pin shapes from the abstract of the same hand-off.
+The pair pins and ``core_clk`` are placed by the floorplan at fixed points. The other north pins come from the pin
+placer, which keeps each group on its edge and within its span, but a rebuild can move single pins by a few
+micrometres along the edge (up to 4 um in a rebuild with the later flow), so the chip must take the pin shapes
+from the abstract of the same hand-off. The places above are those of the routed top of release 1.1.
 
 The macro is routed on M1 to M7, and the abstract blocks each of these layers over the whole outline. The chip
 can route over the macro on M8 and M9 only. Inside, each partition is routed on M1 to M6 and the top routes over

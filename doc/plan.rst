@@ -268,9 +268,9 @@ cells, of which 507 um2 were taps, so the logic took 7,636 um2 with its spare ce
 modules that belong in the strip make up 92% of the top's synthesized area (5,134 of 5,584 um2), and the row
 registers, row adders and weight trunk make up the rest, which lies in the channels. The strip therefore holds
 about 7,020 um2 of cells, which need 11,700 um2 of rows at the placement density of 60%. Kept within the middle
-third of the die height (260 um), around the pair pins, that is a strip 45 um wide. The strip is 50 um wide, which
-leaves about a tenth of it for taps and for the cells that timing repair adds. The die grows in x alone, and its
-size at RTL freeze follows below.
+third of the die height (260 um), around the pair pins, that is a strip 45 um wide. The strip was 50 um wide at RTL
+freeze, which left about a tenth of it for taps and for the cells that timing repair adds. The die grows in x
+alone. Its size at RTL freeze follows below, and release 1.1 narrows the strip to 30 um (Outline of release 1.1).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -312,6 +312,55 @@ widths, one 10 um central channel and an 8 um east strip wide (280.76 um, rounde
 grid), and four partition heights with a 10 um channel under each, plus a 10 um north strip, high (777.92 um,
 rounded up to whole rows, 778.14 um). A change to the partition's width moves the top's width by twice as much,
 and its height by four times the partition's height change.
+
+Outline of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.1 left the west strip about 18% used, so release 1.1 narrows it and the east strip with the
+partitions unchanged. The widths follow from the routed top of release 1.0.1, whose own cells took 8,882 um2
+(taps, spares and repair and hold cells included).
+
+- About 92% of those cells belong in the strip, 8,170 um2, which at the placement density of 60% need
+  13,600 um2 of rows. In the 28 um that the partitions' halos leave of a 30 um strip, that is a band of about
+  490 um of the 778 um core height, centred on the pair pins.
+- Each row's channel sums its two partitions' partial sums, so the strip carries about 115 wires a row (row sum,
+  token and control), about 460 in all, and only the bottom row's lie outside the band. The long vertical buses
+  take M5 and M7, which have 583 and 437 tracks across 28 um, and M3 is left to local routing. The top still
+  routes over the partitions on M7 only.
+- The east strip holds only the east column's halo and the edge of the M7 grid, 2 um.
+
+The widths are whole sites, so that the rows end on the partitions' halos, and each partition column also starts
+on the M5 and M6 track pitch of 0.048 um, which meets the site grid of 0.054 um only every 8 sites (0.432 um).
+The nearest counts that hold both are 558 sites (30.132 um) for the west strip, 182 sites (9.828 um) for the
+central channel and 38 sites (2.052 um) for the east strip. The row channels and the north strip stay at 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Partition columns at (um)
+     - Die area (um2)
+   * - ``ptu_top``, release 1.0.1
+     - 281.880 x 779.220
+     - 280.800 x 778.140
+     - 50.544 and 166.896
+     - 219,647
+   * - ``ptu_top``, release 1.1
+     - 255.852 x 779.220
+     - 254.772 x 778.140
+     - 30.672 and 146.880
+     - 199,365
+
+The core is 4,718 sites wide: 558, two partitions of 1,970, 182 and 38. The pair pins keep their places of
+release 1.0.1 on the west edge, because the buffer abuts that edge, and the pair port registers and the residual
+and output store stay beside them. The weight pins move west with the central channel, by 20 um. ``core_clk``
+stands over the east column at the same distance from its west edge as in release 1.0.1 (96.54 um), since the
+register tree and the partitions' trunk were closed from there; the other north pins are placed by the pin placer.
+A soft placement blockage keeps global placement out of the central channel, which the adder tree filled
+otherwise, and leaves it to the weight trunk, the clock trunk and the rows' buses (run record Top: outline of
+release 1.1).
 
 Clock distribution of the top
 -----------------------------
