@@ -305,6 +305,23 @@ $(PLACED_VIEWS): $(B)/ptu_part/7_place.odb
 	$(call layout_script,flow/abstract.tcl,$(BUILD_DIR)/logs/abstract_placed_$(VIEW_CORNER).log)
 part-views-placed: $(PLACED_VIEWS)
 
+# The top's floorplan and power grid on the placed partition's abstract, held to
+# the outline, the pins and the supplies before the partition is routed.
+TOP_FLOORPLAN_CHECK = $(B)/top_floorplan
+$(eval $(call top_vars,top-floorplan-check))
+top-floorplan-check: $(B)/ptu_top/synth.v $(PLACED_VIEWS)
+	@rm -rf $(TOP_FLOORPLAN_CHECK) && mkdir -p $(TOP_FLOORPLAN_CHECK)/logs; \
+	export BUILD_DIR=$(TOP_FLOORPLAN_CHECK) EXTRA_LEFS=$(B)/ptu_part/abstract_placed/ptu_part.lef \
+	  EXTRA_LIBS=$(B)/ptu_part/abstract_placed/ptu_part_slow.lib; \
+	for script in flow/ptu_top/floorplan.tcl flow/ptu_top/pdn.tcl; do \
+	  log=$(TOP_FLOORPLAN_CHECK)/logs/$$(basename $$script .tcl).log; \
+	  echo "layout $$(basename $$script) -> $$log"; \
+	  $(call layout_session,$$script) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	done; \
+	CHECK_STAGE=floorplan CHECK_DB=$(TOP_FLOORPLAN_CHECK)/2_pdn.odb \
+	  $(call layout_session,scripts/check_targets.tcl) > $(TOP_FLOORPLAN_CHECK)/logs/targets.log 2>&1; \
+	status=$$?; grep -E '^(MISS|note|targets)' $(TOP_FLOORPLAN_CHECK)/logs/targets.log; exit $$status
+
 # a script of one's own in a level's setting: make part-run SCRIPT=file.tcl
 part-run top-run:
 	@mkdir -p $(BUILD_DIR)/logs
@@ -319,7 +336,7 @@ ci-flow: part-check part-equivalence
 
 .PHONY: all part-abstract part-synth part-floorplan part-pdn part-scan part-gpl part-spares part-stitch part-place part-check
 .PHONY: part-cts part-grt part-route part-final part-gds
-.PHONY: part-views-placed top-synth top-floorplan top-place top-check ci-flow part-run top-run
+.PHONY: part-views-placed top-synth top-floorplan top-place top-check top-floorplan-check ci-flow part-run top-run
 .PHONY: top-cts top-grt top-route top-final top-gds
 .PHONY: part-equivalence
 
