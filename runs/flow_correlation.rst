@@ -275,3 +275,71 @@ The allowance of 19 ps for the partitions' inputs in the top's hold repair came 
 below the 33.7 ps p99 of this layout. A repair that reads the sign-off's parasitics by ``read_spef -corner``,
 as ``top_corr_4`` does, needs no allowance for it. The layouts of release 1.0.1 stay as built, so this change
 is not in the flow.
+
+The open extractor (layout of release 1.1)
+------------------------------------------
+
+On the routed top of the release 1.1 outline (``final.def`` 018e291b, ``top_outline_so_4``), ``top_corr_5`` reads
+the flow's own extraction as before and ``top_corr_6`` reads the parasitics that the top's repair now takes from
+OpenROAD's extraction of the routed DEF (``flow/extract.tcl``, ``CORRELATION_SPEF`` with that file for SS and FF),
+both against the sign-off's timing group on the same layout. The tables give the flow's slack less the sign-off's,
+in ps, with the p99 of the ends within 50 ps of failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Class
+     - Ends
+     - ``top_corr_5``: worst, flow / sign-off
+     - mean, max, p99
+     - ``top_corr_6``: worst, flow / sign-off
+     - mean, max, p99
+   * - SS setup
+     - register to register
+     - 15,365
+     - 26.4 / 44.4
+     - -2.5, -38.2, -17.2
+     - 44.4 / 44.4
+     - -0.3, -16.9, +0.1
+   * - SS setup
+     - port to register
+     - 2,723
+     - 26.3 / 24.0
+     - +7.4, +23.0, +20.7
+     - 27.0 / 24.0
+     - +3.7, -11.1, +4.1
+   * - FF hold
+     - register to register
+     - 15,518
+     - 8.3 / 11.4
+     - +0.5, -30.4, +6.1
+     - 11.4 / 11.4
+     - -0.2, -15.1, +0.1
+   * - FF hold
+     - port to register
+     - 2,449
+     - 24.6 / 22.4
+     - -0.1, -15.3, +7.1
+     - 21.5 / 22.4
+     - -1.0, -16.7, +1.4
+   * - FF hold
+     - register to partition
+     - 1,192
+     - 20.0 / 10.2
+     - +5.4, +22.7, +20.1
+     - 10.3 / 10.2
+     - +0.0, +0.3, +0.2
+   * - FF hold
+     - partition to register
+     - 801
+     - 41.8 / 37.9
+     - -0.4, -35.8, +8.8
+     - 37.9 / 37.9
+     - -0.0, +0.2, +0.1
+
+With the open extractor's parasitics the thinnest hold ends agree with the sign-off within 0.2 ps on the
+partitions' inputs and 1.4 ps (p99) on the port inputs. The port inputs' setup still reads 3.7 ps better on
+average, because this script places the budgets' reference registers on the flow's own extraction before it
+reads the other parasitics; the repair places them on the open extractor's parasitics, and its last report
+(+25.3 ps) lies 1.3 ps above the sign-off's +24.0 ps.

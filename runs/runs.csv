@@ -48,3 +48,11 @@ release_1_0_1 ptu_part,047963f,ptu_part,"make release in a clean clone from an e
 release_1_0_1 ptu_part_b,047963f,ptu_part_b,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS)",47.1,0.0,10.8,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.0.1
 release_1_0_1 ptu_top,047963f,ptu_top,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS)",28.8,0.0,0.8,1 at global route,0 (sampled windows),8330.3,281.880 x 779.220,Release 1.0.1
 release_1_0_1 ptu_top_b,047963f,ptu_top_b,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS)",25.7,0.0,0.8,1 at global route,0 (sampled windows),8330.3,281.880 x 779.220,Release 1.0.1
+top_outline_1,f32c0a3 (trial),ptu_top,"detailed placement of the release 1.1 outline without the central channel's blockage or the core_clk place; global route stopped (GRT-0116)",34.5,0.0,7.0,"518 tracks on 452 edges",not routed,8023.8,255.852 x 779.220,Top: outline of release 1.1
+top_outline_2,f32c0a3 (trial),ptu_top,"global route with the soft blockage over the central channel, core_clk where the pin placer put it",0.5,0.0,1.0,1 at global route,not routed,9323.4,255.852 x 779.220,Top: outline of release 1.1
+top_outline_3,f32c0a3,ptu_top,"global route with core_clk over the east column",11.3,0.0,10.1,"2 tracks at global route, 0 in its final report",not routed,8909.3,255.852 x 779.220,Top: outline of release 1.1
+top_outline_so_2,f32c0a3 (trial),ptu_top,"signoff --only timing on the routed top_outline_2, repair on the layout tool's extraction at the fast corner (FAIL)",21.4,0.0,-1.9,1 at global route,not run,9322.7,255.852 x 779.220,Top: outline of release 1.1
+top_outline_so_3,f32c0a3 (trial),ptu_top,"signoff --only timing on the routed top_outline_3, repair on the layout tool's extraction at both corners (PASS)",13.6,0.0,8.9,"2 tracks at global route",not run,8908.1,255.852 x 779.220,Top: outline of release 1.1
+top_outline_so_4,89e4372,ptu_top,"signoff --only timing on the routed top_outline_3 with the open extractor, setup recovery and hold repair (PASS)",24.0,0.0,10.2,"2 tracks at global route",not run,8908.0,255.852 x 779.220,Top: outline of release 1.1
+top_corr_5,89e4372,ptu_top,"flow session with the flow's extraction against top_outline_so_4 (scripts/flow_correlation.tcl); flow's worst slacks",26.3,0.0,8.3,not read,not run,not recorded,255.852 x 779.220,Flow against sign-off timing on the routed top
+top_corr_6,89e4372,ptu_top,"flow session with the open extractor's parasitics (CORRELATION_SPEF) against top_outline_so_4; flow's worst slacks",27.0,0.0,10.3,not read,not run,not recorded,255.852 x 779.220,Flow against sign-off timing on the routed top
