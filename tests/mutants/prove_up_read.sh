@@ -59,6 +59,25 @@ if [ "$(diff "$formal/part/ptu_slot_control.v" "$formal/mutant/ptu_slot_control_
   exit 1
 fi
 
+# one induction step of the frozen partition against the mutant, and against the bad copy, which must fail
+# Both steps take most of the script's time, so they start here and the control proofs below run beside them.
+# A failure below then waits for them, so that no process outlives the script.
+trap wait EXIT
+for check in pair pair_bad; do
+  if [ $check = pair ]; then
+    mutant=$formal/mutant
+  else
+    mutant=$formal/mutant_bad
+  fi
+  sed -e "s#@FORMAL@/mutant#$mutant#" -e "s#@ROOT@#$root#g" -e "s#@FORMAL@#$formal#g" -e "s#@WORK@/pair#$work/$check#g" \
+    "$root/tests/mutants/up_read_pair.ys" > "$work/$check.ys"
+  (
+    yosys -q -l "$work/$check.log" "$work/$check.ys" > /dev/null 2>&1 &&
+    python3 "$root/tests/mutants/up_read_step.py" "$work/$check.aag" "$work/$check.map" "$work/$check.aig" > "$work/$check.step" 2>&1 &&
+    yosys-abc -c "read_aiger $work/$check.aig; strash; orpos; iprove" > "$work/$check.abc" 2>&1
+  ) &
+done
+
 # the control under the partition's protocol: every hold load takes a sum inside its window, a hold load of
 # an up round is reached, and with gaps between token bytes a hold load takes a sum outside its window
 for check in control reach gap; do
@@ -89,21 +108,6 @@ echo "hold load of an up round reached: $(grep 'was asserted in frame' "$work/re
 grep -q 'was asserted in frame' "$work/gap.abc" || { echo "FAIL: no counterexample with gaps between token bytes"; exit 1; }
 echo "gaps between token bytes: $(grep 'was asserted in frame' "$work/gap.abc")"
 
-# one induction step of the frozen partition against the mutant, and against the bad copy, which must fail
-for check in pair pair_bad; do
-  if [ $check = pair ]; then
-    mutant=$formal/mutant
-  else
-    mutant=$formal/mutant_bad
-  fi
-  sed -e "s#@FORMAL@/mutant#$mutant#" -e "s#@ROOT@#$root#g" -e "s#@FORMAL@#$formal#g" -e "s#@WORK@/pair#$work/$check#g" \
-    "$root/tests/mutants/up_read_pair.ys" > "$work/$check.ys"
-  (
-    yosys -q -l "$work/$check.log" "$work/$check.ys" > /dev/null 2>&1 &&
-    python3 "$root/tests/mutants/up_read_step.py" "$work/$check.aag" "$work/$check.map" "$work/$check.aig" > "$work/$check.step" 2>&1 &&
-    yosys-abc -c "read_aiger $work/$check.aig; strash; orpos; iprove" > "$work/$check.abc" 2>&1
-  ) &
-done
 wait
 grep -q '^UNSATISFIABLE' "$work/pair.abc" || { echo "FAIL: no proof for the mutant's step"; exit 1; }
 echo "mutant, $(cat "$work/pair.step"): $(grep '^UNSATISFIABLE' "$work/pair.abc")"
