@@ -179,7 +179,9 @@ the mutants which the sign-off leaves alive (the top's 30, 96 and 102, the parti
 port (each beside a copy that must fail), the
 sign-off's lock, design, bench, coverage and mutant checks at both levels, and the flow, which
 takes the partition through placement with its own checks and the equivalence proof, synthesizes the top and
-then runs the early sign-off of both levels. Each step leaves its log in `build/ci/`, and a failure in any lane
+then runs the early sign-off of both levels. The proofs, which set the wall time, run in three lanes at normal
+priority with the longest started first, and the other lanes, which have time to spare, run niced. The longest
+proof holds up to 20 GB. Each step leaves its log in `build/ci/`, and a failure in any lane
 fails the run.
 
 `make` builds both levels from their sources to GDS, with the partition's views and the target checks, and the
