@@ -59,22 +59,24 @@ if [ "$(diff "$formal/part/ptu_slot_control.v" "$formal/mutant/ptu_slot_control_
   exit 1
 fi
 
-# one induction step of the frozen partition against a copy, in the background
-induction_step() {
-  sed -e "s#@FORMAL@/mutant#$2#" -e "s#@ROOT@#$root#g" -e "s#@FORMAL@#$formal#g" -e "s#@WORK@/pair#$work/$1#g" \
-    "$root/tests/mutants/up_read_pair.ys" > "$work/$1.ys"
-  (
-    yosys -q -l "$work/$1.log" "$work/$1.ys" > /dev/null 2>&1 &&
-    python3 "$root/tests/mutants/up_read_step.py" "$work/$1.aag" "$work/$1.map" "$work/$1.aig" > "$work/$1.step" 2>&1 &&
-    yosys-abc -c "read_aiger $work/$1.aig; strash; orpos; iprove" > "$work/$1.abc" 2>&1
-  ) &
-}
-
-# The step against the mutant takes most of the script's time, so it starts here and the control proofs run
-# beside it. The bad copy's step starts after them, so that the ends of the two syntheses, near 10 GB each, lie
-# about a minute apart. A failure waits for the steps, so that no process outlives the script.
+# one induction step of the frozen partition against the mutant, and against the bad copy, which must fail
+# Both steps take most of the script's time, so they start here and the control proofs below run beside them.
+# A failure below then waits for them, so that no process outlives the script.
 trap wait EXIT
-induction_step pair "$formal/mutant"
+for check in pair pair_bad; do
+  if [ $check = pair ]; then
+    mutant=$formal/mutant
+  else
+    mutant=$formal/mutant_bad
+  fi
+  sed -e "s#@FORMAL@/mutant#$mutant#" -e "s#@ROOT@#$root#g" -e "s#@FORMAL@#$formal#g" -e "s#@WORK@/pair#$work/$check#g" \
+    "$root/tests/mutants/up_read_pair.ys" > "$work/$check.ys"
+  (
+    yosys -q -l "$work/$check.log" "$work/$check.ys" > /dev/null 2>&1 &&
+    python3 "$root/tests/mutants/up_read_step.py" "$work/$check.aag" "$work/$check.map" "$work/$check.aig" > "$work/$check.step" 2>&1 &&
+    yosys-abc -c "read_aiger $work/$check.aig; strash; orpos; iprove" > "$work/$check.abc" 2>&1
+  ) &
+done
 
 # the control under the partition's protocol: every hold load takes a sum inside its window, a hold load of
 # an up round is reached, and with gaps between token bytes a hold load takes a sum outside its window
@@ -106,8 +108,6 @@ echo "hold load of an up round reached: $(grep 'was asserted in frame' "$work/re
 grep -q 'was asserted in frame' "$work/gap.abc" || { echo "FAIL: no counterexample with gaps between token bytes"; exit 1; }
 echo "gaps between token bytes: $(grep 'was asserted in frame' "$work/gap.abc")"
 
-# the same step against the bad copy, which must fail
-induction_step pair_bad "$formal/mutant_bad"
 wait
 grep -q '^UNSATISFIABLE' "$work/pair.abc" || { echo "FAIL: no proof for the mutant's step"; exit 1; }
 echo "mutant, $(cat "$work/pair.step"): $(grep '^UNSATISFIABLE' "$work/pair.abc")"
