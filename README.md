@@ -178,8 +178,9 @@ latency test, the formal proof of the reset release that the weight stream's con
 the mutants which the sign-off leaves alive (the top's 30, 96 and 102, the partition's 94 and 109) cannot change a
 port (each beside a copy that must fail), the
 sign-off's lock, design, bench, coverage and mutant checks at both levels, and the flow, which
-takes the partition through placement with its own checks and the equivalence proof, synthesizes the top and
-then runs the early sign-off of both levels. The proofs, which set the wall time, run in three lanes at normal
+takes the partition through placement with its own checks and the equivalence proof, synthesizes the top,
+floorplans it on the placed partition's abstract and holds that floorplan to the outline, the pair pins' places
+and the supplies (`make top-floorplan-check`), and then runs the early sign-off of both levels. The proofs, which set the wall time, run in three lanes at normal
 priority with the longest started first, and the other lanes, which have time to spare, run niced. The longest
 proof holds up to 20 GB. Each step leaves its log in `build/ci/`, and a failure in any lane
 fails the run.
