@@ -146,7 +146,7 @@ one copy of each kit cell.
 
 ``top_congestion.png`` was made as the congestion picture of the global route and ``top_routed.png`` as the
 routed top, both from ``top_route_1`` (``convert -strip -colors 64``). Both files now hold the pictures of later
-runs, ``top_routed.png`` that of the release run ``release_1_0_1``.
+runs, ``top_routed.png`` that of the routed top on the outline of release 1.1 (``top_outline_so_4``).
 
 Sign-off
 --------

@@ -59,6 +59,10 @@ then clocked the north registers later at FF relative to the budgets' reference,
 setup at SS. ``top_outline_3`` places ``core_clk`` as far from the east column's west edge as in 1.0.1
 (96.54 um, x = 243.42 um), and global route came out as in 1.0.1.
 
+``top_outline_congestion.png`` is the congestion picture of ``top_outline_3``'s global route (``make
+top-grt``, ``convert -strip -colors 64``). The strip is crowded around the pair pins at mid-height, the row
+channels run warm along their length, and the partitions read full because the top routes over them on M7 only.
+
 Hold repair on the sign-off's parasitics
 ----------------------------------------
 
