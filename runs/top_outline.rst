@@ -91,7 +91,8 @@ The routed ``top_outline_3`` was timed by the sign-off's timing group (``signoff
 
 The layout tool's extraction, even with the via resistances set, did not give the sign-off's parasitics. On the
 same layout, the root clock net ``clknet_1_0_0_core_clk`` came out at 15.5 fF with 38 resistors, against 19.6 fF
-with 7 in the sign-off, and the clock reached the weight registers about 45 ps earlier at SS. OpenROAD's
+with 7 in the sign-off, and the clock reached the weight registers about 45 ps earlier at SS. The layout tool's
+extraction reports no coupling capacitance at all (0 coupling capacitors, against 681,372 in OpenROAD's). OpenROAD's
 extraction of the routed DEF, with the kit's rules, one process corner and the kit's via resistances
 (``flow/extract.tcl``), gave the sign-off's SPEF net for net. The flow's own reading on those parasitics and the
 sign-off agree within 1.3 ps on setup and 0.1 ps on hold (``top_outline_so_4``).
