@@ -290,6 +290,12 @@ Liberty file in the timing tool against the abstract's pins, the netlist linked 
 endpoint unconstrained but the two unread address bits, the supply pins and ties of the netlist with supplies, and
 the GDS's top cell and extent against the DEF.
 
+Release 1.1 changes the top's files alone. Its abstract has the new ``SIZE`` and the moved north pins, and its
+GDS, DEF, netlists, parasitics and Liberty views are those of the new layout. Its constraint files change too,
+because they carry the budgets' reference registers of the routed top. The partition's 14 files of each stepping
+are byte for byte those of release 1.0.1 (``make handoff HANDOFF_RUN=record_1_1``, manifests compared with those
+of ``release_1_0_1``), and 39 read-back checks pass at each of the four levels.
+
 Timing views
 ------------
 
