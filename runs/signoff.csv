@@ -35,20 +35,20 @@ ptu_top,bench_cycles,86922
 ptu_top,bench_steady_from_ns,38472
 ptu_top,bench_steady_to_ns,62280
 ptu_top,bench_token_cycles,768
-ptu_top,cell_area_um2,8330.25
-ptu_top,core_area_um2,218502
-ptu_top,die_area_um2,219647
+ptu_top,cell_area_um2,8519.5
+ptu_top,core_area_um2,198248
+ptu_top,die_area_um2,199365
 ptu_top,excepted_endpoints,498
 ptu_top,exceptions,20
-ptu_top,hold_slack_ns,0.000785
+ptu_top,hold_slack_ns,0.010237
 ptu_top,max_delays_ns,1
 ptu_top,multicycles,3
 ptu_top,period_ns,1
-ptu_top,power_mw,541.903
-ptu_top,setup_slack_ns,0.028792
+ptu_top,power_mw,541.207
+ptu_top,setup_slack_ns,0.024027
 ptu_top,synth_cells,39668
-ptu_top,timed_endpoints,40824
-ptu_top,wire_length_um,646524
+ptu_top,timed_endpoints,40828
+ptu_top,wire_length_um,667634
 ptu_top_b,bench_cycles,86922
 ptu_top_b,bench_steady_from_ns,38472
 ptu_top_b,bench_steady_to_ns,62280
