@@ -35,14 +35,16 @@ proc repeated {net} {
   return $found
 }
 
-# the copy of a signal of the wanted polarity with a pin nearest to a point
-proc nearest_copy {net inverted point} {
+# the copy of a signal of the wanted polarity with a pin nearest to a point;
+# a port's own net is left to its input buffer, so that no port meets logic
+# unbuffered
+proc nearest_copy {net inverted point {own 1}} {
   lassign $point x y
   set best NULL
   set best_distance inf
   foreach copy [repeated $net] {
     lassign $copy candidate polarity
-    if {$polarity != $inverted} {
+    if {$polarity != $inverted || (!$own && $candidate eq $net)} {
       continue
     }
     foreach iterm [$candidate getITerms] {
@@ -189,7 +191,7 @@ foreach bit {2 3 4 5} {
   if {$port eq "NULL"} {
     eco_fail "no port reg_addr\[$bit\]"
   }
-  lappend address [nearest_copy [$port getNet] 0 $mux_point]
+  lappend address [nearest_copy [$port getNet] 0 $mux_point 0]
 }
 lassign $address address_2 address_3 address_4 address_5
 set not_status_flag [gate NAND2 $mux_point eco_status_flag_n [list $address_2 $flag_synchronized]]
