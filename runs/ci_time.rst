@@ -63,12 +63,12 @@ Runs
      - 21 of 21 passed
      - a layout run of the top and up to six sign-off timing sessions
    * - ``ci_time_2``
-     - a5c2b07
+     - bd2af37 with the CI changes up to a5c2b07
      - 1,418 s
      - the rules proof failed on its time-out
      - sign-off timing sessions, routing and an XOR, about seven to ten cores
    * - ``ci_time_3``
-     - bb924fb
+     - bd2af37 with the CI changes up to bb924fb
      - 1,197 s
      - 21 of 21 passed
      - the same kind of jobs and a whole sign-off of the top, load average 30 to 34 on 15 cores
