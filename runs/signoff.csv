@@ -53,17 +53,17 @@ ptu_top_b,bench_cycles,86922
 ptu_top_b,bench_steady_from_ns,38472
 ptu_top_b,bench_steady_to_ns,62280
 ptu_top_b,bench_token_cycles,768
-ptu_top_b,cell_area_um2,8330.25
-ptu_top_b,core_area_um2,218502
-ptu_top_b,die_area_um2,219647
+ptu_top_b,cell_area_um2,8519.5
+ptu_top_b,core_area_um2,198248
+ptu_top_b,die_area_um2,199365
 ptu_top_b,excepted_endpoints,502
 ptu_top_b,exceptions,20
-ptu_top_b,hold_slack_ns,0.000785
+ptu_top_b,hold_slack_ns,0.010237
 ptu_top_b,max_delays_ns,1
 ptu_top_b,multicycles,3
 ptu_top_b,period_ns,1
-ptu_top_b,power_mw,541.904
-ptu_top_b,setup_slack_ns,0.025738
+ptu_top_b,power_mw,541.208
+ptu_top_b,setup_slack_ns,0.020881
 ptu_top_b,synth_cells,39176
-ptu_top_b,timed_endpoints,40830
-ptu_top_b,wire_length_um,647251
+ptu_top_b,timed_endpoints,40834
+ptu_top_b,wire_length_um,668787
