@@ -238,7 +238,9 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
      - The pair pins keep their places of release 1.0.1, which the floorplan reads from a list, and the pair port
        registers and the residual and output store stay beside them.
      - the target check of the pins' places against release 1.0.1, and flat timing of the pair ports
-     - passes: 520 pair pins at their places (``top_outline_3``, seen to fail on one pin moved by 0.96 um)
+     - passes: 520 pair pins at their places (``top_outline_3``, seen to fail on one pin moved by 0.96 um), and
+       flat timing met in 4 of 4 sessions with the port registers within 21.5 ps of their mean (own checks on
+       ``record_1_1``)
    * - 26
      - serious
      - Removing the hold repair's allowances with no margin in their place stops the repair at about 0 ps on the
@@ -247,8 +249,9 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
        extraction that times the result.
      - sign-off hold at FF of both tops in the release run, and the flow's reading of the thinnest ends against
        the sign-off's
-     - passes on the A top: hold +10.2 ps at FF by the sign-off's timing group, the flow within 0.1 ps
-       (``top_outline_so_4``)
+     - passes at the ordinary bars: hold +10.2 ps at FF at both tops (``record_1_1``), the flow within 0.1 ps
+       (``top_outline_so_4``) and within 0.2 ps on the partitions' inputs (``top_corr_6``); the release run of
+       release 1.1 has not been made
    * - 27
      - moderate
      - A strip of 30 um and a channel of 10 um are not whole sites, so the partitions' origin falls off the site

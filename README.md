@@ -8,7 +8,7 @@ every 768 cycles in steady state. Stepping A is the frozen design. Stepping B (`
 with two metal-only changes made from spare cells: the partition's hidden requantization rounds half to even, and
 the top's STATUS bit 5 holds a sticky saturation flag.
 
-![Routed top with its eight partitions, release run release_1_0_1](runs/top_routed.png)
+![Routed top with its eight partitions on the outline of release 1.1, record run record_1_1](runs/top_routed.png)
 
 The specification is in [doc/](doc/): the implementation plan with its floorplan, clocking and budgets
 (`doc/plan.rst`), the ports, registers and arithmetic (`doc/interface.rst`), the design review
@@ -16,8 +16,9 @@ The specification is in [doc/](doc/): the implementation plan with its floorplan
 
 ## Targets and results
 
-Every figure names the run that made it and the commit of the sources it was built from. `release_1_0_1` is the
-release run of release 1.0.1: one `make release THREADS=4 RELEASE_JOBS=7` in a clean clone of 047963f with an
+Every figure names the run that made it and the commit of the sources it was built from. The table below is that of
+release 1.0.1, the current release; the figures of the recovered outline of release 1.1, which is not released yet,
+are in section Release 1.1 (in preparation). `release_1_0_1` is the release run of release 1.0.1: one `make release THREADS=4 RELEASE_JOBS=7` in a clean clone of 047963f with an
 empty build folder, which built both levels of both steppings, ran the whole sign-off of the four levels at the
 release bars (`signoff run --release`) and then the own checks on both steppings, in 232 minutes (run record
 Release 1.0.1 in `runs/release.rst`). All four levels passed, and every own check passed on both steppings.
@@ -65,6 +66,55 @@ the specification's figure and 25.5 mW the views'; the clock takes 2.13 mW, the 
 and the combinational cells 2.19 mW. Of the 34.96 mW that Liberty gives, 30.39 mW is internal power, 3.39 mW
 switching and 1.18 mW leakage. The IR figures rest on the same currents and are the more conservative for it
 (`doc/integration.rst`, section Supplies).
+
+## Release 1.1 (in preparation)
+
+Release 1.1 narrows the top to a die of 255.852 by 779.22 um, 199,365 um2 against the goal of at most 200,000
+um2 (219,647 um2 in 1.0.1), with the partitions unchanged byte for byte (`final.def` eabc6bf9 and 3a523377), and
+its hold repair after routing reads the sign-off's parasitics. It is not released: its release run (`make
+release` in a clean clone with an empty build folder) has not been made. The figures below come from the record
+runs at the ordinary bars on the layouts of 6b17f20 (`record_1_1`, each `signoff run --record -j 7`, which renewed the
+record in `runs/signoff.csv`), and from the own checks in the same build. The top's `final.def` is 018e291b, and a
+second build of the top from a clean clone gave the same digest; the B top's is dc4e7a6b.
+
+| Target | Limit | Stepping A | Stepping B | Run |
+|---|---|---|---|---|
+| Whole sign-off at the ordinary bars, top | SIGNOFF PASS | PASS, 29 checks, 84 minutes | PASS, 30 checks, 88 minutes, frozen against A | record_1_1 |
+| Die outline, top | at most 200,000 um2 | 199,365 um2 (255.852 x 779.220 um) | 199,365 um2, frozen against A | record_1_1 |
+| core_clk, top routed | slack >= 0 in both modes at every corner | setup +24.0 ps (SS), hold +10.2 ps (FF) | setup +20.9 ps (SS), hold +10.2 ps (FF) | record_1_1 |
+| Static IR drop, top | 1.0% | 0.385% (2.70 mV) | 0.385% (2.70 mV) | record_1_1 |
+| Static IR drop, both levels | 3.0% | 1.11% | 1.11% | own checks on record_1_1 |
+| Power, workload (estimate, SRAMs counted twice) | none | 541.2 mW | 541.2 mW | record_1_1 |
+| Spare cells, top | 3% of cell area | 3.29% | 3.29% (the cells that the change takes still counted) | own checks |
+| SLVT share, top | 35% of cells | 13.8% | 13.8% | own checks |
+| Channels between partitions | 10 um | 9.96 um (central channel 9.828 um) | the same | own checks |
+| Flat timing across the hierarchy | slack >= 0, port registers within 50 ps of their mean | 4 of 4 sessions met, port registers within 21.5 ps | 4 of 4 sessions met | own checks |
+| Scan shift, four-state reset | all chains, no unknown control output | 37 top chains, passes | 37 top chains, passes | own checks |
+| Spare cells the change takes | 30 gates | none | top 21 gates and 3 flops | own checks |
+| Base layers below M1 against A | no difference | none | 0 differences on 18 layers | own checks |
+| Hand-off views | every file built and read back | 39 checks pass at each level | 39 checks pass at each level | make handoff HANDOFF_RUN=record_1_1 |
+| CI wall time | 20 minutes | 1,285 s beside a sign-off run (ci_1_1), 1,197 s in another loaded run | | .ci/run on a clean clone |
+
+What changes from release 1.0.1, with the RTL and the partitions unchanged:
+
+- The outline: a west strip of 558 sites (30.132 um), a central channel of 182 sites (9.828 um) and an east strip
+  of 38 sites (2.052 um), the nearest counts to the plan's 30, 10 and 2 um at which both partition columns start
+  on a site and on the 0.048 um track pitch (plan, section Outline of release 1.1). The pair pins keep their
+  places of 1.0.1, read from `flow/ptu_top/pair_pins.txt`; `core_clk` keeps its place over the east column; a soft
+  placement blockage keeps the strip's logic out of the central channel. Three trials decided it (run record
+  Top: outline of release 1.1).
+- The top's repair after routing extracts the routed DEF with the open extractor, which gives the sign-off's
+  parasitics net for net, where the layout tool's extraction had no coupling capacitance. The allowances are gone,
+  the 10 ps hold margin holds at both corners and on output ports, and a setup recovery first steps the hold padding
+  of paths below 30 ps down while hold keeps its margin. The flow and the sign-off now agree on the thinnest hold
+  ends within 0.2 ps on the partitions' inputs (`top_corr_6`, against 20.1 ps with the flow's own extraction).
+- Setup at SS is 4.8 ps below 1.0.1's +28.8 ps: `pair_in_valid` to `u_in_seq/res_after` (+24.0 ps), whose path ends
+  in a hold cell from the repair before routing, and the weight inputs (+27.4 ps), whose paths at SS are about 20 ps
+  longer than in 1.0.1. The B top reads +20.9 ps on the same `pair_in_valid` path (+25.7 ps in 1.0.1).
+- The B change repeats the saturation flag's long register branches and takes the STATUS read's address bits
+  behind their input buffers; its configuration names the flag's spare flop `spare_76_f0`.
+- The target check holds the die and every pair pin's place, and CI floorplans the top on the placed partition's
+  abstract and holds it to them (`make top-floorplan-check`). CI's mutant proofs run in three lanes of their own.
 
 ## Release 1.0.1
 
@@ -118,10 +168,11 @@ are answered in 1.0.1 as above, and its open item on the release mode by `releas
 
 ## What is closed and what is open
 
-Release 1.0.1 (`release_1_0_1`, figures from 047963f) signs off all four levels at the release bars (SIGNOFF
-PASS for `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b`), and every own check passed on both steppings,
-the IR sums among them (1.37% of 3.0% on each stepping). Release 1.0 (`release_1_0`) signed off the four
-levels at the ordinary bars on the layouts before the fanout limit. `signoff/pending` is empty; there is no
+Release 1.0.1 (`release_1_0_1`, figures from 047963f, tag `v1.0.1`) signs off all four levels at the release bars
+(SIGNOFF PASS for `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b`), and every own check passed on both
+steppings. Release 1.1 is in preparation on the recovered outline (6b17f20): its record runs at the ordinary bars
+give SIGNOFF PASS for `ptu_top` and SIGNOFF PASS for `ptu_top_b` (`record_1_1`), the partitions' records are those of
+1.0.1 on the same layouts, and its release run has not been made. `signoff/pending` is empty; there is no
 `tb/pending`.
 
 Closed: the specification, the review table, the bit-exact reference model and its cases for both steppings, the
@@ -139,23 +190,26 @@ both steppings, and CI.
 Open, each with its figure:
 
 - DRC: the sign-off runs the deck on its sample of windows, its rule for ASAP7 dies (453 of the top's 2,262
-  windows, 0 violations at every level); the whole die was not run.
+  windows in `release_1_0_1`, 406 of 2,028 on the release 1.1 outline in `record_1_1`, 0 violations at every
+  level); the whole die was not run.
 - The SRAM timing views are typical only, so every slack through an SRAM is an estimate (the partition's +47.1 ps
   at SS and +10.3 ps at FF cover such paths; the top's slack passes no SRAM).
 - Scan capture has not been simulated; scan shift has, through every chain.
-- The flow reads hold on the partitions' inputs up to 38 ps better than the sign-off (p99 of the near ends
-  33.7 ps, `top_corr_3`), above the 19 ps that its hold repair at the top allows for them, so the top's
-  thinnest hold end at FF in `release_1_0_1`, `u_row0/part_wt_data[75]` to `u_part1/wt_data[75]`, passes at
-  +0.8 ps with no margin (the flow reads +29.5 ps there). The cause is the flow's extraction: with the
-  sign-off's parasitics in its place, the flow's own session gives the sign-off's slack on those ends within
-  0.3 ps (`top_corr_4`); the top's clock trunk, on the capture side, is slower on the sign-off's parasitics
-  (run record Flow against sign-off timing, section Extraction as the cause). A hold repair that reads the
-  sign-off's parasitics would need no allowance; the layouts of 1.0.1 stay as built.
+- Release 1.1: the release run (`make release` in a clean clone with an empty build folder, about four hours) has
+  not been made, so release 1.1 is neither declared nor tagged; the hand-off views of its layouts were written and
+  read back in the main build (`record_1_1`).
+- Setup at SS on the release 1.1 top is +24.0 ps (A, `record_1_1`), 4.8 ps below 1.0.1, on `pair_in_valid` to
+  `u_in_seq/res_after` and on the weight inputs (+27.4 ps). The top's hold at FF is +10.2 ps by the sign-off; in
+  release 1.0.1 it was +0.8 ps, because the flow's own extraction, with no coupling capacitance, read hold on the
+  partitions' inputs up to 38 ps better than the sign-off (`top_corr_3`). The layouts of 1.0.1 stay as built.
 - The power and IR figures count each SRAM by its view and by the specification's figure (above).
 - The survivors' proofs on the B sources (`tests/mutants/prove_b.sh`) ran by hand on the release build and
   are not in CI, which proves them on the A sources; the script needs `make b-sources` and about 20 GB.
 - `make release` on a 47 GB machine: the two tops' release runs side by side took the used memory to 43 GB, so
-  nothing else of size may run beside them.
+  nothing else of size may run beside them. CI's up_read proof holds up to 20 GB, and with a top's whole sign-off
+  beside CI the used memory reached 42.3 GB (run record CI wall time).
+- CI took 1,285 s (`ci_1_1`, beside a sign-off run on seven threads) and 1,197 s in another loaded run, against
+  the 20 minutes aimed at; it has not been timed on a quiet machine.
 
 ## RTL freeze
 
