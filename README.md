@@ -171,7 +171,7 @@ are answered in 1.0.1 as above, and its open item on the release mode by `releas
 Release 1.0.1 (`release_1_0_1`, figures from 047963f, tag `v1.0.1`) signs off all four levels at the release bars
 (SIGNOFF PASS for `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b`), and every own check passed on both
 steppings. Release 1.1 is in preparation on the recovered outline (6b17f20): its record runs at the ordinary bars
-give SIGNOFF PASS for `ptu_top` and SIGNOFF PASS for `ptu_top_b` (`record_1_1`), the partitions' records are those of
+give SIGNOFF PASS for `ptu_top` and `ptu_top_b` (`record_1_1`), the partitions' records are those of
 1.0.1 on the same layouts, and its release run has not been made. `signoff/pending` is empty; there is no
 `tb/pending`.
 
@@ -199,7 +199,7 @@ Open, each with its figure:
   not been made, so release 1.1 is neither declared nor tagged; the hand-off views of its layouts were written and
   read back in the main build (`record_1_1`).
 - Setup at SS on the release 1.1 top is +24.0 ps (A, `record_1_1`), 4.8 ps below 1.0.1, on `pair_in_valid` to
-  `u_in_seq/res_after` and on the weight inputs (+27.4 ps). The top's hold at FF is +10.2 ps by the sign-off; in
+  `u_in_seq/res_after` and on the weight inputs (+27.4 ps); the B top reads +20.9 ps on the same path. The top's hold at FF is +10.2 ps by the sign-off; in
   release 1.0.1 it was +0.8 ps, because the flow's own extraction, with no coupling capacitance, read hold on the
   partitions' inputs up to 38 ps better than the sign-off (`top_corr_3`). The layouts of 1.0.1 stay as built.
 - The power and IR figures count each SRAM by its view and by the specification's figure (above).
@@ -216,7 +216,8 @@ Open, each with its figure:
 The RTL is frozen at commit e096e0b, the last change under `rtl/`. The B stepping's changes are made as patches in
 `eco/` and as ECO scripts on the routed A databases. The outline proposed with the freeze (die 106.380 x 181.980 um
 for `ptu_part`, 281.880 x 779.220 um for `ptu_top`) and its derivation are in the plan, section Outline at RTL
-freeze, and both levels close inside it.
+freeze, and both levels close inside it. Release 1.1 narrows the top to 255.852 x 779.220 um (plan, section Outline
+of release 1.1).
 
 ## Building and testing
 
@@ -246,7 +247,8 @@ sign-off of `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b` one after the ot
 whole sign-off at the release bars (`--release`), the two partitions side by side and then the two tops, each on
 `RELEASE_JOBS` threads (half the cores but one), and then the own checks; a release run compares its figures
 with `runs/signoff.csv` and cannot write it, so `make record` renews the record first by the same runs at the
-ordinary bars. On this machine's 15 cores and 47 GB, with `THREADS=4 RELEASE_JOBS=7`, the build took 25
+ordinary bars (on the outline of release 1.1 the two tops' record runs took 84 and 88 minutes on seven threads,
+partly side by side, `record_1_1`). On this machine's 15 cores and 47 GB, with `THREADS=4 RELEASE_JOBS=7`, the build took 25
 minutes, the two partitions' sign-offs 31 and 35 minutes side by side, and the two tops'
 161 and 159 minutes side by side (`release_1_0_1`). Memory binds before the cores: an A top's sign-off process held
 11 to 13 GB, a B top's 14 GB at the ordinary bars and 19 GB at the release bars (its frozen check reads both
