@@ -56,3 +56,6 @@ top_outline_so_3,f32c0a3 (trial),ptu_top,"signoff --only timing on the routed to
 top_outline_so_4,89e4372,ptu_top,"signoff --only timing on the routed top_outline_3 with the open extractor, setup recovery and hold repair (PASS)",24.0,0.0,10.2,"2 tracks at global route",not run,8908.0,255.852 x 779.220,Top: outline of release 1.1
 top_corr_5,89e4372,ptu_top,"flow session with the flow's extraction against top_outline_so_4 (scripts/flow_correlation.tcl); flow's worst slacks",26.3,0.0,8.3,not read,not run,not recorded,255.852 x 779.220,Flow against sign-off timing on the routed top
 top_corr_6,89e4372,ptu_top,"flow session with the open extractor's parasitics (CORRELATION_SPEF) against top_outline_so_4; flow's worst slacks",27.0,0.0,10.3,not read,not run,not recorded,255.852 x 779.220,Flow against sign-off timing on the routed top
+record_1_1 ptu_top,89e4372,ptu_top,"signoff run --record -j 7: whole sign-off at the ordinary bars (SIGNOFF PASS, 29 checks, 84 minutes)",24.0,0.0,10.2,"2 tracks at global route, 0 in its final report",0 (sampled windows),8519.5,255.852 x 779.220,Top: outline of release 1.1
+record_1_1_try1 ptu_top_b,31a6912,ptu_top_b,"signoff run --record -j 7 (SIGNOFF FAIL: electrical port_buffers, reg_addr[2] and reg_addr[4] meet logic unbuffered)",20.8,0.0,10.2,"2 tracks at global route, 0 in its final report",0 (sampled windows),8519.5,255.852 x 779.220,Top: outline of release 1.1
+record_1_1 ptu_top_b,6b17f20,ptu_top_b,"signoff run --record -j 7: whole sign-off at the ordinary bars (SIGNOFF PASS, 30 checks, 88 minutes)",20.9,0.0,10.2,"2 tracks at global route, 0 in its final report",0 (sampled windows),8519.5,255.852 x 779.220,Top: outline of release 1.1

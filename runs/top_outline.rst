@@ -106,6 +106,18 @@ below release 1.0.1 (+28.8 ps), on ``pair_in_valid`` to ``u_in_seq/res_after`` (
 from the repair before routing ends, and on the weight inputs (+27.4 ps), whose paths at SS are about 20 ps
 longer than in 1.0.1. The worst hold end at FF is ``u_row0/part_wt_data[126]`` to ``u_part1`` (+10.2 ps).
 
+Record runs
+-----------
+
+Both tops were then signed off whole at the ordinary bars with ``--record`` (``record_1_1``, seven threads each,
+partly side by side), which renewed the record in ``runs/signoff.csv``. ``ptu_top`` passed 29 checks in 84
+minutes: setup +24.0 ps at SS, hold +10.2 ps at FF, static drop 0.385%, 541.2 mW, 8,519.5 um2 of cells and a die of
+199,365 um2. The first run of ``ptu_top_b`` failed one item, ``port_buffers``: ``reg_addr[2]`` and ``reg_addr[4]``
+met logic with no buffer, because on the new layout the B change's nearest copies of those address bits were the
+port nets themselves. The change now takes them behind their input buffers (6b17f20), and the second run passed
+30 checks in 88 minutes, with setup +20.9 ps at SS on ``pair_in_valid`` to ``u_in_seq/res_after`` and hold
++10.2 ps at FF. The own checks then passed on both steppings, the IR sums at 1.11% of 3.0%.
+
 Checks seen to fail
 -------------------
 
@@ -118,5 +130,5 @@ on M4``, both with exit 2.
 Not run here
 ------------
 
-Detailed routing checks beyond the flow's own and the sign-off's layout, DRC and function groups were not run on
-these trials; they belong to the whole sign-off of the release.
+The trials were judged by the flow and by the sign-off's timing group only; the whole sign-off ran on the final
+layouts in ``record_1_1``. The release run of release 1.1 has not been made.
