@@ -78,6 +78,12 @@ Runs
      - 22 of 22 passed (the top's floorplan check added)
      - the B top's whole sign-off on seven threads
 
+   * - ``ci_1_1b``
+     - cca0f8a
+     - 1,167 s
+     - 22 of 22 passed
+     - a niced hand-off run of the B top for its first eight minutes
+
 In ``ci_1_1`` the lanes ended at 573 s (proofs), 621 s (rules), 1,040 s (flow), 1,060 s (tests), 1,125 s
 (top mutants), 1,129 s (function), 1,214 s (partition mutants) and 1,244 s (up_read), with the mutant lanes and
 the up_read proof within two minutes of each other. No run was made on a quiet machine, where the up_read proof

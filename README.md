@@ -93,7 +93,7 @@ second build of the top from a clean clone gave the same digest; the B top's is 
 | Spare cells the change takes | 30 gates | none | top 21 gates and 3 flops | own checks |
 | Base layers below M1 against A | no difference | none | 0 differences on 18 layers | own checks |
 | Hand-off views | every file built and read back | 39 checks pass at each level | 39 checks pass at each level | make handoff HANDOFF_RUN=record_1_1 |
-| CI wall time | 20 minutes | 1,285 s beside a sign-off run (ci_1_1), 1,197 s in another loaded run | | .ci/run on a clean clone |
+| CI wall time | 20 minutes | 1,167 s (ci_1_1b, cca0f8a), 1,285 s beside a sign-off run (ci_1_1) | | .ci/run on a clean clone, empty HOME |
 
 What changes from release 1.0.1, with the RTL and the partitions unchanged:
 
@@ -208,8 +208,9 @@ Open, each with its figure:
 - `make release` on a 47 GB machine: the two tops' release runs side by side took the used memory to 43 GB, so
   nothing else of size may run beside them. CI's up_read proof holds up to 20 GB, and with a top's whole sign-off
   beside CI the used memory reached 42.3 GB (run record CI wall time).
-- CI took 1,285 s (`ci_1_1`, beside a sign-off run on seven threads) and 1,197 s in another loaded run, against
-  the 20 minutes aimed at; it has not been timed on a quiet machine.
+- CI took 1,167 s on a clean clone of cca0f8a (`ci_1_1b`, 22 of 22 passed, with a niced hand-off run beside it for
+  its first minutes) and 1,285 s beside a sign-off run (`ci_1_1`), against the 20 minutes aimed at; it has not been
+  timed on a quiet machine.
 
 ## RTL freeze
 
