@@ -206,11 +206,13 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
      - The flow reads hold better than the sign-off on ends that input ports reach (up to 7.9 ps) and on the
        partitions' inputs (up to 18.9 ps), and the timing ECO's threshold swaps took the top's hold at FF from
        +7.2 to +2.2 ps on the weight inputs, whose registers sit on late leaves.
-     - A hold repair after routing in the top's ECO step pads those ends to the margin plus the measured
-       difference, by slower cells in place and then one buffer or delay cell, while setup keeps 16 ps.
+     - A hold repair after routing in the top's ECO step, which reads parasitics extracted as the sign-off
+       extracts them and pads every end to the 10 ps margin at both corners with no allowance, by slower cells
+       in place and then one buffer or delay cell, while every path through a cell keeps 10 ps of setup (row 26).
      - sign-off timing of the top, both modes, all corners
-     - passes: hold +7.4 ps at FF and setup +7.4 ps at SS in top_hold_1 (run record Top: hold repair after
-       routing)
+     - passes: hold +10.2 ps at FF and setup +24.0 ps at SS (``record_1_1``); the repair of release 1.0.1, with
+       allowances in place of the sign-off's parasitics, had given +7.4 ps and +7.4 ps in top_hold_1 (run record
+       Top: hold repair after routing)
    * - 23
      - serious
      - At a release the sign-off counts the top-level testbench alone and leaves nothing open, so the
@@ -245,8 +247,9 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
      - serious
      - Removing the hold repair's allowances with no margin in their place stops the repair at about 0 ps on the
        sign-off's parasitics, and the repair's own routing moves it a few ps either way.
-     - The 10 ps margin stays, at both corners, and each pass is extracted again after its routing, with a last
-       extraction that times the result.
+     - The 10 ps hold margin stays, at both corners, every path through a hold cell keeps 10 ps of setup (the
+       setup floor), and each pass is extracted again after its routing, with a last extraction that times the
+       result.
      - sign-off hold at FF of both tops in the release run, and the flow's reading of the thinnest ends against
        the sign-off's
      - passes at the ordinary bars: hold +10.2 ps at FF at both tops (``record_1_1``), the flow within 0.1 ps

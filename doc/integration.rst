@@ -123,9 +123,12 @@ synchronizer and has no hold relation to its clock, so the chip's reset tree nee
 Port budgets
 ------------
 
-The macro registers every input and output close to its pin. The budget below is the time that the chip may
-use outside the macro: for an input, from the launching clock edge to the pin, and for an output, from the pin
-to the capturing register's setup time.
+``pair_in_ready``, ``pair_out_valid``, ``wt_ready`` and ``reg_ack`` are gates on registers and on the reset
+synchronizers, ``pair_out_data`` and ``pair_out_last`` come from the multiplexer of the residual and output
+store's head entry, and ``pair_in_valid``, ``wt_valid`` and ``reg_req`` pass the handshake logic before a
+register. Every port is timed to the budget below, which is the time that the chip may use outside the macro:
+for an input, from the launching clock edge to the pin, and for an output, from the pin to the capturing
+register's setup time.
 
 .. list-table::
    :header-rows: 1

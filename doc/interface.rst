@@ -69,12 +69,18 @@ A shorter pulse is still stretched by the synchronizer, but its effect is not sp
        applied then, through the request's synchronizer, so that the first input beat of its layer is taken on
        the eighth edge after the input rises and its first weight beat on the ninth, when they are offered
        from the release. Otherwise the values must be
-       committed again.
+       committed again. The request stays raised until the register block sees the acknowledge, about three
+       ``cfg_clk`` cycles after the capture, so a commit captured shortly before a core reset can be applied
+       again. To abandon a layer with a core reset, give the reset only once CTRL bit 0 reads 0.
    * - ``cfg_rst_n`` alone
-     - The registers return to their reset values, and a commit request that the core has not captured is
-       withdrawn from the moment the input falls. The core is not disturbed: a running layer completes with
-       the values it captured, and a commit that the core has captured is applied as usual. STATUS reads the
-       core's flags again three ``cfg_clk`` cycles after the reset ends.
+     - The registers return to their reset values, and a commit request that no ``core_clk`` edge has sampled
+       is withdrawn from the moment the input falls. A request that a ``core_clk`` edge sampled before the
+       fall can still be captured on the next two ``core_clk`` edges, with the staged values intact, which are
+       reset only on the fourth ``cfg_clk`` edge after the fall; a request that waits behind PENDING is
+       captured in those two edges if the running layer ends in them. The core is not disturbed: a running
+       layer completes with the values it captured, and a commit that the core has captured is applied as
+       usual. The STATUS synchronizers are not reset, so STATUS reads the core's flags from the first access
+       after the reset.
    * - both, overlapping
      - Each acts as above, in either order. A commit in flight is withdrawn by the register reset before the
        core reset ends, so after both have ended the unit is idle with reset values and no layer.
@@ -163,7 +169,8 @@ Top-level ports
      - scan chains, see below
 
 A valid/ready transfer happens on a rising edge at which both are high. Valid must not fall, and data must not
-change, until the transfer. Ready may fall at any time without a transfer.
+change, until the transfer. Ready may fall at any time without a transfer. A reset cancels the transfers offered
+to its domain, so valid may fall while the domain's reset input is low.
 
 Scan chains 4p to 4p+3 are the four chains of partition ``u_part<p>`` (p from 0 to 7). Chains 32 to 35 are the
 top's ``core_clk`` chains and chain 36 its ``cfg_clk`` chain. A partition chain passes one ``core_clk`` flop
@@ -174,11 +181,12 @@ Register port
 -------------
 
 The requester drives ``reg_req`` high with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it
-samples ``reg_ack`` high. The block answers every request, mapped or not. When an edge samples ``reg_req`` high
-and ``reg_ack`` low, the access is made at that edge and ``reg_ack`` is high for exactly the following cycle, with
-``reg_rdata`` valid. ``reg_rdata`` holds until the next acknowledge. A requester that keeps ``reg_req`` high after
-the acknowledge starts its next access with the edge that ends the acknowledge cycle, so back-to-back accesses
-take two cycles each.
+samples ``reg_ack`` high. A register reset cancels the access, so ``reg_req`` may fall while ``cfg_rst_n`` is
+low. The block answers every request, mapped or not. When an edge samples ``reg_req`` high and ``reg_ack`` low,
+the access is made at that edge and ``reg_ack`` is high for exactly the following cycle, with ``reg_rdata``
+valid. ``reg_rdata`` holds until the next acknowledge. A requester that keeps ``reg_req`` high after the
+acknowledge starts its next access with the edge that ends the acknowledge cycle, so back-to-back accesses take
+two cycles each.
 
 Registers
 ---------
@@ -195,8 +203,8 @@ Registers
      - CTRL
      - W, R
      - 0
-     - bit 0: write 1 to commit the staged values. Reads 1 while the commit handshake is in flight.
-       Other bits read 0 and ignore writes.
+     - bit 0: write 1 to commit the staged values. Reads 1 while the commit handshake is in flight. A write
+       of 1 while it reads 1 is ignored. Other bits read 0 and ignore writes.
    * - 0x04
      - STATUS
      - R
@@ -255,29 +263,31 @@ reads 1 are acknowledged and ignored, so the values that the core captures canno
      - reserved, read 0
 
 STATUS bits cross from ``core_clk`` through two-flop synchronizers, so a change in the core is seen in a read
-issued three ``cfg_clk`` cycles later, and a read issued earlier may return either value.
+made three ``cfg_clk`` cycles later, and a read made earlier may return either value.
 
 Layers
 ------
 
-Software writes the staged values and then writes 1 to CTRL bit 0. The register block raises a request to the
-core and keeps CTRL bit 0 at 1 until the core has acknowledged and the handshake has returned to idle. The core
-captures all staged values together when it first sees the request and has no captured commit already, and sets
-PENDING. A second commit issued while PENDING is set stays in flight until the running layer ends and the core
-can capture it.
+Software writes the staged values and then writes 1 to CTRL bit 0. The register block raises a request to the core
+and keeps CTRL bit 0 at 1 until the core has acknowledged and the handshake has returned to idle. The core captures
+all staged values together when it first sees the request and has no captured commit already, and sets PENDING. On
+a commit to an idle unit PENDING is set for one ``core_clk`` cycle before the commit is applied, and a read may see
+it. A second commit issued while PENDING is set stays in flight until the running layer ends and the core can
+capture it.
 
 A captured commit is applied when no layer is running, that is at once if the unit is idle, or otherwise when
 the running layer's last output beat has left. Applying it starts a new layer with the captured values: ACTIVE
 sets, PENDING, ORDER_ERR and WT_ERR clear, and LOADED clears unless REUSE is set. Input beats are refused
 (``pair_in_ready`` low) between layers, so no beat of the next layer is taken with the previous layer's values.
 
-A layer with LOADED clear first loads its weights. ``wt_ready`` is high while the layer is active and LOADED is
-clear, and the top sends the beats to the partitions in turn. Because the partitions take weight beats only
-between slots, ``wt_ready`` rises no earlier than 768 cycles after the start of the previous layer's last slot.
-LOADED sets after the last of the 13,312 beats is
-written, and ``wt_ready`` then stays low until a later layer is applied without REUSE. A layer with REUSE set and
-LOADED still set from the previous layer loads nothing. REUSE after a core reset has no weights to keep, so the
-layer loads. The first slot starts only when LOADED is set, so a layer never computes with a partial load.
+A layer with LOADED clear first loads its weights. ``wt_ready`` is high while the layer is active and its load has
+beats left, and falls on the edge that takes the 13,312th beat, so that a DMA may stream the next load straight on.
+The top sends the beats to the partitions in turn. Because the partitions take weight beats only between slots,
+``wt_ready`` rises no earlier than 768 cycles after the start of the previous layer's last slot. LOADED sets once
+the last beat is written in its partition, seven cycles after the edge that takes it, and ``wt_ready`` stays low
+until a later layer is applied without REUSE. A layer with REUSE set and LOADED still set from the previous layer
+loads nothing. REUSE after a core reset has no weights to keep, so the layer loads. The first slot starts only when
+LOADED is set, so a layer never computes with a partial load.
 
 A layer of T tiles runs 32(T+1) slots. Slot k (from 0) has an up phase for token k mod 32 of tile k div 32 when
 k < 32T, and a down phase for token k mod 32 of tile (k div 32) - 1 when k >= 32. A layer with TILES = 0 runs no
@@ -298,13 +308,19 @@ Within a pass the beats carry channels 0 to 15, 16 to 31 and so on, and ``pair_i
 For a slot with both phases, the unit takes a first beat with pass 2 as the start of the residual-first order,
 and any other first beat as the start of the statistics-first order.
 
+The statistics use the statistics beats, y(c) the normalization beats and res(o) the residual beats (see
+Arithmetic); each stage reads only the beats of its own pass.
+
 A beat whose pass or last flag disagrees with the expected position is taken as the expected beat, with its
-data, and sets ORDER_ERR. The sequence therefore never stalls on a bad beat, and the results of that layer are
-undefined from that beat on.
+data, and sets ORDER_ERR. The sequence therefore never stalls on a bad beat. The tokens whose beats all came
+before the bad beat are correct, and the other results of that layer are undefined. The layer still sends eight
+beats a token, with ``pair_out_last`` on the eighth, and ends as usual.
 
 Statistics and normalization beats are taken by serial datapaths at one channel a cycle, so two of them are
-taken at least 16 cycles apart, and ``pair_in_ready`` is low in between unless a residual beat is due. Residual beats are taken at one a cycle while the residual
-and output store has a free entry. A normalization beat also waits until the half of the token store that it
+taken at least 16 cycles apart, and ``pair_in_ready`` is low in between unless a residual beat is due. Residual
+beats are taken at one a cycle while the residual and output store has a free entry. The first beat of a slot
+with both phases also waits for the statistics datapath, whichever pass it carries, so that ``pair_in_ready``
+does not depend on ``pair_in_pass``. A normalization beat also waits until the half of the token store that it
 fills has been broadcast by the slot before last.
 
 Weight stream
@@ -375,8 +391,9 @@ Floating-point operations use IEEE 754 binary32 (FP32) and bfloat16 (BF16) encod
 reference model and the RTL both follow:
 
 * An input that is subnormal reads as zero. A BF16 or FP32 value with an all-ones exponent is replaced where it
-  enters the unit (input beats and register values): infinity becomes the largest finite value of its sign, and
-  NaN becomes zero. No infinity or NaN is ever produced inside the unit.
+  enters the unit (input beats and register values): infinity becomes the largest finite value of its sign in
+  its own format (0x7F7F in BF16, 0x7F7FFFFF in FP32), and NaN becomes zero. No infinity or NaN is ever produced
+  inside the unit. Registers read back the value as written; the replacement is made in the core's copy.
 * ``add`` and ``mul`` form the exact result of their operands, round it to 24 significant bits to nearest with
   ties to even, with unbounded exponent, and then: a magnitude below 2^-126 gives +0, a magnitude above the
   largest finite FP32 value gives that value with the result's sign, and any zero result is +0.
@@ -580,7 +597,7 @@ BF16 value (see Arithmetic), and it then stays set until a commit is applied or 
    * - ``core_rst_n``
      - clears, and stays clear while the core is in reset
    * - ``cfg_rst_n`` alone
-     - unchanged, and read again like the other STATUS bits three ``cfg_clk`` cycles after the reset ends
+     - unchanged, and read like the other STATUS bits from the first access after the reset
    * - a read of STATUS
      - unchanged
    * - a write to STATUS
@@ -594,7 +611,7 @@ that layer saturated. A core reset abandons the layer and clears the flag, whate
 cycles.
 
 The flag lives in the core and crosses to ``cfg_clk`` through a two-flop synchronizer of the register block, like
-the other STATUS levels. A change is therefore seen in a read issued three ``cfg_clk`` cycles later, and a read
-issued earlier may return either value. The flag is cleared through a commit rather than from the register
+the other STATUS levels. A change is therefore seen in a read made three ``cfg_clk`` cycles later, and a read
+made earlier may return either value. The flag is cleared through a commit rather than from the register
 port, because the commit already crosses into ``core_clk`` with its own handshake, and a clear written to STATUS
 would need another.

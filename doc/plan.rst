@@ -420,16 +420,19 @@ Margins after routing
 
 The flow repairs setup and hold at both corners after the tree and at global route with 10 ps of margin. After
 detailed routing, the timing ECO steps cells on paths within 26 ps of a setup miss to a faster threshold flavour
-or a narrower cell in place. The top then repairs hold once more, because the flow reads hold better than the
-sign-off on two classes of end (run record Flow against sign-off timing on the routed top): ends that input
-ports reach, by up to 7.9 ps, and the partitions' inputs, by up to 18.9 ps. Those ends are padded to the margin
-plus 8 ps and 19 ps, first by slower cells in place and then by one buffer or delay cell before the pin, as long
-as setup keeps 16 ps.
+or a narrower cell in place. The top then repairs hold on parasitics extracted as the sign-off extracts them: the
+routed top is written out and extracted with the kit's rules by the sign-off's extractor, and the budgets'
+reference registers are picked on that extraction. A first pass recovers setup on paths below 30 ps at SS, by
+stepping the hold cells on them to a narrower delay cell or buffer or to a faster flavour, as long as every path
+through them keeps the 10 ps hold margin at both corners. Two passes then pad every end below the 10 ps hold
+margin at SS or FF, output ports included, with no allowance, first by slower cells in place and then by one
+buffer or delay cell before the pin, as long as every path through the cell keeps 10 ps of setup. Each pass is
+routed and extracted again, and a last extraction times the result.
 
 The weight input registers sit on late leaves, about 77 ps after the mean at FF, so their window between setup
 at SS and hold at FF is only about 60 ps, and a delay cell there costs about twice at SS what it gives at FF.
-The fastest buffer comes first for that reason. In top_hold_1 the sign-off's hold at FF rose from +2.2 ps to
-+7.4 ps with setup unchanged at +7.4 ps.
+The fastest buffer comes first for that reason. In ``record_1_1`` the sign-off read hold +10.2 ps at FF and
+setup +24.0 ps at SS on the top.
 
 Power grid
 ----------
