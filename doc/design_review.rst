@@ -210,7 +210,7 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
        extracts them and pads every end to the 10 ps margin at both corners with no allowance, by slower cells
        in place and then one buffer or delay cell, while every path through a cell keeps 10 ps of setup (row 26).
      - sign-off timing of the top, both modes, all corners
-     - passes: hold +10.2 ps at FF and setup +24.0 ps at SS (``record_1_1``); the repair of release 1.0.1, with
+     - passes: hold +10.2 ps at FF and setup +24.0 ps at SS (``release_1_1``); the repair of release 1.0.1, with
        allowances in place of the sign-off's parasitics, had given +7.4 ps and +7.4 ps in top_hold_1 (run record
        Top: hold repair after routing)
    * - 23
@@ -225,7 +225,8 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
      - sign-off mutant check of each level at the release bars, and the proofs in CI
      - passes: the clamp mutant caught (clamps_mut_b, and 30 of 30 in the B partition's sign-off at the
        release bars in release_1_0_1); each level's survivors there are the proved ones, and the five proofs
-       pass in CI (run record Mutant survivors, section Survivors at the release bars)
+       pass in CI (run record Mutant survivors, section Survivors at the release bars); the same survivors and
+       the same catch in ``release_1_1``
    * - 24
      - moderate
      - Neither Liberty nor the constraints limited fanout, so the sign-off's fanout check judged nothing.
@@ -252,9 +253,8 @@ the plan and the requirements, rows 16 to 18 from the closure of the routed leve
        result.
      - sign-off hold at FF of both tops in the release run, and the flow's reading of the thinnest ends against
        the sign-off's
-     - passes at the ordinary bars: hold +10.2 ps at FF at both tops (``record_1_1``), the flow within 0.1 ps
-       (``top_outline_so_4``) and within 0.2 ps on the partitions' inputs (``top_corr_6``); the release run of
-       release 1.1 has not been made
+     - passes at the release bars: hold +10.2 ps at FF at both tops (``release_1_1``, as in ``record_1_1``), the
+       flow within 0.1 ps (``top_outline_so_4``) and within 0.2 ps on the partitions' inputs (``top_corr_6``)
    * - 27
      - moderate
      - A strip of 30 um and a channel of 10 um are not whole sites, so the partitions' origin falls off the site

@@ -92,9 +92,9 @@ synchronized request qualifies, and each such path is bounded to 1 ns with clock
 check. The chip needs no relation between the two clocks and must not time paths between them.
 
 Each clock port feeds its own tree inside the macro. With the flow's extraction at the slow corner, the
-``core_clk`` registers of the top level are clocked 839.1 ps after the port on average and the ``cfg_clk``
-registers 196.4 ps after it (own checks of ``release_1_0_1``), since the top's tree is delayed to meet the partitions' port
-registers, which a trunk of their own clocks. The Liberty views contain the clock tree delays, so the chip's timer sees them at each corner.
+``core_clk`` registers of the top level are clocked 824.3 ps after the port on average and the ``cfg_clk``
+registers 183.4 ps after it (own checks of ``release_1_1``), since the top's tree is delayed to meet the partitions'
+port registers, which a trunk of their own clocks. The Liberty views contain the clock tree delays, so the chip's timer sees them at each corner.
 
 Resets
 ------
@@ -164,7 +164,7 @@ clocked at that arrival, about 0.8 ns after the edge at ``core_clk`` at the slow
 clock-to-output time and wire must fit in the budget. The written constraints name the reference register of
 each clock by ``-reference_pin``. The register is chosen on the extracted wires at the slow corner and can change
 with a new layout, so the chip must take it from the constraints of the same hand-off. The sign-off checks the
-budgets at every corner, and ``release_1_0_1`` passed all of its slack items in both modes at SS, TT and FF at
+budgets at every corner, and ``release_1_1`` passed all of its slack items in both modes at SS, TT and FF at
 both levels of both steppings.
 
 Outputs are timed into a load of 4 fF and inputs are driven by a ``BUFx4_ASAP7_75t_R`` in the constraints. The
@@ -188,16 +188,16 @@ grid on M4 and M5.
      - Run
    * - power of one partition, bench workload, func at TT
      - 65.96 mW (estimate, SRAMs counted by their views and by the specification's figure)
-     - ``release_1_0_1``
+     - ``release_1_1``
    * - power of the macro, the same workload
-     - 541.9 mW (estimate, SRAMs counted the same way)
-     - ``release_1_0_1``
+     - 541.2 mW (estimate, SRAMs counted the same way)
+     - ``release_1_1``
    * - static drop in the partition, share 2.0%
      - 0.72% (5.05 mV)
-     - ``release_1_0_1``
+     - ``release_1_1``
    * - static drop in the top, share 1.0%
-     - 0.65% (4.53 mV), worst of both nets
-     - ``release_1_0_1``
+     - 0.385% (2.70 mV), worst of both nets
+     - ``release_1_1``
 
 The specification allows 3% of static drop per rail for the unit, shared as 2.0% in the partition and 1.0% in the
 top, since the drops of the two levels add. The drop is measured with every M7 strap held at the supply, so the
@@ -208,7 +208,7 @@ its Liberty view (2.82 to 2.83 mW for each of the nine macros of a partition, ne
 and adds the specification's figure on top (4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per 64x256 macro,
 31 mW per partition). A partition's macros therefore count 56.5 mW, of which 31 mW is the specification's and
 25.5 mW the views'. The static drop is computed from the same currents, so the IR figures are the more
-conservative for it. A partition's power in ``release_1_0_1`` splits as follows.
+conservative for it. A partition's power in ``release_1_1`` splits as follows.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,8 @@ Release 1.1 changes the top's files alone. Its abstract has the new ``SIZE`` and
 GDS, DEF, netlists, parasitics and Liberty views are those of the new layout. Its constraint files change too,
 because they carry the budgets' reference registers of the routed top. The partition's 14 files of each stepping
 are byte for byte those of release 1.0.1 (``make handoff HANDOFF_RUN=record_1_1``, manifests compared with those
-of ``release_1_0_1``), and 39 read-back checks pass at each of the four levels.
+of ``release_1_0_1``), and 39 read-back checks pass at each of the four levels, in that run and in ``make handoff
+HANDOFF_RUN=release_1_1``.
 
 Timing views
 ------------
@@ -327,19 +328,19 @@ The top's view leaves out the exceptions with ``-through`` or ``-to`` (the bound
 can be tighter than the macro.
 
 Every slack figure inside the partitions that involves an SRAM rests on the typical-only view and is an estimate.
-The partition's sign-off slack of +47.1 ps at SS and +10.3 ps at FF (``release_1_0_1``) covers such paths and is an
+The partition's sign-off slack of +47.1 ps at SS and +10.3 ps at FF (``release_1_1``) covers such paths and is an
 estimate for that reason. The top level holds no SRAM, and the port arcs of the partition's views start and end at
-port registers and pass no SRAM, so the top's slack of +28.8 ps at SS and +0.8 ps at FF (``release_1_0_1``) does not
-rest on that view.
+port registers and pass no SRAM, so the top's slack of +24.0 ps at SS and +10.2 ps at FF (``release_1_1``) does
+not rest on that view.
 
 Steppings A and B
 -----------------
 
 The B stepping is the A stepping with two metal-only changes made from spare cells, which the interface
 specification gives to the bit (section B stepping). No cell is added, moved or
-resized, and the layers below M1 are those of A (an XOR of the two layouts found no difference on 17 layers
-at either level in the own checks of ``release_1_0_1``). The outline, the pins, the supplies and the scan chains are therefore the
-same, and the chip can take either stepping without a change.
+resized, and the layers below M1 are those of A (an XOR of the two layouts found no difference on 17 layers in
+the partition and 18 in the top in the own checks of ``release_1_1``). The outline, the pins, the supplies and the
+scan chains are therefore the same, and the chip can take either stepping without a change.
 
 .. list-table::
    :header-rows: 1
@@ -351,13 +352,13 @@ same, and the chip can take either stepping without a change.
    * - half-to-even rounding of the hidden requantization
      - every partition
      - the hidden requantization rounds half to even where A rounds half up, so results differ at exact ties
-     - 6 spare gates, the rounding stage keeps 407.6 ps at SS (the B stage's summary in the build of ``release_1_0_1``)
+     - 6 spare gates, the rounding stage keeps 407.6 ps at SS (the B stage's summary in the build of ``release_1_1``)
    * - sticky saturation flag
      - top
      - STATUS bit 5 (SATURATED) sets when a result channel saturates and stays set until a commit is applied
        or the core is reset; in A it reads 0
-     - 13 spare gates and 3 spare flops, 487.6 ps at SS and 23.5 ps of hold at FF on the changed paths
-       (the B stage's summary in the build of ``release_1_0_1``)
+     - 21 spare gates and 3 spare flops, 274.0 ps at SS and 23.3 ps of hold at FF on the changed paths
+       (the B stage's summary in the build of ``release_1_1``)
 
 The B stepping's files are built by the same rules from its own routed databases and carry their own manifests
 and checks.
@@ -365,12 +366,12 @@ and checks.
 Open items
 ----------
 
-- The four levels pass the whole sign-off at the release bars in ``release_1_0_1``: the A top with setup
-  +28.8 ps at SS and hold +0.8 ps at FF, static drop 0.65% in the top and 1.37% for both
-  levels; the B top with setup +25.7 ps and hold +0.8 ps, 0.65% and 1.37%. The top's thinnest hold end is a weight input of a partition, ``u_row0/part_wt_data[75]``
-  to ``u_part1/wt_data[75]`` at +0.8 ps, which the flow's own extraction reads at +29.5 ps (the sign-off's
-  parasitics give the sign-off's figure in the flow's session too), so the chip should not count on hold margin
-  at the partitions' weight inputs beyond the sign-off's figure.
+- The four levels pass the whole sign-off at the release bars in ``release_1_1``: the A top with setup +24.0 ps
+  at SS and hold +10.2 ps at FF, static drop 0.385% in the top and 1.11% for both levels; the B top with setup
+  +20.9 ps and hold +10.2 ps, 0.385% and 1.11%. The top's thinnest hold end is a weight input of a partition,
+  ``u_row0/part_wt_data[126]`` to ``u_part1/wt_data[126]`` at +10.2 ps, the hold repair's 10 ps margin on the
+  sign-off's own parasitics, so the chip should not count on hold margin at the partitions' weight inputs beyond
+  the sign-off's figure.
 - The DRC deck was run on a sample of windows at each level.
 - The SRAM views are typical only, and the SRAM power adds the specification's figure to the views' own (section Supplies).
 - Scan capture has not been simulated.

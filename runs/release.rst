@@ -442,3 +442,267 @@ ps, +12.9 ps; port registers within 33.8 ps of their mean), the targets (partiti
 3.02% and 3.28%, SLVT 6.6% and 22.1%, widest channel 9.97 um), the spare counts (6 gates; 13 gates and 3 flops)
 and the base-layer XOR (0 differences on 17 layers at both levels). The own checks ran while the hand-off's
 rebuild of the partition ran, whose results were byte for byte the same.
+
+Release 1.1
+===========
+
+Release 1.1 is the top of release 1.0.1 on a narrower outline, with its hold repair after routing on the
+sign-off's parasitics (run record Top: outline of release 1.1); the RTL and both partitions are unchanged. It
+is judged as 1.0.1 was: the whole sign-off of ``ptu_part``, ``ptu_part_b``, ``ptu_top`` and ``ptu_top_b`` at the
+release bars (``signoff run --release``), in a clean clone with its build folder an empty link to a cache
+folder, and the own checks on both steppings. The release run ``release_1_1`` passed at all four levels with
+every own check passing, and release 1.1 is declared.
+
+Record
+------
+
+The record that the release run compares with was renewed on the same layouts by ``record_1_1`` (each top's
+``signoff run --record -j 7`` at the ordinary bars, rows in f247062 and c7ba31e): ``ptu_top`` SIGNOFF PASS, 29
+checks in 84 minutes; ``ptu_top_b`` SIGNOFF PASS, 30 checks in 88 minutes. The partitions' rows are those of
+release 1.0.1, whose layouts they still are.
+
+Release run
+-----------
+
+``release_1_1``: a clean clone of 3d2eaad, whose build folder is a link to an empty cache folder, and one
+command, ``make release THREADS=4 RELEASE_JOBS=7``, started at 00:54 UTC at the opening of a session with
+nothing else on the machine (15 cores, 47 GB). The command:
+
+- built both levels of both steppings from their sources in 15 minutes; the four ``final.def`` digests equal
+  those of the record's build (``ptu_part`` eabc6bf9, ``ptu_part_b`` 3a523377, ``ptu_top`` 018e291b,
+  ``ptu_top_b`` dc4e7a6b);
+- ran the partitions' release runs side by side on seven threads each (19 and 21 minutes), then the tops'
+  (52 and 53 minutes), each with its own ``--out``;
+- ran ``make own-checks`` (4 minutes), and exited 0 after 93 minutes in all.
+
+The run was faster than ``release_1_0_1`` (232 minutes) on the same command: this machine took 15 minutes for
+the build where the earlier one took 25, and the tops' sign-offs 53 minutes where they took 161. The used
+memory, logged once a minute from 01:09, peaked at 38.1 GB during the tops' runs.
+
+``make handoff HANDOFF_RUN=release_1_1 THREADS=4`` ran in the same build folder while the partitions' runs ran
+(5 minutes): it wrote the 14 files of each stepping and level with manifests that name 3d2eaad and the run, and
+39 read-back checks passed at each of the four levels. The four manifests, with each file's size and SHA-256,
+are kept in ``runs/handoff_release_1_1/``: copies of what ``flow/handoff_manifest.py`` wrote in the release build.
+
+The commits after 3d2eaad change the documents, ``README.md`` and ``runs/`` only; no input of the build or of
+the sign-off changed.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict at the release bars
+     - Time
+   * - ``ptu_part``
+     - SIGNOFF PASS, 29 checks; not applicable: frozen, antenna, rebuilt, levels, faults; record 18 of 18 items
+     - 19 minutes
+   * - ``ptu_part_b``
+     - SIGNOFF PASS, 30 checks (frozen against A: 7 of 7 items, 0 changes); not applicable: antenna, rebuilt,
+       levels, faults; record 18 of 18 items
+     - 21 minutes (side by side with ``ptu_part``)
+   * - ``ptu_top``
+     - SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, rebuilt, faults; record 20 of 20 items
+     - 52 minutes
+   * - ``ptu_top_b``
+     - SIGNOFF PASS, 31 checks (frozen against A: 7 of 7 items, 0 changes); not applicable: antenna, rebuilt,
+       faults; record 20 of 20 items
+     - 53 minutes (side by side with ``ptu_top``)
+
+Excerpt of the A top's sign-off log in the release run: each check's verdict line, with the seconds from the
+run's start at which it ended.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  design       14 of 14 items passed, 45 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    9 of 9 items passed, 163 s
+   PASS  equiv        6 of 6 items passed, 256 s
+   PASS  placement    4 of 4 items passed, 300 s
+   PASS  bench        15 of 15 items passed, 373 s
+   PASS  rtl          6 of 6 items passed, 382 s
+   PASS  coverage     3 of 3 items passed, 397 s
+   PASS  grid         7 of 7 items passed, 590 s
+   PASS  parasitics   3 of 3 items passed, 596 s
+   PASS  electrical   19 of 19 items passed, 596 s
+   PASS  slack        42 of 42 items passed, 600 s
+   PASS  corners      11 of 11 items passed, 604 s
+   PASS  lvs          7 of 7 items passed, 655 s
+   PASS  macros       7 of 7 items passed, 859 s
+   PASS  power        4 of 4 items passed, 863 s
+   PASS  gatesim      22 of 22 items passed, 1170 s
+   PASS  ir           2 of 2 items passed, 1523 s
+   PASS  routing      6 of 6 items passed, 1744 s
+   PASS  exceptions   3 of 3 items passed, 1775 s
+   PASS  constrained  19 of 19 items passed, 1775 s
+   PASS  clocks       16 of 16 items passed, 1775 s
+   PASS  sdc          23 of 23 items passed, 1776 s
+   PASS  mutants      2 of 2 items passed, 2544 s
+   PASS  drc          3 of 3 items passed, 3124 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ptu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The worst ends: setup at SS ``pair_in_valid`` to ``u_in_seq/res_after`` at both tops (+24.0 ps in A, +20.9 ps
+in B); hold at FF ``u_row0/part_wt_data[126]`` to ``u_part1/wt_data[126]`` at both tops (+10.2 ps), and
+``ctl_hsel`` to ``hidden_select`` in the partitions (+10.3 and +10.8 ps).
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ptu_part``
+     - ``ptu_part_b``
+     - ``ptu_top``
+     - ``ptu_top_b``
+   * - setup slack, SS
+     - +47.1 ps
+     - +47.1 ps
+     - +24.0 ps
+     - +20.9 ps
+   * - hold slack, FF
+     - +10.3 ps
+     - +10.8 ps
+     - +10.2 ps
+     - +10.2 ps
+   * - static drop
+     - 0.72% (5.05 mV)
+     - 0.72% (5.05 mV)
+     - 0.385% (2.70 mV)
+     - 0.385% (2.70 mV)
+   * - power, workload
+     - 65.96 mW
+     - 65.96 mW
+     - 541.2 mW
+     - 541.2 mW
+   * - cells
+     - 4,248.0 um2
+     - 4,248.0 um2
+     - 8,519.5 um2
+     - 8,519.5 um2
+   * - die
+     - 19,359 um2
+     - 19,359 um2
+     - 199,365 um2
+     - 199,365 um2
+   * - port skew, core_clk at SS
+     - 14.5 ps
+     - 14.5 ps
+     - 25.9 ps
+     - 25.9 ps
+   * - lines, branches
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants, control mutants (top-level testbench alone)
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - DRC in the sampled windows
+     - 0 (42 of 209 windows)
+     - 0 (42 of 209 windows)
+     - 0 (406 of 2,028 windows)
+     - 0 (406 of 2,028 windows)
+
+The survivors are those of 1.0.1: 30, 96 and 102 at the A top, 31, 96 and 102 at the B top, and 94
+(``up_read_0``) and 109 (``ctl_first``) at both partitions; each is proved unable to change a port in
+functional operation, by the proofs that CI runs on the A sources; ``tests/mutants/prove_b.sh`` ran the same
+four proofs on the B sources of the release build after the release run, and all four passed (11 minutes, 20.1
+GB of used memory at the most).
+
+Own checks
+~~~~~~~~~~
+
+``make own-checks`` at the end of the command passed on both steppings:
+
+- IR sums: 0.72% in the partition and 0.39% in the top, 1.11% of 3.0%, at both steppings;
+- scan shift through 4 partition and 37 top chains, and the four-state reset simulation;
+- flat timing in 4 of 4 mode-corner sessions (func slow setup +24.8 ps, hold +30.5 ps, at both steppings; the
+  3,402 port registers within 21.5 ps of their mean);
+- targets: partition utilization 56.5%, spares 3.02% and 3.29%, SLVT 6.6% and 13.8%, widest channel 9.96 um;
+- the B changes: 6 spare gates in the partition and 21 gates and 3 flops in the top, with 0 cells added,
+  removed, moved or changed, and the base-layer XOR at 0 differences on 17 and 18 layers.
+
+``signoff/pending`` stayed empty.
+
+Before and after
+----------------
+
+Release 1.0.1 (``release_1_0_1``) against release 1.1 (``release_1_1``). The partitions are the same layouts in
+both, and their figures are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0.1
+     - release 1.1
+   * - top die
+     - 219,647 um2 (281.880 x 779.220 um)
+     - 199,365 um2 (255.852 x 779.220 um), goal at most 200,000 um2
+   * - setup slack at SS, A top
+     - +28.8 ps
+     - +24.0 ps
+   * - setup slack at SS, B top
+     - +25.7 ps
+     - +20.9 ps
+   * - hold slack at FF, both tops
+     - +0.8 ps
+     - +10.2 ps
+   * - static drop, top
+     - 0.65% (4.53 mV)
+     - 0.385% (2.70 mV)
+   * - static drop, both levels
+     - 1.37% of 3.0%
+     - 1.11% of 3.0%
+   * - power, workload
+     - 541.9 mW
+     - 541.2 mW
+   * - top cells
+     - 8,330.3 um2
+     - 8,519.5 um2
+   * - top spares, SLVT share
+     - 3.28%, 22.1%
+     - 3.29%, 13.8%
+   * - widest channel between partitions
+     - 9.97 um
+     - 9.96 um
+   * - port skew at the top, core_clk at SS
+     - 23.0 ps
+     - 25.9 ps
+   * - flat timing, port registers from their mean
+     - within 33.8 ps
+     - within 21.5 ps
+   * - spare cells the B top's change takes
+     - 13 gates and 3 flops
+     - 21 gates and 3 flops
+   * - DRC windows sampled at the top
+     - 453 of 2,262
+     - 406 of 2,028
+   * - whole command ``make release THREADS=4 RELEASE_JOBS=7``
+     - 232 minutes
+     - 93 minutes (another machine of the same kind)
+
+Setup at SS is 4.8 ps below 1.0.1 at the A top and 4.8 ps at the B top: the ``pair_in_valid`` path ends in a
+hold cell from the repair before routing, and the weight inputs' paths at SS are about 20 ps longer (run record
+Top: outline of release 1.1).
+
+Not run
+-------
+
+The DRC deck ran on the sign-off's sample of windows at each level, its rule for ASAP7 dies, not on the whole
+die. Scan capture was not simulated.

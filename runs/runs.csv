@@ -59,3 +59,7 @@ top_corr_6,89e4372,ptu_top,"flow session with the open extractor's parasitics (C
 record_1_1 ptu_top,89e4372,ptu_top,"signoff run --record -j 7: whole sign-off at the ordinary bars (SIGNOFF PASS, 29 checks, 84 minutes)",24.0,0.0,10.2,"2 tracks at global route, 0 in its final report",0 (sampled windows),8519.5,255.852 x 779.220,Top: outline of release 1.1
 record_1_1_try1 ptu_top_b,31a6912,ptu_top_b,"signoff run --record -j 7 (SIGNOFF FAIL: electrical port_buffers, reg_addr[2] and reg_addr[4] meet logic unbuffered)",20.8,0.0,10.2,"2 tracks at global route, 0 in its final report",0 (sampled windows),8519.5,255.852 x 779.220,Top: outline of release 1.1
 record_1_1 ptu_top_b,6b17f20,ptu_top_b,"signoff run --record -j 7: whole sign-off at the ordinary bars (SIGNOFF PASS, 30 checks, 88 minutes)",20.9,0.0,10.2,"2 tracks at global route, 0 in its final report",0 (sampled windows),8519.5,255.852 x 779.220,Top: outline of release 1.1
+release_1_1 ptu_part,3d2eaad,ptu_part,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS, 29 checks, 19 minutes)",47.1,0.0,10.3,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.1
+release_1_1 ptu_part_b,3d2eaad,ptu_part_b,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS, 30 checks, 21 minutes)",47.1,0.0,10.8,1 at global route,0 (sampled windows),4248.0,106.380 x 181.980,Release 1.1
+release_1_1 ptu_top,3d2eaad,ptu_top,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS, 30 checks, 52 minutes)",24.0,0.0,10.2,"2 tracks at global route, 0 in its final report",0 (sampled windows),8519.5,255.852 x 779.220,Release 1.1
+release_1_1 ptu_top_b,3d2eaad,ptu_top_b,"make release in a clean clone from an empty build folder: whole sign-off at the release bars (SIGNOFF PASS, 31 checks, 53 minutes)",20.9,0.0,10.2,"2 tracks at global route, 0 in its final report",0 (sampled windows),8519.5,255.852 x 779.220,Release 1.1

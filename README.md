@@ -8,7 +8,7 @@ every 768 cycles in steady state. Stepping A is the frozen design. Stepping B (`
 with two metal-only changes made from spare cells: the partition's hidden requantization rounds half to even, and
 the top's STATUS bit 5 holds a sticky saturation flag.
 
-![Routed top with its eight partitions on the outline of release 1.1, record run record_1_1](runs/top_routed.png)
+![Routed top with its eight partitions on the outline of release 1.1, drawn in the record run record_1_1 from the layout that release_1_1 rebuilt byte for byte (final.def 018e291b)](runs/top_routed.png)
 
 The specification is in [doc/](doc/): the implementation plan with its floorplan, clocking and budgets
 (`doc/plan.rst`), the ports, registers and arithmetic (`doc/interface.rst`), the design review
@@ -17,46 +17,45 @@ The specification is in [doc/](doc/): the implementation plan with its floorplan
 ## Targets and results
 
 Every figure names the run that made it and the commit of the sources it was built from. The table below is that of
-release 1.0.1, the current release; the figures of the recovered outline of release 1.1, which is not released yet,
-are in section Release 1.1 (in preparation). `release_1_0_1` is the release run of release 1.0.1: one `make release THREADS=4 RELEASE_JOBS=7` in a clean clone of 047963f with an
-empty build folder, which built both levels of both steppings, ran the whole sign-off of the four levels at the
-release bars (`signoff run --release`) and then the own checks on both steppings, in 232 minutes (run record
-Release 1.0.1 in `runs/release.rst`). All four levels passed, and every own check passed on both steppings.
-`record_1_0_1` holds the runs at the ordinary bars that renewed the record on the same layouts before it. A first
-attempt, `release_1_0_1_try1` (a clone of 80ceaa5), passed the partitions and the A top with the same figures,
-and the machine ran out of memory during its B top's run. `release_1_0` was the release run of 1.0. Runs are listed in `runs/runs.csv`, with a
-record of each run that decided something under `runs/`. Where B has no figure of its own, the B column says
-why.
+release 1.1, the current release. `release_1_1` is its release run: one `make release THREADS=4 RELEASE_JOBS=7` in
+a clean clone of 3d2eaad with an empty build folder, which built both levels of both steppings, ran the whole
+sign-off of the four levels at the release bars (`signoff run --release`) and then the own checks on both
+steppings, in 93 minutes (run record Release 1.1 in `runs/release.rst`). All four levels passed, and every own
+check passed on both steppings. `record_1_1` holds the tops' runs at the ordinary bars that renewed the record on
+the same layouts before it. The figures of release 1.0.1 (`release_1_0_1`) are in the same run record, with a
+table of what changed. Runs are listed in `runs/runs.csv`, with a record of each run that decided something under
+`runs/`. Where B has no figure of its own, the B column says why.
 
 | Target | Limit | Stepping A | Stepping B | Run |
 |---|---|---|---|---|
-| Whole sign-off at the release bars, partition | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, frozen against A | release_1_0_1 |
-| Whole sign-off at the release bars, top | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks, frozen against A | release_1_0_1 |
-| core_clk, partition routed | slack >= 0 in both modes at every corner | setup +47.1 ps (SS), hold +10.3 ps (FF) | setup +47.1 ps (SS), hold +10.8 ps (FF) | release_1_0_1 |
-| core_clk, top routed | slack >= 0 in both modes at every corner | setup +28.8 ps (SS), hold +0.8 ps (FF) | setup +25.7 ps (SS), hold +0.8 ps (FF) | release_1_0_1 |
-| Fanout | 64 loads a net (constraints, both modes) | 19 of 19 electrical items at both levels | 19 of 19 at both levels | release_1_0_1 |
-| Die outline, partition | 19,360 um2 (106.380 x 181.980 um) | 19,359 um2 | 19,359 um2, frozen against A | release_1_0_1 |
-| Die outline, top | 219,650 um2 (281.880 x 779.220 um) | 219,647 um2 | 219,647 um2, frozen against A | release_1_0_1 |
-| Static IR drop, partition | 2.0% | 0.72% (5.05 mV) | 0.72% (5.05 mV) | release_1_0_1 |
-| Static IR drop, top | 1.0% | 0.65% (4.53 mV) | 0.65% (4.53 mV) | release_1_0_1 |
-| Static IR drop, both levels | 3.0% | 1.37% | 1.37% | own check of release_1_0_1 |
-| Power, workload (estimate, SRAMs counted twice, see below) | none | 65.96 mW a partition, 541.9 mW in all | 65.96 mW a partition, 541.9 mW in all | release_1_0_1 |
-| Throughput | 768 cycles per token | 768 | 768 | bench `workload`, release_1_0_1 |
+| Whole sign-off at the release bars, partition | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, frozen against A | release_1_1 |
+| Whole sign-off at the release bars, top | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks, frozen against A | release_1_1 |
+| core_clk, partition routed | slack >= 0 in both modes at every corner | setup +47.1 ps (SS), hold +10.3 ps (FF) | setup +47.1 ps (SS), hold +10.8 ps (FF) | release_1_1 |
+| core_clk, top routed | slack >= 0 in both modes at every corner | setup +24.0 ps (SS), hold +10.2 ps (FF) | setup +20.9 ps (SS), hold +10.2 ps (FF) | release_1_1 |
+| Fanout | 64 loads a net (constraints, both modes) | 19 of 19 electrical items at both levels | 19 of 19 at both levels | release_1_1 |
+| Die outline, partition | 19,360 um2 (106.380 x 181.980 um) | 19,359 um2 | 19,359 um2, frozen against A | release_1_1 |
+| Die outline, top | at most 200,000 um2 | 199,365 um2 (255.852 x 779.220 um) | 199,365 um2, frozen against A | release_1_1 |
+| Static IR drop, partition | 2.0% | 0.72% (5.05 mV) | 0.72% (5.05 mV) | release_1_1 |
+| Static IR drop, top | 1.0% | 0.385% (2.70 mV) | 0.385% (2.70 mV) | release_1_1 |
+| Static IR drop, both levels | 3.0% | 1.11% | 1.11% | own checks of release_1_1 |
+| Power, workload (estimate, SRAMs counted twice, see below) | none | 65.96 mW a partition, 541.2 mW in all | 65.96 mW a partition, 541.2 mW in all | release_1_1 |
+| Throughput | 768 cycles per token | 768 | 768 | bench `workload`, release_1_1 |
 | Partial sum to pair_out_valid | 12 cycles | 11 | not measured (the change is outside that path) | tests/latency in CI, 435d918 |
-| Partition utilization, routed | 56% | 56.5% | 56.5% (no cell added) | own checks of release_1_0_1 |
-| Spare cells, routed | 3% of cell area | partition 3.02%, top 3.28% | partition 3.02%, top 3.28% (the cells that the changes take still counted) | own checks of release_1_0_1 |
-| SLVT share | 35% of cells | partition 6.6%, top 22.1% | partition 6.6%, top 22.1% | own checks of release_1_0_1 |
-| Channels between partitions | 10 um | 9.97 um | 9.97 um | own checks of release_1_0_1 |
-| Flat timing across the hierarchy | slack >= 0, port registers within 50 ps of their mean | 4 of 4 sessions met; func slow setup +29.8 ps, hold +14.0 ps, port registers within 33.8 ps | 4 of 4 sessions met; func slow setup +29.7 ps, hold +12.9 ps, port registers within 33.8 ps | own checks of release_1_0_1 |
-| Clock at the eight partition pins | 5 ps (plan) | within 0.9 ps after the tree | the same clock tree (frozen against A) | flow of release_1_0_1 |
-| Scan shift through every chain | all chains | 4 partition and 37 top chains pass | 4 partition and 37 top chains pass | own checks of release_1_0_1 |
-| Four-state reset simulation | no unknown control output | passes | passes | own checks of release_1_0_1 |
-| Mutants caught by the top-level testbench alone (release bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18, partition 30 and 18 | top 29 and 18, partition 30 and 18 | release_1_0_1 |
-| Mutants left alive at the release bars | a test or a proof for each | each has one | each has one | release_1_0_1, proofs in CI at 1a5ec5e and on the B sources by prove_b.sh |
-| Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels | release_1_0_1 |
-| Spare cells a change takes | 30 gates | none | partition 6 gates, top 13 gates and 3 flops | own checks of release_1_0_1 |
-| Base layers below M1 against A | no difference | none | 0 differences on 17 layers at both levels | own checks of release_1_0_1 |
-| Hand-off views | every file built and read back | 39 checks pass at each level | 39 checks pass at each level | make handoff HANDOFF_RUN=release_1_0_1 in the release build |
+| Partition utilization, routed | 56% | 56.5% | 56.5% (no cell added) | own checks of release_1_1 |
+| Spare cells, routed | 3% of cell area | partition 3.02%, top 3.29% | partition 3.02%, top 3.29% (the cells that the changes take still counted) | own checks of release_1_1 |
+| SLVT share | 35% of cells | partition 6.6%, top 13.8% | partition 6.6%, top 13.8% | own checks of release_1_1 |
+| Channels between partitions | 10 um | 9.96 um (central channel 9.828 um) | 9.96 um | own checks of release_1_1 |
+| Flat timing across the hierarchy | slack >= 0, port registers within 50 ps of their mean | 4 of 4 sessions met; func slow setup +24.8 ps, hold +30.5 ps, port registers within 21.5 ps | 4 of 4 sessions met; func slow setup +24.8 ps, hold +30.5 ps, port registers within 21.5 ps | own checks of release_1_1 |
+| Clock at the eight partition pins | 5 ps (plan) | within 0.9 ps after the tree (0.84 ps at the slow corner) | the same clock tree (frozen against A) | flow of release_1_1 |
+| Scan shift through every chain | all chains | 4 partition and 37 top chains pass | 4 partition and 37 top chains pass | own checks of release_1_1 |
+| Four-state reset simulation | no unknown control output | passes | passes | own checks of release_1_1 |
+| Mutants caught by the top-level testbench alone (release bars 26 of 30, 14 of 20) | 85%, 70% | top 29 and 18, partition 30 and 18 | top 29 and 18, partition 30 and 18 | release_1_1 |
+| Mutants left alive at the release bars | a test or a proof for each | each has one | each has one | release_1_1, proofs in CI on the A sources (ci_1_1b, cca0f8a) and on the B sources of the release build by tests/mutants/prove_b.sh (4 of 4 passed) |
+| Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels | release_1_1 |
+| Spare cells a change takes | 30 gates | none | partition 6 gates, top 21 gates and 3 flops | own checks of release_1_1 |
+| Base layers below M1 against A | no difference | none | 0 differences on 17 layers (partition) and 18 (top) | own checks of release_1_1 |
+| Hand-off views | every file built and read back | 39 checks pass at each level | 39 checks pass at each level | make handoff HANDOFF_RUN=release_1_1 in the release build |
+| CI wall time | 20 minutes | 1,167 s (ci_1_1b, cca0f8a), 1,285 s beside a sign-off run (ci_1_1) | | .ci/run on a clean clone, empty HOME |
 | Partition cells, first synthesis | plan 28,000 | 22,782 | | runs/synthesis.rst, 1f84f29 |
 | Top cells of its own, first synthesis | plan 16,000, sign-off bar 48,000 | 38,866 | | runs/synthesis.rst, 4d2538e |
 
@@ -67,33 +66,29 @@ and the combinational cells 2.19 mW. Of the 34.96 mW that Liberty gives, 30.39 m
 switching and 1.18 mW leakage. The IR figures rest on the same currents and are the more conservative for it
 (`doc/integration.rst`, section Supplies).
 
-## Release 1.1 (in preparation)
+## Release 1.1
 
-Release 1.1 narrows the top to a die of 255.852 by 779.22 um, 199,365 um2 against the goal of at most 200,000
-um2 (219,647 um2 in 1.0.1), with the partitions unchanged byte for byte (`final.def` eabc6bf9 and 3a523377), and
-its hold repair after routing reads the sign-off's parasitics. It is not released: its release run (`make
-release` in a clean clone with an empty build folder) has not been made. The figures below come from the record
-runs at the ordinary bars on the layouts of 6b17f20 (`record_1_1`, each `signoff run --record -j 7`, which renewed the
-record in `runs/signoff.csv`), and from the own checks in the same build. The top's `final.def` is 018e291b, and a
-second build of the top from a clean clone gave the same digest; the B top's is dc4e7a6b.
+Release 1.1 is declared and tagged `v1.1`, on the commit that declares it. It narrows the top to a die of 255.852
+by 779.22 um, 199,365 um2 against the goal of at most 200,000 um2 (219,647 um2 in 1.0.1), with the partitions
+unchanged byte for byte, and its hold repair after routing reads the sign-off's parasitics. Every input of the
+build and of the sign-off there is that of 3d2eaad, from which the release run was built: the later commits
+change the documents, `README.md` and `runs/` only. Its run, `release_1_1`, is one `make release THREADS=4
+RELEASE_JOBS=7` in a clean clone of 3d2eaad with an empty build folder, started at the opening of a session: the
+flow built both levels of both steppings in 15 minutes with the four `final.def` digests of the record's build
+(`ptu_part` eabc6bf9, `ptu_part_b` 3a523377, `ptu_top` 018e291b, `ptu_top_b` dc4e7a6b), the two partitions were
+then signed off side by side at the release bars, then the two tops, and then the own checks ran on both
+steppings; the whole command took 93 minutes and exited 0. The record that a release run compares with was
+renewed before it on the same layouts by the tops' runs at the ordinary bars with `--record` (`record_1_1`:
+`ptu_top` SIGNOFF PASS, 29 checks, 84 minutes; `ptu_top_b` SIGNOFF PASS, 30 checks, 88 minutes); the partitions'
+rows are those of 1.0.1. `make handoff HANDOFF_RUN=release_1_1 THREADS=4`, run in the release's build folder
+while the partitions' sign-offs ran, wrote the hand-off views of both steppings, and 39 read-back checks passed
+at each of the four levels.
 
-| Target | Limit | Stepping A | Stepping B | Run |
-|---|---|---|---|---|
-| Whole sign-off at the ordinary bars, top | SIGNOFF PASS | PASS, 29 checks, 84 minutes | PASS, 30 checks, 88 minutes, frozen against A | record_1_1 |
-| Die outline, top | at most 200,000 um2 | 199,365 um2 (255.852 x 779.220 um) | 199,365 um2, frozen against A | record_1_1 |
-| core_clk, top routed | slack >= 0 in both modes at every corner | setup +24.0 ps (SS), hold +10.2 ps (FF) | setup +20.9 ps (SS), hold +10.2 ps (FF) | record_1_1 |
-| Static IR drop, top | 1.0% | 0.385% (2.70 mV) | 0.385% (2.70 mV) | record_1_1 |
-| Static IR drop, both levels | 3.0% | 1.11% | 1.11% | own checks on record_1_1 |
-| Power, workload (estimate, SRAMs counted twice) | none | 541.2 mW | 541.2 mW | record_1_1 |
-| Spare cells, top | 3% of cell area | 3.29% | 3.29% (the cells that the change takes still counted) | own checks |
-| SLVT share, top | 35% of cells | 13.8% | 13.8% | own checks |
-| Channels between partitions | 10 um | 9.96 um (central channel 9.828 um) | the same | own checks |
-| Flat timing across the hierarchy | slack >= 0, port registers within 50 ps of their mean | 4 of 4 sessions met, port registers within 21.5 ps | 4 of 4 sessions met | own checks |
-| Scan shift, four-state reset | all chains, no unknown control output | 37 top chains, passes | 37 top chains, passes | own checks |
-| Spare cells the change takes | 30 gates | none | top 21 gates and 3 flops | own checks |
-| Base layers below M1 against A | no difference | none | 0 differences on 18 layers | own checks |
-| Hand-off views | every file built and read back | 39 checks pass at each level | 39 checks pass at each level | make handoff HANDOFF_RUN=record_1_1 |
-| CI wall time | 20 minutes | 1,167 s (ci_1_1b, cca0f8a), 1,285 s beside a sign-off run (ci_1_1) | | .ci/run on a clean clone, empty HOME |
+| Level | Stepping A | Stepping B |
+|---|---|---|
+| `ptu_part` | SIGNOFF PASS, 29 checks, 19 minutes | SIGNOFF PASS, 30 checks, 21 minutes (side by side) |
+| `ptu_top` | SIGNOFF PASS, 30 checks, 52 minutes | SIGNOFF PASS, 31 checks, 53 minutes (side by side) |
+| Own checks | pass | pass |
 
 What changes from release 1.0.1, with the RTL and the partitions unchanged:
 
@@ -168,12 +163,10 @@ are answered in 1.0.1 as above, and its open item on the release mode by `releas
 
 ## What is closed and what is open
 
-Release 1.0.1 (`release_1_0_1`, figures from 047963f, tag `v1.0.1`) signs off all four levels at the release bars
-(SIGNOFF PASS for `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b`), and every own check passed on both
-steppings. Release 1.1 is in preparation on the recovered outline (6b17f20): its record runs at the ordinary bars
-give SIGNOFF PASS for `ptu_top` and `ptu_top_b` (`record_1_1`), the partitions' records are those of
-1.0.1 on the same layouts, and its release run has not been made. `signoff/pending` is empty; there is no
-`tb/pending`.
+Release 1.1 (`release_1_1`, figures from 3d2eaad, tag `v1.1`) signs off all four levels at the release bars
+(SIGNOFF PASS for `ptu_part`, `ptu_part_b`, `ptu_top` and `ptu_top_b`) on the outline of at most 200,000 um2, and
+every own check passed on both steppings. Release 1.0.1 (`release_1_0_1`, figures from 047963f, tag `v1.0.1`)
+did the same on its wider outline. `signoff/pending` is empty; there is no `tb/pending`.
 
 Closed: the specification, the review table, the bit-exact reference model and its cases for both steppings, the
 full RTL at 32 lanes and its freeze, the top-level testbench (twelve runs on B, eleven on A, all passing at both
@@ -189,24 +182,23 @@ both steppings, and CI.
 
 Open, each with its figure:
 
-- DRC: the sign-off runs the deck on its sample of windows, its rule for ASAP7 dies (453 of the top's 2,262
-  windows in `release_1_0_1`, 406 of 2,028 on the release 1.1 outline in `record_1_1`, 0 violations at every
-  level); the whole die was not run.
+- DRC: the sign-off runs the deck on its sample of windows, its rule for ASAP7 dies (406 of the top's 2,028
+  windows and 42 of the partition's 209 in `release_1_1`, 0 violations at every level); the whole die was not
+  run.
 - The SRAM timing views are typical only, so every slack through an SRAM is an estimate (the partition's +47.1 ps
   at SS and +10.3 ps at FF cover such paths; the top's slack passes no SRAM).
 - Scan capture has not been simulated; scan shift has, through every chain.
-- Release 1.1: the release run (`make release` in a clean clone with an empty build folder, about four hours) has
-  not been made, so release 1.1 is neither declared nor tagged; the hand-off views of its layouts were written and
-  read back in the main build (`record_1_1`).
-- Setup at SS on the release 1.1 top is +24.0 ps (A, `record_1_1`), 4.8 ps below 1.0.1, on `pair_in_valid` to
-  `u_in_seq/res_after` and on the weight inputs (+27.4 ps); the B top reads +20.9 ps on the same path. The top's hold at FF is +10.2 ps by the sign-off; in
-  release 1.0.1 it was +0.8 ps, because the flow's own extraction, with no coupling capacitance, read hold on the
-  partitions' inputs up to 38 ps better than the sign-off (`top_corr_3`). The layouts of 1.0.1 stay as built.
+- Setup at SS on the release 1.1 top is +24.0 ps (A, `release_1_1`), 4.8 ps below 1.0.1, on `pair_in_valid` to
+  `u_in_seq/res_after` and on the weight inputs (+27.4 ps in `record_1_1`); the B top reads +20.9 ps on the same
+  path. The top's hold at FF is +10.2 ps by the sign-off; in release 1.0.1 it was +0.8 ps, because the flow's own
+  extraction, with no coupling capacitance, read hold on the partitions' inputs up to 38 ps better than the
+  sign-off (`top_corr_3`). The layouts of 1.0.1 stay as built.
 - The power and IR figures count each SRAM by its view and by the specification's figure (above).
-- The survivors' proofs on the B sources (`tests/mutants/prove_b.sh`) ran by hand on the release build and
-  are not in CI, which proves them on the A sources; the script needs `make b-sources` and about 20 GB.
-- `make release` on a 47 GB machine: the two tops' release runs side by side took the used memory to 43 GB, so
-  nothing else of size may run beside them. CI's up_read proof holds up to 20 GB, and with a top's whole sign-off
+- The survivors' proofs on the B sources (`tests/mutants/prove_b.sh`) ran by hand on the release build (4 of 4
+  passed in 11 minutes, 20.1 GB of used memory at the most, after `release_1_1`) and are not in CI, which proves
+  them on the A sources; the script needs `make b-sources` and about 20 GB.
+- `make release` on a 47 GB machine: the two tops' release runs side by side took the used memory to 43 GB in
+  `release_1_0_1` and 38.1 GB in `release_1_1`, so nothing else of size may run beside them. CI's up_read proof holds up to 20 GB, and with a top's whole sign-off
   beside CI the used memory reached 42.3 GB (run record CI wall time).
 - CI took 1,167 s on a clean clone of cca0f8a (`ci_1_1b`, 22 of 22 passed, with a niced hand-off run beside it for
   its first minutes) and 1,285 s beside a sign-off run (`ci_1_1`), against the 20 minutes aimed at; it has not been
@@ -249,15 +241,14 @@ whole sign-off at the release bars (`--release`), the two partitions side by sid
 `RELEASE_JOBS` threads (half the cores but one), and then the own checks; a release run compares its figures
 with `runs/signoff.csv` and cannot write it, so `make record` renews the record first by the same runs at the
 ordinary bars (on the outline of release 1.1 the two tops' record runs took 84 and 88 minutes on seven threads,
-partly side by side, `record_1_1`). On this machine's 15 cores and 47 GB, with `THREADS=4 RELEASE_JOBS=7`, the build took 25
-minutes, the two partitions' sign-offs 31 and 35 minutes side by side, and the two tops'
-161 and 159 minutes side by side (`release_1_0_1`). Memory binds before the cores: an A top's sign-off process held
-11 to 13 GB, a B top's 14 GB at the ordinary bars and 19 GB at the release bars (its frozen check reads both
-layouts), and the machine ran out of memory twice with a third large job beside two tops, each time ending the
-B top's run. Run the two tops side by side only with nothing else on a 47 GB machine: with the two
-tops' release runs alone on it, its used memory, logged once a minute, peaked at 43 GB, which leaves little
-margin. A whole `make release` from an empty build
-folder took 232 minutes (`release_1_0_1`): 25 for the build, 35 for the partitions, 161 for
-the tops and 11 for the own checks. `make handoff` writes the views for the chip team under
+partly side by side, `record_1_1`). With `THREADS=4 RELEASE_JOBS=7` on a machine of 15 cores and 47 GB,
+a whole `make release` from an empty build folder took 93 minutes in `release_1_1`: 15 for the build, 19 and 21
+for the two partitions side by side, 52 and 53 for the two tops side by side and 4 for the own checks. The same
+command took 232 minutes on the machine of `release_1_0_1` (25, 31 and 35, 161 and 159, and 11 minutes). Memory
+binds before the cores: an A top's sign-off process held 11 to 13 GB, a B top's 14 GB at the ordinary bars and
+19 GB at the release bars (its frozen check reads both layouts), and the machine ran out of memory twice with a
+third large job beside two tops, each time ending the B top's run. Run the two tops side by side only with
+nothing else on a 47 GB machine: with the two tops' release runs alone on it, its used memory, logged once a
+minute, peaked at 43 GB in `release_1_0_1` and 38.1 GB in `release_1_1`, which leaves little margin. `make handoff` writes the views for the chip team under
 `build/handoff/`. `make part-gds`, `make top-place` and the other stage targets build one step, and each stage is
 redone when the content of its inputs changes. Keep `build/` outside the checkout (a link to a cache folder).
