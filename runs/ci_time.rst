@@ -83,11 +83,22 @@ Runs
      - 1,167 s
      - 22 of 22 passed
      - a niced hand-off run of the B top for its first eight minutes
+   * - ``ci_1_1c``
+     - f7babed
+     - 620 s
+     - 22 of 22 passed
+     - nothing else: a quiet machine of the same kind, after the release run
 
 In ``ci_1_1`` the lanes ended at 573 s (proofs), 621 s (rules), 1,040 s (flow), 1,060 s (tests), 1,125 s
 (top mutants), 1,129 s (function), 1,214 s (partition mutants) and 1,244 s (up_read), with the mutant lanes and
-the up_read proof within two minutes of each other. No run was made on a quiet machine, where the up_read proof
-(about 1,070 s alone) should set the wall time.
+the up_read proof within two minutes of each other.
+
+``ci_1_1c`` ran on a quiet machine, a clean clone with an empty ``HOME`` and nothing else running. Its lanes
+ended at 263 s (proofs), 269 s (rules), 297 s (flow), 328 s (tests), 359 s (function), 361 s (partition
+mutants), 503 s (top mutants) and 606 s (up_read), so the up_read proof set the wall time, as expected. The used
+memory, logged once a minute, peaked at 26.9 GB. That machine also ran the release run in 93 minutes against
+232 on the machine of ``release_1_0_1``, so it is faster than the one that timed the other rows, and the rows
+compare only within one machine.
 
 Memory
 ------
