@@ -250,7 +250,8 @@ reads 1 are acknowledged and ignored, so the values that the core captures canno
    * - LOADED
      - all 13,312 weight beats of the running or last layer are written in the partitions
    * - PENDING
-     - the core holds a captured commit that waits for the running layer to end
+     - the core holds a captured commit that waits for the running layer to end; on a commit to an idle unit,
+       for one ``core_clk`` cycle before the commit is applied
    * - ORDER_ERR
      - an input beat broke the input order since the last commit was applied
    * - WT_ERR

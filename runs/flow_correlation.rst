@@ -171,9 +171,10 @@ and 19 ps more at the partitions' clock pins. Hold repair after the tree and at 
 raised margins (+1.1 and +1.0 ps with the allowances at FF), at 540 um2 more of cells, but detailed routing
 took 13 ps of hold back (-12.6 ps with the allowances after routing), which no later stage mends, while setup
 ended at +26.9 ps. Neither trial is in the flow. The hold repair after detailed routing that both pointed to
-is in the top's ECO step since 0c16b28 (run record Top: hold repair after routing): it pads the ends of these
-two classes to the margin plus 8 ps and 19 ps, and the sign-off's hold at FF rose to +7.4 ps in ``top_hold_1``
-with setup unchanged. The
+was in the top's ECO step from 0c16b28 to release 1.0.1 (run record Top: hold repair after routing): it padded
+the ends of these two classes to the margin plus 8 ps and 19 ps, and the sign-off's hold at FF rose to +7.4 ps in
+``top_hold_1`` with setup unchanged. Release 1.1 replaced it by a repair on the sign-off's parasitics with no
+allowance (plan, Margins after routing). The
 difference on the partitions' inputs was not traced to its wires (the sign-off's via resistances against the
 flow's extraction rules were not compared net by net).
 
