@@ -482,6 +482,36 @@ record: all b-sources
 
 .PHONY: release record
 
+# More draws of the sign-off's DRC windows, for a review: the sign-off checks a
+# sample of each die's windows, and --seed draws another. Seed 0 stands for the
+# draw without --seed, the one that every sign-off run makes. The levels of a
+# seed run side by side, each on DRC_JOBS threads, and scripts/drc_windows.py
+# then counts the windows that each level's draws covered together.
+DRC_LEVELS ?= ptu_top ptu_top_b
+DRC_SEEDS ?= 0 1 2 3
+DRC_JOBS ?= 7
+drc-draws: all b-sources
+	@mkdir -p $(B)/review; \
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  pids=""; \
+	  for level in $(DRC_LEVELS); do \
+	    seed_arg=$$( [ $$seed = 0 ] || echo "--seed $$seed" ); \
+	    echo "signoff $$level --only drc $$seed_arg -> $(B)/review/$${level}_drc_s$$seed.log"; \
+	    signoff run signoff/$$level.toml --only drc $$seed_arg -j $(DRC_JOBS) --out $(B)/review/$${level}_drc_s$$seed \
+	      > $(B)/review/$${level}_drc_s$$seed.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	for level in $(DRC_LEVELS); do \
+	  klayout -zz -r scripts/drc_windows.py -rd out=$(B)/review/$${level}_drc_windows.txt \
+	    -rd runs="$(foreach seed,$(DRC_SEEDS),$(B)/review/$${level}_drc_s$(seed))" || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: drc-draws
+
 # the B stepping: its patched sources and its metal-only changes as stages on
 # the routed A databases
 include eco/eco.mk
