@@ -701,8 +701,59 @@ Setup at SS is 4.8 ps below 1.0.1 at the A top and 4.8 ps at the B top: the ``pa
 hold cell from the repair before routing, and the weight inputs' paths at SS are about 20 ps longer (run record
 Top: outline of release 1.1).
 
+More DRC draws
+--------------
+
+The sign-off checks a sample of each die's 10 um windows, a fifth of them on these dies, and ``--seed N`` draws
+another sample. After the release, more draws were run on the release's layouts: a clean clone of 3d2eaad (the
+release run's commit), rebuilt by ``make all b-sources THREADS=4`` into an empty build folder on a replaced
+machine of the same kind in about 14 minutes, with the four ``final.def`` digests of the release (``ptu_part``
+eabc6bf9, ``ptu_part_b`` 3a523377, ``ptu_top`` 018e291b, ``ptu_top_b`` dc4e7a6b). Each draw is ``signoff run
+signoff/LEVEL.toml --only drc [--seed N] -j 7`` with its own ``--out``, two levels side by side, as ``make
+drc-draws`` now runs them. Seed 0 stands for the draw without ``--seed``, the one that every sign-off run makes;
+its windows were not compared with those of ``release_1_1``'s own run, whose window files are not kept.
+``scripts/drc_windows.py`` gives each window that a draw clipped a signature from its shapes, so that a window
+drawn twice is counted once, and reads each draw's verdict from its report; it exited 1 on a folder without a
+report, on a folder holding 3 of a draw's 406 windows and on a report whose drc verdict was set to fail. Its
+outputs are in ``runs/drc_draws_1_1/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Each draw
+     - Windows checked together
+     - Time a draw, seven threads
+   * - ``ptu_top``
+     - seeds 0 to 3
+     - drc PASS, 0 violations in 406 of 2,028 windows
+     - 898 of 2,028 (44.3%); the draws added 406, 189, 164 and 139
+     - 33 to 35 minutes
+   * - ``ptu_top_b``
+     - seeds 0 to 3
+     - drc PASS, 0 violations in 406 of 2,028 windows
+     - 898 of 2,028 (44.3%)
+     - 33 to 35 minutes
+   * - ``ptu_part``
+     - seeds 0 to 7
+     - drc PASS, 0 violations in 42 of 209 windows
+     - 100 of 209 (47.8%); the draws added 42, 22, 15, 9, 4, 4, 1 and 3
+     - 4 to 5 minutes
+   * - ``ptu_part_b``
+     - seeds 0 to 7
+     - drc PASS, 0 violations in 42 of 209 windows
+     - 100 of 209 (47.8%)
+     - 4 to 5 minutes
+
+Every draw passed. The draws overlap more than independent samples would (two draws of 406 of 2,028 windows
+share 217, against about 81 by chance), and on the partition the union stopped near half of the die: the last
+four draws added 12 windows. More seeds would therefore not reach the whole die. Each draw's process held about
+4 GB. The other halves of the dies were not checked by the deck.
+
 Not run
 -------
 
-The DRC deck ran on the sign-off's sample of windows at each level, its rule for ASAP7 dies, not on the whole
-die. Scan capture was not simulated.
+The DRC deck ran on the sign-off's samples of windows at each level, its rule for ASAP7 dies, not on the whole
+die: in the release run on a fifth of each die's windows, and with the draws above on 44.3% of the top's and
+47.8% of the partition's. Scan capture was not simulated.

@@ -183,8 +183,11 @@ both steppings, and CI.
 Open, each with its figure:
 
 - DRC: the sign-off runs the deck on its sample of windows, its rule for ASAP7 dies (406 of the top's 2,028
-  windows and 42 of the partition's 209 in `release_1_1`, 0 violations at every level); the whole die was not
-  run.
+  windows and 42 of the partition's 209 in `release_1_1`, 0 violations at every level). More draws on the
+  release's layouts (`make drc-draws`, run record Release 1.1, More DRC draws) passed every one and checked
+  together 898 of the top's windows (44.3%, four draws of each top) and 100 of the partition's (47.8%, eight
+  draws of each partition), where more seeds added few windows; the rest of each die was not checked by the
+  deck.
 - The SRAM timing views are typical only, so every slack through an SRAM is an estimate (the partition's +47.1 ps
   at SS and +10.3 ps at FF cover such paths; the top's slack passes no SRAM).
 - Scan capture has not been simulated; scan shift has, through every chain.
@@ -246,6 +249,8 @@ binds before the cores: an A top's sign-off process held 11 to 13 GB, a B top's 
 19 GB at the release bars (its frozen check reads both layouts), and the machine ran out of memory twice with a
 third large job beside two tops, each time ending the B top's run. Run the two tops side by side only with
 nothing else on a 47 GB machine: with the two tops' release runs alone on it, its used memory, logged once a
-minute, peaked at 43 GB in `release_1_0_1` and 38.1 GB in `release_1_1`, which leaves little margin. `make handoff` writes the views for the chip team under
+minute, peaked at 43 GB in `release_1_0_1` and 38.1 GB in `release_1_1`, which leaves little margin. `make drc-draws` runs more of the sign-off's DRC draws (`--only drc --seed N`, seeds 0 to 3 of both tops by
+default, `DRC_LEVELS` and `DRC_SEEDS` to choose) and counts the windows that they checked together
+(`scripts/drc_windows.py`); four draws of a top took 2 hours 20 minutes, two tops side by side. `make handoff` writes the views for the chip team under
 `build/handoff/`. `make part-gds`, `make top-place` and the other stage targets build one step, and each stage is
 redone when the content of its inputs changes. Keep `build/` outside the checkout (a link to a cache folder).
