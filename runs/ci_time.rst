@@ -88,6 +88,16 @@ Runs
      - 620 s
      - 22 of 22 passed
      - nothing else: a quiet machine of the same kind, after the release run
+   * - ``ci_1_1d``
+     - a604cda
+     - 940 s
+     - 22 of 22 passed
+     - nothing else: the first run on a replaced machine of the same kind
+   * - ``ci_1_1e``
+     - de52ad8
+     - 703 s
+     - 22 of 22 passed
+     - nothing else, on the same replaced machine
 
 In ``ci_1_1`` the lanes ended at 573 s (proofs), 621 s (rules), 1,040 s (flow), 1,060 s (tests), 1,125 s
 (top mutants), 1,129 s (function), 1,214 s (partition mutants) and 1,244 s (up_read), with the mutant lanes and
@@ -98,7 +108,8 @@ ended at 263 s (proofs), 269 s (rules), 297 s (flow), 328 s (tests), 359 s (func
 mutants), 503 s (top mutants) and 606 s (up_read), so the up_read proof set the wall time, as expected. The used
 memory, logged once a minute, peaked at 26.9 GB. That machine also ran the release run in 93 minutes against
 232 on the machine of ``release_1_0_1``, so it is faster than the one that timed the other rows, and the rows
-compare only within one machine.
+compare only within one machine. On the replaced machine the up_read lane ended last in both runs, at 917 s in
+``ci_1_1d`` and 682 s in ``ci_1_1e``; the cause of the difference between the two runs was not traced.
 
 Memory
 ------

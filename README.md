@@ -55,7 +55,7 @@ table of what changed. Runs are listed in `runs/runs.csv`, with a record of each
 | Spare cells a change takes | 30 gates | none | partition 6 gates, top 21 gates and 3 flops | own checks of release_1_1 |
 | Base layers below M1 against A | no difference | none | 0 differences on 17 layers (partition) and 18 (top) | own checks of release_1_1 |
 | Hand-off views | every file built and read back | 39 checks pass at each level | 39 checks pass at each level | make handoff HANDOFF_RUN=release_1_1 in the release build |
-| CI wall time | 20 minutes | 620 s on a quiet machine (ci_1_1c, f7babed, 22 of 22 passed, 26.9 GB at the most); on the slower machine of the earlier sessions 1,167 s with a niced run beside it and 1,285 s beside a whole sign-off, over the 20 minutes (ci_1_1b, ci_1_1) | | .ci/run on a clean clone, empty HOME |
+| CI wall time | 20 minutes | 703 s on a quiet machine (ci_1_1e, de52ad8, 22 of 22 passed), 620 s on the machine before (ci_1_1c, f7babed, 26.9 GB at the most); on the slower machine of the earlier sessions 1,167 s with a niced run beside it and 1,285 s beside a whole sign-off, over the 20 minutes (ci_1_1b, ci_1_1) | | .ci/run on a clean clone, empty HOME |
 | Partition cells, first synthesis | plan 28,000 | 22,782 | | runs/synthesis.rst, 1f84f29 |
 | Top cells of its own, first synthesis | plan 16,000, sign-off bar 48,000 | 38,866 | | runs/synthesis.rst, 4d2538e |
 
